@@ -1,0 +1,499 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst
+.. Design plan, floorplan and clocking of Lairg-RAST
+.. ----------------------------------------------------------------------------
+
+======================
+Lairg-RAST Design Plan
+======================
+
+1. Design
+=========
+
+Lairg-RAST is the XY-mode digital-phosphor rasterizer of the acquisition ASIC,
+built in IHP SG13G2 for a 100 MHz core clock. It draws Wu antialiased segments
+between successive X/Y samples into a 256 x 256 raster of 8-bit intensities
+held in 16 SRAM banks. On a strobe it reads the raster out to the east and
+writes each word back scaled by the persistence factor. What is seen at the
+ports and registers is given in the Interface Specification.
+
+The design is hardened on two levels, listed in the table below. The
+partition is built and signed off first, and the top uses its abstract and
+timing views.
+
+========= ============= ================================ =============
+Level     Module        Instances                        Planned cells
+========= ============= ================================ =============
+Partition ``rast_part`` ``u_part_sw``, ``u_part_se``,    15,000 each
+                        ``u_part_nw``, ``u_part_ne``
+Top       ``rast_top``  one                              15,000 own
+========= ============= ================================ =============
+
+The top has two parameters. ``LANES`` (planned 8, accepted 6 to 10) is set
+after the first synthesis from the top's cell count and the lane step rate
+of the model. ``QUEUE_DEPTH`` (planned 8) is the depth of each partition input
+queue and is set by the model's throughput run (section 7).
+
+2. Units
+========
+
+The top contains the sample path, the update crossbar, frame control and the
+control port. Its instances are listed in the table below.
+
+======================== ======================== ===============================================
+Instance                 Module                   Function
+======================== ======================== ===============================================
+``u_core_reset_sync``    ``rast_reset_sync``      ``rst_n`` synchronizer for ``clk``
+``u_fifo``               ``rast_sample_fifo``     1,024-entry sample FIFO on one SRAM
+``u_setup``              ``rast_segment_setup``   setup and slope (``rast_slope_divider``)
+``u_dispatch``           ``rast_lane_dispatch``   hands each segment to a free lane
+``g_lane[i].u_lane``     ``rast_lane``            Wu steps, two pixels a step, word merge
+``u_xbar``               ``rast_update_xbar``     crossbar, spine register (``rast_spine_stage``)
+``u_frame``              ``rast_frame_ctrl``      strobe, frame start, return, ``disp_`` registers
+``u_ctrl``               ``rast_ctrl_port``       ``ctrl_clk`` handshake side, reset synchronizer
+``u_regs``               ``rast_regs``            register file and counters in ``clk``
+``u_part_sw`` to ``_ne`` ``rast_part``            ``part_id`` 0, 1, 2, 3 for sw, se, nw, ne
+======================== ======================== ===============================================
+
+The partition contains ``rast_part_sort`` (four input queues of
+``QUEUE_DEPTH`` entries and one grant for each bank a cycle), four
+``rast_bank`` read-modify-write pipelines, each around one ``rast_sram_2p``, and
+``rast_part_frame`` (frame address sequence, persistence capture, shared
+scaler and ``frm_data`` register). Its ports are given in the Interface
+Specification, section 10. SRAMs, clock gates and synchronizers are used only
+through the wrappers ``rast_sram_2p``, ``rast_clock_gate``, ``rast_sync`` and
+``rast_reset_sync``.
+
+3. Data Flow
+============
+
+Samples enter the FIFO on the west edge. Setup reads one pair of successive
+samples a cycle, and the dispatcher gives the segment to a free lane. Each
+lane retires one step a cycle and merges the pixels of successive steps that
+fall in one word. It offers at most two word updates a cycle, one from each of
+its two slots, and computes their partition, bank and address by the hash of
+section 5.
+
+Source ``s = 2 * lane + slot`` always goes to port ``s % 4`` of its target
+partition. Each destination (partition, port) takes at most one update a
+cycle, chosen round-robin among the sources that offer one, and only while it
+holds a credit. An update passes the crossbar output register and the spine
+register before it reaches the partition's input flops.
+
+The frame path runs the other way. The strobe is sampled in the east region,
+the frame start is registered in the spine and reaches all four partitions on
+the same edge, and each partition returns one word a cycle to the east region.
+There the four words of a frame cycle are put in raster order and sent on
+``disp_data``.
+
+4. Memories
+===========
+
+All 17 SRAMs are ``RM_IHPSG13_2P_1024x32_c2_bm_bist``, one in the FIFO and one
+in each bank. Each is 685.49 x 385.37 um (264,167 um2), with its signal pins on
+the bottom edge and its supply pins upright on Metal4. Port A reads and port B
+writes. ``A_DLY`` and ``B_DLY`` are tied to 1 and the BIST inputs to 0.
+``MEN``, ``REN`` and ``WEN`` are low in idle cycles, because the array then
+draws no clock energy.
+
+Clock to ``DOUT`` is 7.4 to 7.6 ns at the slow corner. With 0.3 ns of setup
+uncertainty, a 10 ns cycle leaves 2.1 ns for the wire and the setup of the
+capturing flop. ``DOUT`` therefore goes straight into a flop placed within
+about 50 um of the pin, with no logic between.
+
+5. Hash
+=======
+
+Words are spread over the 16 banks by the XOR hash of the Interface
+Specification, section 6.1. It is a matrix of the H3 class (Design and
+Implementation of Signatures in Transactional Memory Systems, section "Types of
+hash functions"). The hash must have the properties in the table below, and
+``python3 model/rast_model.py check-hash`` checks them by exhaustive search.
+
+=============================================================== ==============
+Property                                                        Result
+=============================================================== ==============
+Word to bank and address is a bijection                         to be measured
+Any 16 consecutive words of a row lie in 16 banks               to be measured
+Any 16 consecutive words of a column lie in 16 banks            to be measured
+The two words of a Wu step lie in different banks               to be measured
+Any two adjacent words lie in different banks                   to be measured
+At most two of 16 words ``(xw + i, y + i)`` or
+``(xw + i, y - i)`` share a bank                                to be measured
+The 4 words of a frame cycle lie in 4 partitions                to be measured
+Most words in one bank, unaligned and pixel diagonals           to be measured
+=============================================================== ==============
+
+The row property leaves no place for ``xw[5:4]`` in the hash, and the column
+property none for ``y[7:4]``, because 16 consecutive words can straddle either
+boundary. No invertible matrix on ``y[3:0]`` then puts every 16-word diagonal
+in 16 banks, so the diagonal property allows two words a bank. Columns 1, 3, 6
+and 12 meet all the properties above. The last row is reported for throughput
+and has no limit.
+
+6. Bank Pipeline
+================
+
+Each bank accepts one op a cycle, an update or a frame op. The table below
+gives its stages, counted from the edge on which an op is issued.
+
+======= ==================================================
+Edge    Stage
+======= ==================================================
+e       issue register, address and ``rd_en`` to port A
+e + 1   SRAM read edge
+e + 2   ``rd_data`` registered
+e + 3   merge result in the write register
+e + 4   SRAM write edge through port B
+======= ==================================================
+
+The read at ``e + 1`` misses the writes of the three ops issued before it, and
+the write of the op issued at ``e - 3`` lands on that same edge. The merge
+stage therefore takes the newest matching word from the write register and
+two history registers, and the read data when none matches. Address compares
+are made one stage early. The select, the four saturating adders (each lane
+adds ``w x cfg_gain``) and the write register form a one-cycle loop. It is
+placed at the pin edge of its SRAM, so updates to one word can follow each
+other on consecutive cycles.
+
+A frame op uses the same forwarding. The selected word goes to the
+``frm_data`` register as read, and the partition's shared scaler computes the
+word that is written back. The partition captures ``cfg_persist`` and
+``cfg_enable`` on the edge that registers ``frm_start`` and holds them for the
+4,096 cycles of the frame. Both reach the partition through the same number of
+register stages as the frame start, so the captured values are those of the
+registers on the strobe's edge (Interface Specification, sections 6.2 and 8).
+
+After reset each bank writes 0 to all 1,024 addresses through port B, all
+banks in parallel, and then the partition raises ``part_clear_done``.
+
+7. Sort and Credits
+===================
+
+Each of the four partition ports has a queue of ``QUEUE_DEPTH`` entries. In
+each cycle a bank grants at most one queued update addressed to it, and each
+grant frees an entry and sends one ``upd_credit`` pulse back. The sort stops
+granting on the edge that registers ``frm_start``. The first frame op is issued
+one edge later, so an update granted on that edge reaches the frame op through
+forwarding. Updates still queued wait until the frame ends.
+
+A credit is spent in the crossbar output register and passes the spine
+register and the partition input flops. The ``upd_credit`` pulse of its entry
+then passes the spine register and the crossbar credit register before the
+counter is incremented. The credit loop is therefore about six cycles.
+
+A port with ``D`` credits carries at most ``D / 6`` updates a cycle. A depth of
+4 would cap it at 0.67, while 8 gives 1.33 and leaves two entries for bank
+waits. ``QUEUE_DEPTH`` is set to at least the loop plus the bank wait measured
+by the model's throughput run.
+
+8. Throughput and Latency
+=========================
+
+8.1 Throughput
+--------------
+
+A lane retires at most one step a cycle, and the lanes together must reach
+75% of that on the testbench's random-trace workload (``lane_step_pct``). No
+frame may fall inside the measurement window, because a frame stops updates.
+The plan estimates about 1.05 word updates a step after merging on random
+full-screen segments, about 8.4 updates a cycle for 8 lanes, or 0.52 of the
+capacity of each bank. The model's throughput run replaces these estimates
+with measured figures before the RTL, and ``random_trace`` measures
+``lane_step_pct`` on the RTL.
+
+8.2 Frame latency
+-----------------
+
+Frame latency is counted from the edge that samples ``disp_strobe`` high to
+the edge that launches the first ``disp_valid``. Its budget is given in the
+table below. It uses 7 of the 9 cycles allowed, so 2 cycles are spare.
+
+==== ===================================================================
+Edge Event
+==== ===================================================================
+0    ``disp_strobe`` sampled in the east input flop
+1    frame start registered in the spine, equal delay to all partitions
+2    ``frm_start`` registered in the partitions, grants stop
+3    first frame op in the bank issue register
+4    SRAM read edge
+5    read data registered
+6    partition ``frm_data`` register
+7    ``disp_data`` register, ``disp_valid`` high
+==== ===================================================================
+
+The top knows the frame cycle of each returning word from a counter of its
+own, and places each partition's word at the slot given in the Interface
+Specification, section 10. The return from the farthest partition to the east
+region, about 3.5 mm, is one register hop. If the first placed timing shows
+that it cannot be, a spine register is added on the return and one cycle of
+margin remains.
+
+9. Clocks and Resets
+====================
+
+9.1 Clocks
+----------
+
+The two clocks are asynchronous to each other. They are listed in the table
+below.
+
+============ =========== ============ ==========================================
+Clock        Func period Shift period Contents
+============ =========== ============ ==========================================
+``clk``      10.0 ns     40.0 ns      everything except the control side
+``ctrl_clk`` 40.0 ns     40.0 ns      control handshake, read-data register
+============ =========== ============ ==========================================
+
+Setup uncertainty is 0.3 ns and hold uncertainty 0.05 ns in both modes, with
+5% OCV derates early and late. The only crossings are the handshake levels,
+the buses they qualify, and the resets. The SDC bounds each crossing with a
+``set_max_delay`` of at most 10 ns and removes its hold check.
+
+The partition's flops sit behind its root clock gate, so their clock latency
+is longer than that of the top's flops. The top's tree is balanced to the
+latency in the partition's timing view, to avoid hold buffers on each
+boundary bit.
+
+9.2 Resets
+----------
+
+Both resets are active low, asserted asynchronously and released through a
+``rast_reset_sync`` in their own domain. ``rst_n`` passes ``u_core_reset_sync``
+and resets the top's ``clk`` domain and the partitions, which receive it
+already synchronized. ``ctrl_rst_n`` passes the synchronizer inside ``u_ctrl``
+and resets the control side. In ``dft_test_mode`` each synchronizer passes its
+reset port straight through. After reset the partitions clear the raster
+(section 6), and ``core_ready`` rises when all four report
+``part_clear_done``.
+
+9.3 Control handshake
+---------------------
+
+The control port uses a four-phase handshake. The ``ctrl_clk`` side holds a
+request level, which reaches ``clk`` through a ``rast_sync``. The ``clk`` side
+performs the access in one cycle and raises an acknowledge level, which
+returns through another ``rast_sync``. The address, write-data and read-data
+holding registers have no reset, so a reset never moves a bus that the other
+domain may be sampling.
+
+Each handshake synchronizer is reset only by its own domain's reset. A clear
+from the other domain is unsafe either way. An asynchronous clear can land in
+the setup window of the register write enable, and a synchronized one can
+arrive too late. The four-phase protocol returns each side to idle instead.
+The control side takes a new request only when its request level and the
+synchronized acknowledge are both low and the core is ready. What each reset
+does to a transfer in progress is given in the Interface Specification,
+section 7.3.
+
+10. Modes and Port Budgets
+==========================
+
+The design has two timing modes. In ``func`` both ``dft_scan_en`` and
+``dft_test_mode`` are 0, ``clk`` runs at 100 MHz and ``ctrl_clk`` at 25 MHz. In
+``shift`` both test inputs are 1 and both clocks run at 25 MHz from their
+ports. The test inputs are set by case analysis in each mode.
+
+The port budgets are given in the table below. The time left inside is the
+period less the outside delay and the 0.3 ns setup uncertainty. Each top port
+is driven by ``sg13g2_buf_4`` and loaded with 20 fF.
+
+================== ====== ====== ============= ============
+Ports              Edge   Mode   Outside delay Left inside
+================== ====== ====== ============= ============
+``smp_``           west   func   4.0 ns        5.7 ns
+``disp_``          east   func   5.0 ns        4.7 ns
+``ctrl_``          south  func   16.0 ns       23.7 ns
+all top ports      any    shift  16.0 ns       23.7 ns
+partition ports    north  func   5.0 ns        4.7 ns
+partition ports    north  shift  20.0 ns       19.7 ns
+================== ====== ====== ============= ============
+
+All partition inputs go straight into flops and all outputs come straight
+from flops, so each boundary path is split half and half between the
+partition and the top. The only logic behind an input is the OR of
+``upd_valid`` and ``frm_start`` into the root gate's enable (section 11), which
+stays within the same half. The longest top half is the frame return of
+section 8.2, about 3.5 mm in 4.7 ns.
+
+11. Power
+=========
+
+11.1 Clock gating
+-----------------
+
+Clock gates are coarse, one for each unit, as listed in the table below. Each
+is a ``rast_clock_gate`` whose ``test_enable`` is ``dft_scan_en``.
+
+========================== =====================================================
+Gate                       Open while
+========================== =====================================================
+partition root, at its pin ``part_busy``, or ``upd_valid`` or ``frm_start`` at
+                           the ports
+bank, one each             an op or the clear is in its pipeline
+lane, one each             the lane holds a segment or an update not yet sent
+FIFO and setup             a sample or a segment is held
+crossbar                   an update is held or a credit is outstanding
+frame control              a strobe arrives or a frame runs
+register counters          an event or a control access arrives
+========================== =====================================================
+
+The root gate opens from the ports, so the input flops see their clock in the
+cycle the data arrives. Only synchronizers, the flops that compute gate
+enables, and the ``ctrl_clk`` handshake are left ungated. At least 92% of all
+flops must sit behind a gate, counted on the synthesized netlist. When the
+design is idle all gates are closed and all SRAMs have ``MEN``, ``REN`` and
+``WEN`` low, so the SRAMs draw only leakage, about 11 uW for all 17 at
+typical.
+
+11.2 Workloads
+--------------
+
+Power is measured on the routed netlist with extracted parasitics, at the
+typical corner, from the activity of the testbench runs in the table below.
+Full load is the reference for the other two, and the figures of all three
+are to be measured.
+
+================ ===================================== ===============================
+Run              Definition                            Target
+================ ===================================== ===============================
+``full_load``    one sample pair a cycle on a dense    reference
+                 full-screen trace, one frame in
+                 20,000 cycles
+``partial_load`` one sample pair in 8 cycles, one      total power at most 45% of full
+                 frame in 20,000 cycles                load
+``idle``         no samples and no frames, clocks      standard cells at most 15%,
+                 running                               SRAMs at most 5% of their
+                                                       full-load power
+================ ===================================== ===============================
+
+11.3 IR drop
+------------
+
+Static IR drop must stay within 2% of the supply at 1.25 times full-load
+power. Static drop scales with current, so at the full load that sign-off
+simulates the limit is 2% / 1.25 = 1.6%, or 19.2 mV of the 1.2 V typical
+supply. The drops of the two levels add, so the budget is split as 1.2%
+(14.4 mV) for the top and 0.4% (4.8 mV) for the partition below its TopMetal1
+pins. The top takes the larger share because its current runs the longer way,
+from the taps on the north and south edges to the spine.
+
+12. Test
+========
+
+The design has full scan with ``sg13g2_sdfrbp`` flops, inserted by the flow.
+Each chain stays within one clock domain. The chains and their ports are
+given in the table below. Bits ``4p + 3`` to ``4p`` belong to the partition
+with ``part_id`` ``p``, and chain lengths follow from scan insertion.
+
+=================== =================== ============ ==============
+``dft_scan_*`` bits Chains              Clock        Length
+=================== =================== ============ ==============
+15:0                each partition, 4   ``clk``      to be measured
+18:16               top, 3              ``clk``      to be measured
+19                  top, 1              ``ctrl_clk`` to be measured
+=================== =================== ============ ==============
+
+The ``SCE`` pin of each clock gate is ``dft_scan_en``, so all gates are open in
+shift.
+``dft_test_mode`` bypasses both reset synchronizers, so scan controls the
+resets. Shift runs at 25 MHz with the port budgets of section 10.
+
+13. Floorplan
+=============
+
+13.1 Partition
+--------------
+
+Utilization is standard-cell and macro area over core area. The partition
+core is sized from the SRAMs and the estimated standard-cell area at 52%:
+
+* SRAMs: 4 x 264,167 um2 = 1.057 mm2.
+* Standard cells: about 0.30 mm2, or about 20 um2 for each of 15,000 cells.
+* Core: (1.057 + 0.30) / 0.52 = 2.61 mm2, about 2.6 mm2.
+* At 1.5:1: sqrt(2.6 x 1.5) = 1.975 mm wide and 1,975 / 1.5 = 1,317 um high,
+  taken as 1,975 x 1,315 um.
+
+The core is set again from the first synthesis. The outline adds 5 um on each
+side, about 1,985 x 1,325 um. The partition is drawn with its spine edge on
+the north side. The north pair of SRAMs is placed R0 against the north core
+edge, at y = 1,315 - 385.37 = 929.6 um, with pins facing south. The south pair
+is placed MX against the south core edge, with pins facing north. Each pair
+sits against the west and east core edges.
+
+The two rows are 1,315 - 2 x 385.37 = 544 um apart, which leaves a central
+channel of about 500 um inside the 20 um halos. The channel holds each bank's
+pipeline along the pins of its SRAM, with the sort and the frame logic in
+the middle. The north pair is 1,975 - 2 x 685.49 = 604 um apart, and inside
+its halos that gap forms a stem of about 500 um from the channel to the pins.
+The pins are on Metal2 and Metal4, centered on the north edge, about 170
+signals along about 500 um.
+
+The partition routes signals on Metal1 to Metal5. Its grid has Metal1 rails,
+Metal5 straps over the SRAMs crossing their Metal4 supply pins, and TopMetal1
+straps over the whole partition. The TopMetal1 straps are the partition's
+supply pins and take at least 6% of the layer for each net.
+
+The width and pitch of those TopMetal1 straps are set by the top's IR budget,
+not the partition's own. TopMetal2 runs east to west, so the current from the
+north and south taps reaches the spine on TopMetal1. Across 2 x 1,985 of the
+5,760 um die width, about 70%, that TopMetal1 is the partitions' straps.
+
+13.2 Top
+--------
+
+The die is a 2:1 rectangle, long axis west to east. Its height is set by the
+partitions and the spine, and its width by the 2:1 ratio:
+
+* Height: 2 x 1,325 + 200 = 2,850 um, so the width is at least 5,700 um.
+* Partitions: 2 x 1,985 + 40 = 4,010 um, with a plain channel of 40 um.
+* The remaining 1,750 um gives about 1,250 um west and 500 um east.
+* Die: 1,250 + 4,010 + 500 = 5,760 um wide and 5,760 / 2 = 2,880 um high,
+  which leaves 15 um at the north and south edges.
+
+The plan view is drawn below, with x and y in um::
+
+      2880 +-------+-----------------+-----------------+------+
+           |       | u_part_nw (MX)  | u_part_ne (MX)  |      |
+           | FIFO  | pins on south   | pins on south   |      |
+      1540 |       +-----------------+-----------------+      |
+           | setup | spine: update and return buses,   | east |
+           | lanes | spine register near the middle    | disp |
+      1340 |       +-----------------+-----------------+      |
+           | xbar  | u_part_sw (R0)  | u_part_se (R0)  |      |
+           | ctrl  | pins on north   | pins on north   |      |
+         0 +-------+-----------------+-----------------+------+
+           0     1250              3255              5260   5760
+
+The lower left corners of ``u_part_sw`` and ``u_part_se`` are at (1,250, 15)
+and (3,275, 15) um, placed R0. ``u_part_nw`` and ``u_part_ne`` are at (1,250,
+1,540) and (3,275, 1,540) um, mirrored about the X axis (MX), so the pins of
+all four partitions face the spine.
+
+The west region holds the FIFO SRAM with its pins toward the west end of the
+spine, setup, the lanes and the crossbar. It is larger than its logic needs,
+because the outline follows from the partitions. The east region holds frame
+control and the ``disp_`` registers. ``smp_``, ``clk`` and ``rst_n`` are on the
+west edge, ``disp_`` on the east edge, and ``ctrl_`` and ``dft_`` on the south
+edge of the west region.
+
+The spine holds the spine register and its buffers, so it is not a plain
+channel. At its west end about 580 signals cross it (the update, configuration,
+credit, status and scan wires of all four partitions), against about 950
+east-west tracks on Metal3 and Metal5 at the 0.42 um pitch. The spine register
+sits near the middle of the partition span, at about x = 3,255 um. The hop
+from the crossbar to it is about 2.0 to 2.3 mm, and from it to the farthest
+partition pin about 1.1 mm, so no hop exceeds about 2.5 mm.
+
+The top routes signals on Metal1 to TopMetal1, only outside the partitions,
+and keeps TopMetal2 for power. TopMetal2 straps cross the whole die, join the
+partition TopMetal1 straps they cross, and are widened near the taps. TopMetal1
+straps cover the west and east regions, the spine and the plain channel. The
+ten taps are spread evenly along the north and south edges at a pitch of
+5,760 / 5 = 1,152 um, centred at x = 576, 1,728, 2,880, 4,032 and 5,184 um. The
+north edge carries VDD, VSS, VDD, VSS, VDD and the south edge VSS, VDD, VSS,
+VDD, VSS, from west to east.
+
+The top's IR run must model the partitions' TopMetal1 as wire. Where the
+sign-off command cannot, the project's own IR script does, and the difference
+between the two is recorded.
