@@ -1,0 +1,260 @@
+// -----------------------------------------------------------------------------
+// rast_part_sort.sv
+// Update input queues and per-bank grants
+// -----------------------------------------------------------------------------
+
+module rast_part_sort #(
+  parameter int QUEUE_DEPTH = 8
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // update ports
+  input  logic [3:0]  upd_valid,
+  input  logic [7:0]  upd_bank,
+  input  logic [39:0] upd_addr,
+  input  logic [63:0] upd_weight,
+  output logic [3:0]  upd_credit,
+
+  // grants to the banks
+  input  logic        hold_grants,
+  output logic [3:0]  bank_request,
+  output logic [3:0]  grant_valid,
+  output logic [39:0] grant_addr,
+  output logic [63:0] grant_weight,
+  output logic        busy
+);
+
+  // ---------------------------------------------------------------------------
+  // Declarations
+  // ---------------------------------------------------------------------------
+
+  // One order bit for every pair of slots i < j, set when slot i is older
+  localparam int PAIRS = QUEUE_DEPTH * (QUEUE_DEPTH - 1) / 2;
+
+  function automatic int pair_index(int first, int second);
+    return first * QUEUE_DEPTH - first * (first + 1) / 2 + second - first - 1;
+  endfunction
+
+  logic [3:0]             input_valid;
+  logic [1:0]             input_bank   [4];
+  logic [9:0]             input_addr   [4];
+  logic [15:0]            input_weight [4];
+
+  logic [QUEUE_DEPTH-1:0] slot_valid   [4];
+  logic [1:0]             slot_bank    [4][QUEUE_DEPTH];
+  logic [9:0]             slot_addr    [4][QUEUE_DEPTH];
+  logic [15:0]            slot_weight  [4][QUEUE_DEPTH];
+  logic [PAIRS-1:0]       slot_order   [4];
+
+  logic [QUEUE_DEPTH-1:0] oldest       [4][4];
+  logic [3:0]             request      [4];
+  logic [9:0]             head_addr    [4][4];
+  logic [15:0]            head_weight  [4][4];
+
+  logic [3:0]             priority_first;
+  logic [3:0]             wavefront    [4][4];
+  logic [3:0]             grant        [4];
+  logic [3:0]             port_granted;
+
+  logic [QUEUE_DEPTH-1:0] remove       [4];
+  logic [QUEUE_DEPTH-1:0] insert       [4];
+
+  // ---------------------------------------------------------------------------
+  // Input registers
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_valid <= '0;
+    end else begin
+      input_valid <= upd_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 4; port++) begin
+      input_bank[port]   <= upd_bank[2*port +: 2];
+      input_addr[port]   <= upd_addr[10*port +: 10];
+      input_weight[port] <= upd_weight[16*port +: 16];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Oldest entry of every bank in every queue
+  // ---------------------------------------------------------------------------
+
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        logic [QUEUE_DEPTH-1:0] hit;
+        for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+          hit[slot] = slot_valid[port][slot] & (slot_bank[port][slot] == bank[1:0]);
+        end
+
+        for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+          oldest[port][bank][slot] = hit[slot];
+          for (int other = 0; other < QUEUE_DEPTH; other++) begin
+            if (other < slot) begin
+              oldest[port][bank][slot] = oldest[port][bank][slot] & ~(hit[other] & slot_order[port][pair_index(other, slot)]);
+            end else if (other > slot) begin
+              oldest[port][bank][slot] = oldest[port][bank][slot] & ~(hit[other] & ~slot_order[port][pair_index(slot, other)]);
+            end
+          end
+        end
+
+        head_addr[port][bank]   = '0;
+        head_weight[port][bank] = '0;
+        for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+          head_addr[port][bank]   = head_addr[port][bank] | ({10{oldest[port][bank][slot]}} & slot_addr[port][slot]);
+          head_weight[port][bank] = head_weight[port][bank] | ({16{oldest[port][bank][slot]}} & slot_weight[port][slot]);
+        end
+        request[port][bank] = (|hit) & ~hold_grants;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Port and bank allocation
+  // ---------------------------------------------------------------------------
+
+  // Wavefront allocation. Diagonal d holds the pairs (port p, bank p + d),
+  // which never share a port or a bank, so each diagonal is granted in one
+  // step against the ports and banks still free. All four diagonal orders
+  // are built and the rotating priority picks one, to keep the pointer out of
+  // the request path.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      priority_first <= 4'b0001;
+    end else begin
+      priority_first <= {priority_first[2:0], priority_first[3]};
+    end
+  end
+
+  always_comb begin
+    for (int first = 0; first < 4; first++) begin
+      logic [3:0] port_free;
+      logic [3:0] bank_free;
+      port_free = 4'hf;
+      bank_free = 4'hf;
+      for (int step = 0; step < 4; step++) begin
+        logic [3:0] taken;
+        for (int port = 0; port < 4; port++) begin
+          logic [1:0] bank;
+          bank = 2'(port + first + step);
+          taken[port] = request[port][bank] & port_free[port] & bank_free[bank];
+          wavefront[first][port][bank] = taken[port];
+        end
+        for (int port = 0; port < 4; port++) begin
+          logic [1:0] bank;
+          bank = 2'(port + first + step);
+          port_free[port] = port_free[port] & ~taken[port];
+          bank_free[bank] = bank_free[bank] & ~taken[port];
+        end
+      end
+    end
+
+    for (int port = 0; port < 4; port++) begin
+      grant[port] = '0;
+      for (int first = 0; first < 4; first++) begin
+        grant[port] = grant[port] | ({4{priority_first[first]}} & wavefront[first][port]);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Grants to the banks
+  // ---------------------------------------------------------------------------
+
+  // Any request opens the bank clock gate, ahead of the allocation
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_request[bank] = request[0][bank] | request[1][bank] | request[2][bank] | request[3][bank];
+    end
+  end
+
+  always_comb begin
+    grant_valid  = '0;
+    grant_addr   = '0;
+    grant_weight = '0;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int port = 0; port < 4; port++) begin
+        grant_valid[bank]           = grant_valid[bank] | grant[port][bank];
+        grant_addr[10*bank +: 10]   = grant_addr[10*bank +: 10] | ({10{grant[port][bank]}} & head_addr[port][bank]);
+        grant_weight[16*bank +: 16] = grant_weight[16*bank +: 16] | ({16{grant[port][bank]}} & head_weight[port][bank]);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Queue update
+  // ---------------------------------------------------------------------------
+
+  // Slots keep their place. The input register takes the lowest slot that was
+  // free before this edge, which the credits guarantee, so the grant path
+  // never reaches the slot data.
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      logic taken;
+      remove[port] = '0;
+      for (int bank = 0; bank < 4; bank++) begin
+        remove[port] = remove[port] | ({QUEUE_DEPTH{grant[port][bank]}} & oldest[port][bank]);
+      end
+      port_granted[port] = |grant[port];
+
+      taken = ~input_valid[port];
+      for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+        insert[port][slot] = ~taken & ~slot_valid[port][slot];
+        taken = taken | ~slot_valid[port][slot];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int port = 0; port < 4; port++) begin
+        slot_valid[port] <= '0;
+      end
+      upd_credit <= '0;
+    end else begin
+      for (int port = 0; port < 4; port++) begin
+        slot_valid[port] <= (slot_valid[port] & ~remove[port]) | insert[port];
+      end
+      upd_credit <= port_granted;
+    end
+  end
+
+  // A new entry is younger than every other slot
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 4; port++) begin
+      for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+        if (insert[port][slot]) begin
+          slot_bank[port][slot]   <= input_bank[port];
+          slot_addr[port][slot]   <= input_addr[port];
+          slot_weight[port][slot] <= input_weight[port];
+        end
+      end
+      for (int first = 0; first < QUEUE_DEPTH; first++) begin
+        for (int second = first + 1; second < QUEUE_DEPTH; second++) begin
+          if (insert[port][first]) begin
+            slot_order[port][pair_index(first, second)] <= 1'b0;
+          end else if (insert[port][second]) begin
+            slot_order[port][pair_index(first, second)] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Activity
+  // ---------------------------------------------------------------------------
+
+  always_comb begin
+    busy = |input_valid;
+    for (int port = 0; port < 4; port++) begin
+      busy = busy | (|slot_valid[port]);
+    end
+  end
+
+endmodule
