@@ -273,9 +273,9 @@ Index Name              Access Reset        Fields
 ===== ================= ====== ============ ==============================================
 
 ``STATUS.FRAME`` is 1 from the strobe that starts a frame to the cycle of
-``disp_last``. ``STATUS.BUSY`` is 1 while any sample, segment or update is
-held anywhere in the core, and is read 0 only when all accepted samples have
-been drawn into the raster. A lane that steps in a cycle counts one step, so
+``disp_last``. ``STATUS.BUSY`` is 1 while a frame runs or any sample, segment
+or update is held anywhere in the core, and is read 0 only when all accepted
+samples have been drawn into the raster and no frame runs. A lane that steps in a cycle counts one step, so
 ``STEPS`` divided by the lane count and the cycles of a window gives the lane
 step rate.
 
@@ -348,7 +348,6 @@ straight into flip-flops and its outputs come straight from flip-flops.
 Port                  Dir   Width      Description
 ===================== ===== ========== =================================================
 ``clk``, ``rst_n``    in    1          clock, reset already synchronized by the top
-``part_id``           in    2          partition index, tied at the top
 ``upd_valid``         in    4          one update on each of 4 ports
 ``upd_bank``          in    4 x 2      bank in the partition
 ``upd_addr``          in    4 x 10     word address in the bank
@@ -364,7 +363,6 @@ Port                  Dir   Width      Description
 ``part_busy``         out   1          any update queued or in flight, clear or frame
 ``part_clear_done``   out   1          clear finished since reset
 ``dft_scan_en``       in    1          scan shift enable
-``dft_test_mode``     in    1          test mode
 ``dft_scan_in``       in    4          scan chain inputs
 ``dft_scan_out``      out   4          scan chain outputs
 ===================== ===== ========== =================================================
@@ -383,9 +381,12 @@ from edge ``E`` on until the frame ends, the first frame operation is issued
 at edge ``E + 1``, and ``frm_valid`` is launched high at edge ``E + 4`` for
 4,096 cycles. In frame cycle ``f`` the partition reads the word of row
 ``y = f >> 4`` and word group ``g = f & 15`` that lies in it: with
-``h = H(y & 15)``, that word has ``xw = 4 * g + (part_id ^ (h & 3))``, bank
-``(g & 3) ^ (h >> 2)`` and address ``(g >> 2) * 256 + y``. ``frm_data`` carries
-it as read. The top places it at slot ``part_id ^ (h & 3)`` of ``disp_data``.
+``h = H(y & 15)``, that word has ``xw = 4 * g + (i ^ (h & 3))`` for the
+partition with index ``i``, bank ``(g & 3) ^ (h >> 2)`` and address
+``(g >> 2) * 256 + y``. Bank and address do not depend on the index, so the
+partition has no index input. ``frm_data`` carries the word as read, and the
+top places it at slot ``i ^ (h & 3)`` of ``disp_data``. The index of
+``u_part_sw``, ``u_part_se``, ``u_part_nw`` and ``u_part_ne`` is 0, 1, 2 and 3.
 ``frm_start`` is never sent during a frame or the clear.
 
 Clear. After ``rst_n`` the partition writes 0 to every address of its 4 banks

@@ -8,7 +8,6 @@ module rast_part #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic [1:0]  part_id,
 
   // updates
   input  logic [3:0]  upd_valid,
@@ -33,7 +32,6 @@ module rast_part #(
 
   // scan
   input  logic        dft_scan_en,
-  input  logic        dft_test_mode,
   input  logic [3:0]  dft_scan_in,
   output logic [3:0]  dft_scan_out
 );
@@ -173,9 +171,7 @@ module rast_part #(
   // Scan
   // ---------------------------------------------------------------------------
 
-  // Chains are stitched by the flow, which replaces this tie. The partition
-  // has no reset synchronizer and no use for part_id, so neither
-  // dft_test_mode nor part_id has a load here.
+  // Chains are stitched by the flow, which replaces this tie
   assign dft_scan_out = '0;
 
 endmodule
