@@ -269,7 +269,7 @@ Index Name              Access Reset        Fields
 7     ``UPDATES``       RO     0            word updates sent to the raster
 8     ``FRAMES``        RO     0            frames started
 9     ``STROBE_DROPS``  RO     0            strobes that started no frame
-10    ``ID``            RO     0x5241LL01   ``LL`` is the lane count (8)
+10    ``ID``            RO     0x5241LL01   ``LL`` is the lane count (6)
 ===== ================= ====== ============ ==============================================
 
 ``STATUS.FRAME`` is 1 from the strobe that starts a frame to the cycle of

@@ -29,10 +29,13 @@ Partition ``rast_part`` ``u_part_sw``, ``u_part_se``,    15,000 each
 Top       ``rast_top``  one                              15,000 own
 ========= ============= ================================ =============
 
-The top has two parameters. ``LANES`` (planned 8, accepted 6 to 10) is set
-after the first synthesis from the top's cell count and the lane step rate
-of the model. ``QUEUE_DEPTH`` (planned 8) is the depth of each partition input
-queue and is set by the model's throughput run (section 7).
+The top has one parameter, ``LANES`` (planned 8, accepted 6 to 10). It is set
+to 6, because the first synthesis gave the top 20,011 cells of its own with 8
+lanes and 16,529 with 6, and 6 is the count nearest the 15,000 planned. The
+model's throughput run gives 95.0% of a step per lane per cycle with 6 lanes,
+well above the 75% required. ``QUEUE_DEPTH`` is the depth of each partition
+input queue. It is 8, set by the same run (section 8), and the top repeats it
+for its credit counters because the hardened partition takes no override.
 
 2. Units
 ========
@@ -196,11 +199,25 @@ by the model's throughput run.
 A lane retires at most one step a cycle, and the lanes together must reach
 75% of that on the testbench's random-trace workload (``lane_step_pct``). No
 frame may fall inside the measurement window, because a frame stops updates.
-The plan estimates about 1.05 word updates a step after merging on random
-full-screen segments, about 8.4 updates a cycle for 8 lanes, or 0.52 of the
-capacity of each bank. The model's throughput run replaces these estimates
-with measured figures before the RTL, and ``random_trace`` measures
-``lane_step_pct`` on the RTL.
+The model's throughput run (``python3 model/rast_model.py throughput``,
+20,000 cycles of a random full-screen trace after 2,000 of warm-up, seed 1)
+gives about 1.01 word updates a step after merging. Its figures for a credit
+loop of 6 cycles are given in the table below. Queues of 4 entries lose up to
+a fifth of the step rate because the credit loop starves them, and 8 entries
+recover all but a few tenths of a percent of what 12 give.
+
+===== =========== ============== ============= ===============
+Lanes Queue depth Lane steps (%) Bank load (%) Peak queue fill
+===== =========== ============== ============= ===============
+6     4           92.3           35.2          4
+6     8           95.0           36.2          5
+8     4           83.0           42.0          4
+8     8           92.6           46.7          6
+10    8           87.4           55.2          7
+10    12          89.0           56.2          11
+===== =========== ============== ============= ===============
+
+``random_trace`` measures ``lane_step_pct`` on the RTL.
 
 8.2 Frame latency
 -----------------

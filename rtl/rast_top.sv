@@ -4,7 +4,7 @@
 // -----------------------------------------------------------------------------
 
 module rast_top #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   // west edge
   input  logic          clk,
