@@ -376,9 +376,9 @@ sends, and gets one back for each ``upd_credit`` pulse. An update adds
 ``w * cfg_gain`` to each lane with weight ``w``, saturating at 255. Updates to one
 bank are applied one per cycle, in any order.
 
-Frames. If ``frm_start`` is sampled high at edge ``E``, no update is granted
-from edge ``E`` on until the frame ends, the first frame operation is issued
-at edge ``E + 1``, and ``frm_valid`` is launched high at edge ``E + 4`` for
+Frames. If ``frm_start`` is sampled high at edge ``E``, an update may still
+issue to a bank on edge ``E`` but none after it until the frame ends, the first
+frame operation is issued at edge ``E + 1``, and ``frm_valid`` is launched high at edge ``E + 4`` for
 4,096 cycles. In frame cycle ``f`` the partition reads the word of row
 ``y = f >> 4`` and word group ``g = f & 15`` that lies in it: with
 ``h = H(y & 15)``, that word has ``xw = 4 * g + (i ^ (h & 3))`` for the

@@ -159,13 +159,20 @@ adds ``w x cfg_gain``) and the write register form a one-cycle loop. It is
 placed at the pin edge of its SRAM, so updates to one word can follow each
 other on consecutive cycles.
 
-A frame op uses the same forwarding. The selected word goes to the
-``frm_data`` register as read, and the partition's shared scaler computes the
-word that is written back. The partition captures ``cfg_persist`` and
-``cfg_enable`` on the edge that registers ``frm_start`` and holds them for the
-4,096 cycles of the frame. Both reach the partition through the same number of
-register stages as the frame start, so the captured values are those of the
-registers on the strobe's edge (Interface Specification, sections 6.2 and 8).
+A frame op reads through the same forwarding. The selected word goes to the
+``frm_data`` register as read, and the partition's shared scaler works from
+that register into a write-back register of its own, so a frame op writes at
+``e + 5``, one edge after an update would. Frame ops touch every word once, so
+no frame op needs another's result. No update may need it either, so grants
+resume only 4 cycles after the last frame op, which is the least that the
+partition's own test and the bank model both accept. A frame op with
+``CONTROL.DECAY`` at 0 neither writes nor forwards. The partition captures
+``cfg_persist`` and ``cfg_enable`` on the edge that registers ``frm_start`` and
+holds them for the 4,096 cycles of the frame (Interface Specification,
+sections 6.2 and 8).
+
+A read on the edge that writes the same word returns undefined data in the
+SRAM, which is why the oldest history register is needed at all.
 
 After reset each bank writes 0 to all 1,024 addresses through port B, all
 banks in parallel, and then the partition raises ``part_clear_done``.
@@ -174,8 +181,10 @@ banks in parallel, and then the partition raises ``part_clear_done``.
 ===================
 
 Each of the four partition ports has a queue of ``QUEUE_DEPTH`` entries. In
-each cycle a bank grants at most one queued update addressed to it, and each
-grant frees an entry and sends one ``upd_credit`` pulse back. The sort stops
+each cycle a bank grants at most one queued update addressed to it and a port
+gives at most one, chosen by a 4 x 4 wavefront allocator with rotating
+priority. A credit is returned when its entry leaves the queue, as one
+``upd_credit`` pulse. The sort stops
 granting on the edge that registers ``frm_start``. The first frame op is issued
 one edge later, so an update granted on that edge reaches the frame op through
 forwarding. Updates still queued wait until the frame ends.
