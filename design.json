@@ -23,24 +23,76 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "ctrl_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "ctrl_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ctrl_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ctrl_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rast_tb",
-    "files": ["tb/rast_tb.sv"],
+    "files": [
+      "tb/rast_tb_model.sv",
+      "tb/rast_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=full_load"]
+    "plusargs": [
+      "+test=full_load",
+      "+test=partial_load",
+      "+test=idle",
+      "+test=random_trace",
+      "+test=frame_latency",
+      "+test=hazards",
+      "+test=core_reset",
+      "+test=ctrl_reset",
+      "+test=registers",
+      "+test=backpressure",
+      "+test=golden"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/rast_model.py",
-  "macros": ["RM_IHPSG13_2P_1024x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_1024x32_c2_bm_bist",
+    "rast_part"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/rast_top/config.mk", "sdc": ["constraints/rast_top.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Design and Implementation of Signatures in Transactional Memory Systems"]}
+  "flow": {
+    "config": "flow/rast_top/config.mk",
+    "sdc": [
+      "constraints/rast_top_func.sdc",
+      "constraints/rast_top_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Design and Implementation of Signatures in Transactional Memory Systems"
+    ]
+  }
 }
