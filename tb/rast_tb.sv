@@ -1179,6 +1179,15 @@ module rast_tb;
     watchdog_cycles = 40000;
     power_up();
 
+    // an end step whose lower pixel lies on row -1, which must not wrap to 255
+    break_trace();
+    add_sample(10.4375, 0.0);
+    add_sample(26.4375, 8.0);
+    send_list(1);
+    drain(2000);
+    expect_pixel(10, 0, 8);
+    expect_pixel(10, 255, 0);
+
     // edges of the raster, clipped on the far side
     break_trace();
     add_sample(0.0, 0.0);
