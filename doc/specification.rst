@@ -77,11 +77,20 @@ fall in one word. It offers at most two word updates a cycle, one from each of
 its two slots, and computes their partition, bank and address by the hash of
 section 5.
 
+Each slot is a queue of two words, and the lane stalls on its registered
+full flag. The crossbar takes each source into a two-word buffer of its own
+and drives ``src_ready`` from a flip-flop that says whether the buffer has
+room next edge. Every path between a lane and the crossbar therefore starts
+and ends at a flip-flop, because the lanes sit in the west region and the
+crossbar can be placed up to a few millimetres away. Without the buffers the
+ready path ran from a lane through arbitration and back into about 100 lane
+register enables, and missed 10 ns by 6.45 ns after the top's first placement.
+
 Source ``s = 2 * lane + slot`` always goes to port ``s % 4`` of its target
 partition. Each destination (partition, port) takes at most one update a
-cycle, chosen round-robin among the sources that offer one, and only while it
-holds a credit. An update passes the crossbar output register and the spine
-register before it reaches the partition's input flops.
+cycle, chosen round-robin among the buffer heads that offer one, and only
+while it holds a credit. An update passes the crossbar output register and
+the spine register before it reaches the partition's input flops.
 
 The frame path runs the other way. The strobe is sampled in the east region,
 the frame start is registered in the spine and reaches all four partitions on

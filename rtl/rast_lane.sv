@@ -116,10 +116,11 @@ module rast_lane (
   logic [29:0]  low_update;
   logic [29:0]  high_update;
 
-  logic [1:0]   slot_valid;
+  logic [1:0]   slot_held;
+  logic [1:0]   slot_full;
   logic [1:0]   slot_free;
   logic [1:0]   slot_load;
-  logic [29:0]  slot_update [2];
+  logic [29:0]  slot_in [2];
   logic         prefer_high;
   logic         single_high;
   logic         stepped_reg;
@@ -128,7 +129,7 @@ module rast_lane (
   // Clock gate
   // ---------------------------------------------------------------------------
 
-  assign busy = active | next_valid | step_valid | (|slot_valid);
+  assign busy = active | next_valid | step_valid | (|slot_held);
 
   rast_clock_gate u_gate (
     .clk         (clk),
@@ -230,7 +231,7 @@ module rast_lane (
   assign step_fire       = active & (~step_valid | step_advance);
 
   // Which words of the step carry weight is found a stage early, to keep the
-  // slot decision short behind the crossbar ready.
+  // slot decision short ahead of the stepper enables.
   assign row_low_edge  = (current_minor[24:16] == 9'h1ff);
   assign row_high_edge = (current_minor[24:16] == 9'h0ff);
   assign low_live      = ~row_low_edge & (current_minor[15:12] != 4'd15);
@@ -369,11 +370,23 @@ module rast_lane (
   // Update slots
   // ---------------------------------------------------------------------------
 
-  // A lone update alternates between the slots while both are free, so the
-  // two crossbar ports of the lane share the load.
-  assign slot_free    = ~slot_valid | src_ready;
+  // Each slot queues two words, and the step stage sees only the registered
+  // fill. src_ready arrives over a long wire from the crossbar and drives
+  // nothing beyond the queue.
+  assign slot_free    = ~slot_full;
   assign step_advance = (emit_low & emit_high) ? (&slot_free) : ((emit_low | emit_high) ? (|slot_free) : 1'b1);
-  assign single_high  = (&slot_free) ? prefer_high : slot_free[1];
+
+  // A lone update goes to the emptier slot, and alternates between the
+  // slots while both are empty, so the two crossbar ports share the load.
+  always_comb begin
+    if (~&slot_free) begin
+      single_high = slot_free[1];
+    end else if (slot_held[0] ^ slot_held[1]) begin
+      single_high = slot_held[0];
+    end else begin
+      single_high = prefer_high;
+    end
+  end
 
   always_comb begin
     slot_load = 2'b00;
@@ -388,14 +401,6 @@ module rast_lane (
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_valid <= '0;
-    end else begin
-      slot_valid <= slot_load | (slot_valid & ~src_ready);
-    end
-  end
-
-  always_ff @(posedge lane_clk or negedge rst_n) begin
-    if (!rst_n) begin
       prefer_high <= 1'b0;
     end else if (slot_load == 2'b01) begin
       prefer_high <= 1'b1;
@@ -404,32 +409,74 @@ module rast_lane (
     end
   end
 
-  always_ff @(posedge lane_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      slot_update[0] <= '0;
-    end else if (slot_load[0]) begin
-      slot_update[0] <= emit_low ? low_update : high_update;
-    end
-  end
-
-  always_ff @(posedge lane_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      slot_update[1] <= '0;
-    end else if (slot_load[1]) begin
-      slot_update[1] <= emit_high ? high_update : low_update;
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Outputs
-  // ---------------------------------------------------------------------------
+  assign slot_in[0] = emit_low ? low_update : high_update;
+  assign slot_in[1] = emit_high ? high_update : low_update;
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
-    assign src_valid[slot]             = slot_valid[slot];
-    assign src_part[2*slot +: 2]       = slot_update[slot][29:28];
-    assign src_bank[2*slot +: 2]       = slot_update[slot][27:26];
-    assign src_addr[10*slot +: 10]     = slot_update[slot][25:16];
-    assign src_weight[16*slot +: 16]   = slot_update[slot][15:0];
+    logic         held;
+    logic         full;
+    logic         sent;
+    logic         head_load;
+    logic         head_clk;
+    logic         tail_clk;
+    logic [29:0]  head;
+    logic [29:0]  tail;
+
+    // fill
+    assign sent = held & src_ready[slot];
+
+    always_ff @(posedge lane_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        held <= 1'b0;
+        full <= 1'b0;
+      end else begin
+        held <= full | slot_load[slot] | (held & ~src_ready[slot]);
+        full <= (full | (slot_load[slot] & held)) & ~sent;
+      end
+    end
+
+    assign slot_held[slot] = held;
+    assign slot_full[slot] = full;
+
+    // words
+    assign head_load = (slot_load[slot] | full) & (~held | src_ready[slot]);
+
+    rast_clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (head_load),
+      .test_enable (dft_scan_en),
+      .gated_clk   (head_clk)
+    );
+
+    rast_clock_gate u_tail_gate (
+      .clk         (clk),
+      .enable      (slot_load[slot]),
+      .test_enable (dft_scan_en),
+      .gated_clk   (tail_clk)
+    );
+
+    always_ff @(posedge head_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        head <= '0;
+      end else begin
+        head <= full ? tail : slot_in[slot];
+      end
+    end
+
+    always_ff @(posedge tail_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tail <= '0;
+      end else begin
+        tail <= slot_in[slot];
+      end
+    end
+
+    // crossbar source
+    assign src_valid[slot]           = held;
+    assign src_part[2*slot +: 2]     = head[29:28];
+    assign src_bank[2*slot +: 2]     = head[27:26];
+    assign src_addr[10*slot +: 10]   = head[25:16];
+    assign src_weight[16*slot +: 16] = head[15:0];
   end
 
 endmodule

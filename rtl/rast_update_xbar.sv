@@ -57,20 +57,92 @@ module rast_update_xbar #(
   );
 
   // ---------------------------------------------------------------------------
-  // Sources padded to whole groups of four
+  // Ingress buffers, two words a source
   // ---------------------------------------------------------------------------
 
-  logic [SLOTS-1:0]     slot_valid;
-  logic [2*SLOTS-1:0]   slot_part;
-  logic [2*SLOTS-1:0]   slot_bank;
-  logic [10*SLOTS-1:0]  slot_addr;
-  logic [16*SLOTS-1:0]  slot_weight;
+  // Every source lands in a two-word buffer before the arbitration, because
+  // the lanes are placed far from it. src_ready is a flop that promises room
+  // for one more word on the next edge, and the arbitration reads only the
+  // buffer heads.
+  logic [SLOTS-1:0]     head_valid;
+  logic [2*SLOTS-1:0]   head_part;
+  logic [2*SLOTS-1:0]   head_bank;
+  logic [10*SLOTS-1:0]  head_addr;
+  logic [16*SLOTS-1:0]  head_weight;
+  logic [NSRC-1:0]      taken;
 
-  assign slot_valid  = SLOTS'(src_valid);
-  assign slot_part   = (2 * SLOTS)'(src_part);
-  assign slot_bank   = (2 * SLOTS)'(src_bank);
-  assign slot_addr   = (10 * SLOTS)'(src_addr);
-  assign slot_weight = (16 * SLOTS)'(src_weight);
+  for (genvar source = 0; source < NSRC; source++) begin : g_source
+    logic         held;
+    logic         space;
+    logic         push;
+    logic         head_clk;
+    logic         tail_clk;
+    logic [29:0]  incoming;
+    logic [29:0]  head;
+    logic [29:0]  tail;
+
+    // fill, space is low only with both words held
+    assign push = src_valid[source] & space;
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        held  <= 1'b0;
+        space <= 1'b1;
+      end else begin
+        held  <= ~space | push | (held & ~taken[source]);
+        space <= taken[source] | (space & ~(push & held));
+      end
+    end
+
+    // words
+    assign incoming = {src_part[2*source +: 2], src_bank[2*source +: 2], src_addr[10*source +: 10], src_weight[16*source +: 16]};
+
+    rast_clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (taken[source] | (push & ~held) | ~rst_n),
+      .test_enable (dft_scan_en),
+      .gated_clk   (head_clk)
+    );
+
+    rast_clock_gate u_tail_gate (
+      .clk         (clk),
+      .enable      ((push & held) | ~rst_n),
+      .test_enable (dft_scan_en),
+      .gated_clk   (tail_clk)
+    );
+
+    always_ff @(posedge head_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        head <= '0;
+      end else begin
+        head <= space ? incoming : tail;
+      end
+    end
+
+    always_ff @(posedge tail_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tail <= '0;
+      end else begin
+        tail <= incoming;
+      end
+    end
+
+    assign src_ready[source]             = space;
+    assign head_valid[source]            = held;
+    assign head_part[2*source +: 2]      = head[29:28];
+    assign head_bank[2*source +: 2]      = head[27:26];
+    assign head_addr[10*source +: 10]    = head[25:16];
+    assign head_weight[16*source +: 16]  = head[15:0];
+  end
+
+  // sources padded to whole groups of four
+  for (genvar source = NSRC; source < SLOTS; source++) begin : g_pad
+    assign head_valid[source]            = 1'b0;
+    assign head_part[2*source +: 2]      = '0;
+    assign head_bank[2*source +: 2]      = '0;
+    assign head_addr[10*source +: 10]    = '0;
+    assign head_weight[16*source +: 16]  = '0;
+  end
 
   // ---------------------------------------------------------------------------
   // Destinations
@@ -113,7 +185,7 @@ module rast_update_xbar #(
     for (genvar k = 0; k < CANDIDATES; k++) begin : g_request
       localparam int SOURCE = 4 * k + PORT;
 
-      assign request[k] = slot_valid[SOURCE] & (slot_part[2*SOURCE +: 2] == 2'(PART));
+      assign request[k] = head_valid[SOURCE] & (head_part[2*SOURCE +: 2] == 2'(PART));
     end
 
     // round robin, first request at or above the mask, else the first one
@@ -175,9 +247,9 @@ module rast_update_xbar #(
       weight_next = '0;
       for (int k = 0; k < CANDIDATES; k++) begin
         if (pick[k]) begin
-          bank_next   = bank_next | slot_bank[2*(4*k+PORT) +: 2];
-          addr_next   = addr_next | slot_addr[10*(4*k+PORT) +: 10];
-          weight_next = weight_next | slot_weight[16*(4*k+PORT) +: 16];
+          bank_next   = bank_next | head_bank[2*(4*k+PORT) +: 2];
+          addr_next   = addr_next | head_addr[10*(4*k+PORT) +: 10];
+          weight_next = weight_next | head_weight[16*(4*k+PORT) +: 16];
         end
       end
     end
@@ -217,17 +289,17 @@ module rast_update_xbar #(
   end
 
   // ---------------------------------------------------------------------------
-  // Ready to the lanes
+  // Grants back to the buffers
   // ---------------------------------------------------------------------------
 
-  for (genvar source = 0; source < NSRC; source++) begin : g_ready
+  for (genvar source = 0; source < NSRC; source++) begin : g_taken
     localparam int PORT      = source % 4;
     localparam int CANDIDATE = source / 4;
 
-    assign src_ready[source] = grant[PORT][CANDIDATE]
-                             | grant[4 + PORT][CANDIDATE]
-                             | grant[8 + PORT][CANDIDATE]
-                             | grant[12 + PORT][CANDIDATE];
+    assign taken[source] = grant[PORT][CANDIDATE]
+                         | grant[4 + PORT][CANDIDATE]
+                         | grant[8 + PORT][CANDIDATE]
+                         | grant[12 + PORT][CANDIDATE];
   end
 
   // ---------------------------------------------------------------------------
@@ -241,6 +313,6 @@ module rast_update_xbar #(
     end
   end
 
-  assign busy = (|upd_valid) | (|credit_outstanding);
+  assign busy = (|head_valid) | (|upd_valid) | (|credit_outstanding);
 
 endmodule
