@@ -1,0 +1,139 @@
+# -----------------------------------------------------------------------------
+# Makefile
+# Lairg-RAST flows, checks and hand-off views
+# -----------------------------------------------------------------------------
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -ec
+.DEFAULT_GOAL := all
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_ROOT
+export TMPDIR = /tmp
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
+
+# A stage runs again when the content of its inputs changes. Its stamp is
+# named after a hash of those inputs and of the stage before, so dates
+# never count. Running a stage removes its own and every later stamp.
+stage_hash = $(shell { echo $(1); $(if $(2),cd $(PROJECT_ROOT) && sha256sum $(2);) } | sha256sum | cut -c1-16)
+
+# ===== Partition rast_part ====================================================
+
+PART_CONFIG   = $(PROJECT_ROOT)/flow/rast_part/config.mk
+PART_WORK     = $(PROJECT_ROOT)/build/rast_part
+PART_RESULTS  = $(PART_WORK)/results/ihp-sg13g2/rast_part/base
+PART_STAMPS   = $(PART_WORK)/stamps
+PART_ORFS     = $(ORFS) DESIGN_CONFIG=$(PART_CONFIG)
+PART_RTL     := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+                    $(PROJECT_ROOT)/designs/rast_part.json)
+
+COMMON_FLOW   = flow/common/orfs.mk flow/common/make_tracks.tcl flow/common/fastroute.tcl
+
+PART_SYNTH_HASH     := $(call stage_hash,synth,$(PART_RTL) designs/rast_part.json \
+                          flow/rast_part/config.mk $(COMMON_FLOW) constraints/rast_part_func.sdc)
+PART_FLOORPLAN_HASH := $(call stage_hash,$(PART_SYNTH_HASH),flow/rast_part/floorplan.tcl \
+                          flow/rast_part/read_data.tcl flow/rast_part/pdn.tcl flow/common/sram_grid.tcl)
+PART_GPLACE_HASH    := $(call stage_hash,$(PART_FLOORPLAN_HASH),flow/rast_part/scan_stitch.tcl \
+                          flow/common/scan.tcl flow/common/global_connect.tcl)
+PART_PLACE_HASH     := $(call stage_hash,$(PART_GPLACE_HASH),)
+
+PART_SYNTH_STAMP     = $(PART_STAMPS)/1-synth-$(PART_SYNTH_HASH)
+PART_FLOORPLAN_STAMP = $(PART_STAMPS)/2-floorplan-$(PART_FLOORPLAN_HASH)
+PART_GPLACE_STAMP    = $(PART_STAMPS)/3-gplace-$(PART_GPLACE_HASH)
+PART_PLACE_STAMP     = $(PART_STAMPS)/4-place-$(PART_PLACE_HASH)
+
+PART_GPLACE_ODB      = $(PART_RESULTS)/3_3_place_gp.odb
+PART_PLACE_ODB       = $(PART_RESULTS)/3_place.odb
+
+.PHONY: all part-synth part-floorplan part-place part-early part-image
+
+all: part-place
+
+part-synth: $(PART_SYNTH_STAMP)
+part-floorplan: $(PART_FLOORPLAN_STAMP)
+part-place: $(PART_PLACE_STAMP)
+
+$(PART_SYNTH_STAMP):
+	rm -f $(PART_STAMPS)/[1-4]-*
+	$(PART_ORFS) clean_synth
+	$(PART_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	CELLS_ODB=$(PART_RESULTS)/1_synth.odb openroad -no_init -no_splash -exit flow/common/cell_count.tcl \
+	    2>&1 | tee $(PART_WORK)/synth_cells.txt
+	mkdir -p $(PART_STAMPS) && touch $@
+
+$(PART_FLOORPLAN_STAMP): | $(PART_SYNTH_STAMP)
+	rm -f $(PART_STAMPS)/[2-4]-*
+	$(PART_ORFS) do-floorplan
+	touch $@
+
+$(PART_GPLACE_STAMP): | $(PART_FLOORPLAN_STAMP)
+	rm -f $(PART_STAMPS)/[3-4]-*
+	$(PART_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(PART_PLACE_STAMP): | $(PART_GPLACE_STAMP)
+	rm -f $(PART_STAMPS)/4-*
+	$(PART_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+# Constraints and taps of the placed partition against its limits
+part-early: $(PART_PLACE_STAMP)
+	signoff run signoff/rast_part.toml --early $(PART_PLACE_ODB) --out $(PART_WORK)/early
+
+# Layout picture of the placed partition
+part-image: $(PART_PLACE_STAMP) part-settings
+	mkdir -p runs
+	LAYOUT_ODB=$(PART_PLACE_ODB) LAYOUT_SETTINGS=$(PART_SETTINGS) LAYOUT_WORK=$(CHECK_WORK) \
+	LAYOUT_PNG=$(PROJECT_ROOT)/runs/rast_part_place.png \
+	    openroad -no_init -no_splash -exit flow/common/layout_image.tcl
+
+# ===== Flow settings ==========================================================
+
+# The settings that the checks and pictures read, as ORFS evaluates them
+FLOW_SETTINGS = DESIGN_NAME PLATFORM_DIR CORNERS SLOW_LIB_FILES FAST_LIB_FILES TECH_LEF SC_LEF \
+                ADDITIONAL_LEFS MIN_ROUTING_LAYER MAX_ROUTING_LAYER DFT_SCAN_CHAINS DFT_SCAN_PORTS SRAM_MASTER
+TOP_CONFIG    = $(PROJECT_ROOT)/flow/rast_top/config.mk
+CHECK_WORK    = $(PART_WORK)/check
+PART_SETTINGS = $(CHECK_WORK)/part_settings.txt
+TOP_SETTINGS  = $(CHECK_WORK)/top_settings.txt
+
+.PHONY: part-settings top-settings
+part-settings:
+	mkdir -p $(CHECK_WORK)
+	$(PART_ORFS) $(addprefix print-,$(FLOW_SETTINGS)) > $(PART_SETTINGS)
+
+top-settings:
+	mkdir -p $(CHECK_WORK)
+	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) $(addprefix print-,$(FLOW_SETTINGS)) > $(TOP_SETTINGS)
+
+# ===== Continuous integration =================================================
+
+# The partition through global placement, then its database is held in each
+# mode to the CI rules. ci_check.tcl names every failure that it finds.
+.PHONY: ci-flow
+ci-flow: $(PART_GPLACE_STAMP) part-settings
+	for mode in func shift; do \
+	    CI_ODB=$(PART_GPLACE_ODB) CI_SDC=constraints/rast_part_$$mode.sdc CI_MODE=$$mode \
+	    CI_SETTINGS=$(PART_SETTINGS) \
+	        openroad -no_init -no_splash -exit flow/common/ci_check.tcl > $(CHECK_WORK)/ci_$$mode.log 2>&1 \
+	        || tail -n 5 $(CHECK_WORK)/ci_$$mode.log; \
+	done
+	grep -h "^CI " $(CHECK_WORK)/ci_func.log $(CHECK_WORK)/ci_shift.log
+	grep -q "^CI PASS func" $(CHECK_WORK)/ci_func.log
+	grep -q "^CI PASS shift" $(CHECK_WORK)/ci_shift.log
+
+# ===== Floorplan and scan targets =============================================
+
+.PHONY: check-floorplan
+check-floorplan: $(PART_PLACE_STAMP) part-settings top-settings
+	FLOORPLAN_ODB=$(PART_PLACE_ODB) PART_SETTINGS=$(PART_SETTINGS) TOP_SETTINGS=$(TOP_SETTINGS) \
+	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(CHECK_WORK)/floorplan.log 2>&1 \
+	    || tail -n 5 $(CHECK_WORK)/floorplan.log
+	grep "^FLOORPLAN" $(CHECK_WORK)/floorplan.log
+	grep -q "^FLOORPLAN PASS" $(CHECK_WORK)/floorplan.log
+
+# ===== Other levels and models ================================================
+
+-include flow/rast_top/top.mk
+-include model/model.mk

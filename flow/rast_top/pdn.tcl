@@ -1,0 +1,103 @@
+# -----------------------------------------------------------------------------
+# pdn.tcl
+# Top power grid from the edge taps to the partitions
+# -----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+
+# ===== Supply nets ============================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ===== Core grid ==============================================================
+
+# TopMetal1 runs south to north in the west and east regions, the spine and
+# the channels. pdngen cuts it around the partitions, whose own TopMetal1
+# straps carry the current there. TopMetal2 runs west to east over the whole
+# die and joins them all.
+define_pdn_grid -name top -voltage_domains CORE
+
+add_pdn_stripe  -grid top -layer Metal1    -width 0.44 -followpins
+add_pdn_stripe  -grid top -layer TopMetal1 -width 10.0 -spacing 15.0 -pitch 50.0 -offset 20.0
+add_pdn_connect -grid top -layers {Metal1 TopMetal1}
+add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
+
+# ===== TopMetal2 ==============================================================
+
+# Offsets are strap centres from the core's south edge. Along each edge a
+# 30 um strap of each net runs under the taps, so the tap current spreads
+# along the edge before it turns into the TopMetal1 straps. Between the
+# edge pairs, 10 um straps of each net every 40 um.
+set core_height [ord::dbu_to_microns [[$block getCoreArea] dy]]
+
+set edge_width   30.0
+set edge_spacing 4.0
+set edge_inset   30.0
+set strap_width  10.0
+set strap_pitch  40.0
+set strap_first  [expr {$edge_inset + $edge_width / 2 + $edge_spacing + $edge_width + $strap_width / 2 + 10.0}]
+set strap_room   [expr {$core_height - 2 * $strap_first}]
+set strap_count  [expr {int(floor(($strap_room - 25.0) / $strap_pitch)) + 1}]
+
+add_pdn_stripe -grid top -layer TopMetal2 -width $edge_width -spacing $edge_spacing \
+    -pitch [expr {2 * ($edge_width + $edge_spacing)}] -offset $edge_inset \
+    -number_of_straps 1 -starts_with GROUND
+add_pdn_stripe -grid top -layer TopMetal2 -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] \
+    -pitch $strap_pitch -offset $strap_first -number_of_straps $strap_count -starts_with GROUND
+add_pdn_stripe -grid top -layer TopMetal2 -width $edge_width -spacing $edge_spacing \
+    -pitch [expr {2 * ($edge_width + $edge_spacing)}] \
+    -offset [expr {$core_height - $edge_inset - $edge_width - $edge_spacing}] \
+    -number_of_straps 1 -starts_with POWER
+
+# ===== Taps ===================================================================
+
+# Five taps on each edge, evenly spaced: VDD VSS VDD VSS VDD along the north
+# edge and VSS VDD VSS VDD VSS along the south edge. Each is a 20 um square
+# pin on its edge strap, short enough to keep clear of the other net's strap.
+set die_width  [ord::dbu_to_microns [[$block getDieArea] dx]]
+set core_ly    [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+set core_uy    [ord::dbu_to_microns [[$block getCoreArea] yMax]]
+set tap_layer  [[ord::get_db_tech] findLayer TopMetal2]
+set tap_size   20.0
+
+set south_vss_y [expr {$core_ly + $edge_inset}]
+set south_vdd_y [expr {$south_vss_y + $edge_width + $edge_spacing}]
+set north_vss_y [expr {$core_uy - $edge_inset}]
+set north_vdd_y [expr {$north_vss_y - $edge_width - $edge_spacing}]
+
+set taps [list \
+    north VDD $north_vdd_y  north VSS $north_vss_y  north VDD $north_vdd_y \
+    north VSS $north_vss_y  north VDD $north_vdd_y \
+    south VSS $south_vss_y  south VDD $south_vdd_y  south VSS $south_vss_y \
+    south VDD $south_vdd_y  south VSS $south_vss_y]
+
+set index 0
+foreach {edge net_name y} $taps {
+    set x     [expr {($index % 5 + 0.5) * $die_width / 5}]
+    set net   [$block findNet $net_name]
+    set term  [odb::dbBTerm_create $net "${net_name}_${edge}_[expr {$index % 5}]"]
+    $term setIoType INOUT
+    $term setSigType [$net getSigType]
+    set pin   [odb::dbBPin_create $term]
+    odb::dbBox_create $pin $tap_layer \
+        [ord::microns_to_dbu [expr {$x - $tap_size / 2}]] [ord::microns_to_dbu [expr {$y - $tap_size / 2}]] \
+        [ord::microns_to_dbu [expr {$x + $tap_size / 2}]] [ord::microns_to_dbu [expr {$y + $tap_size / 2}]]
+    $pin setPlacementStatus FIRM
+    puts [format "Tap %s %s at (%.2f, %.2f)" $net_name $edge $x $y]
+    incr index
+}
+
+# ===== Partitions =============================================================
+
+# The partitions' supply pins are their TopMetal1 straps. The top only joins
+# them from TopMetal2 where they cross.
+define_pdn_grid -name partitions -macro -cells rast_part -grid_over_boundary
+add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
+
+# ===== FIFO SRAM ==============================================================
+
+source $::env(PROJECT_ROOT)/flow/common/sram_grid.tcl

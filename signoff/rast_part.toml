@@ -1,0 +1,65 @@
+# -----------------------------------------------------------------------------
+# rast_part.toml
+# Sign-off configuration of the partition rast_part
+# -----------------------------------------------------------------------------
+
+include = "signoff/rast_part.limits.toml"
+design  = "designs/rast_part.json"
+
+[files]
+synth = "build/rast_part/results/ihp-sg13g2/rast_part/base/1_2_yosys.v"
+odb   = "build/rast_part/results/ihp-sg13g2/rast_part/base/6_final.odb"
+gds   = "build/rast_part/results/ihp-sg13g2/rast_part/base/6_final.gds"
+
+# ===== Modes ==================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/rast_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rast_part_shift.sdc"]
+
+# ===== Port budgets ===========================================================
+
+[timing]
+max_fanout = 8
+
+# Every input lands in a flop and every output leaves one, so the partition
+# and the top each take half of the 10 ns boundary path.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+against   = "mean"
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+against   = "mean"
+
+# ===== Scan ===================================================================
+
+[[inserted]]
+hold   = { dft_scan_en = 0 }
+ports  = ["dft_scan_in*", "dft_scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched after the first placement"
+
+# ===== Crossings ==============================================================
+
+# The partition has no crossing. It runs on clk alone, and rst_n arrives
+# synchronized by the top and is timed by its input delay like every input.
+
+# ===== Macros =================================================================
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"

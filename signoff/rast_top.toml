@@ -1,0 +1,112 @@
+# -----------------------------------------------------------------------------
+# rast_top.toml
+# Sign-off configuration of the rasterizer top
+# -----------------------------------------------------------------------------
+
+include = "signoff/rast_top.limits.toml"
+design  = "design.json"
+
+# The partition's views, from its own build
+[vars]
+part_views = "build/rast_part/results/ihp-sg13g2/rast_part/base"
+
+[files]
+synth = "build/rast_top/results/ihp-sg13g2/rast_top/base/1_2_yosys.v"
+odb   = "build/rast_top/results/ihp-sg13g2/rast_top/base/6_final.odb"
+gds   = "build/rast_top/results/ihp-sg13g2/rast_top/base/6_final.gds"
+
+# ===== Modes ==================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/rast_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rast_top_shift.sdc"]
+
+# ===== Ports without a functional budget ======================================
+
+# The core clock, its reset and the scan ports take the specification's
+# driver and load in every mode. Scan data keeps the sample interface's
+# budget in functional mode, where it carries no function.
+[[timing.port]]
+name    = "clk"
+modes   = ["func"]
+driver  = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name    = "rst_n"
+modes   = ["func"]
+driver  = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name      = "dft_*"
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+# ===== Macros =================================================================
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "rast_part"
+lef  = "$part_views/rast_part.lef"
+gds  = "$part_views/6_final.gds"
+lib  = { slow = "$part_views/rast_part_slow.lib", typical = "$part_views/rast_part_typ.lib", fast = "$part_views/rast_part_fast.lib" }
+
+# ===== Crossings ==============================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ctrl.request_level"]
+reason = "control request level of the four-phase handshake, into u_regs.u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.ack_level", "u_regs.core_ready"]
+reason = "acknowledge level and core-ready level, into u_ctrl.u_ack_sync and u_ctrl.u_ready_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ctrl.hold_write", "u_ctrl.hold_addr", "u_ctrl.hold_wdata"]
+reason = "held from the request edge until the acknowledge returns, and read in clk only after u_regs.u_request_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.read_data"]
+reason = "loaded before ack_level rises and captured into ctrl_rdata only after u_ctrl.u_ack_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ctrl_rst_n"]
+modes  = ["func"]
+reason = "asynchronous resets, released through u_core_reset_sync and u_ctrl.u_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ctrl_rst_n"]
+modes  = ["shift"]
+reason = "in test mode the reset synchronizers are bypassed and the tester drives each reset in step with its own clock"
+
+# ===== Scan ===================================================================
+
+[[inserted]]
+hold   = { dft_scan_en = 0 }
+ports  = ["dft_scan_in[16]", "dft_scan_in[17]", "dft_scan_in[18]", "dft_scan_in[19]", "dft_scan_out[16]", "dft_scan_out[17]", "dft_scan_out[18]", "dft_scan_out[19]"]
+stage  = "layout"
+reason = "the top's own chains, three on clk and one on ctrl_clk, are stitched after the first placement"
+
+# ===== Power ==================================================================
+
+# Five taps on each edge, on the TopMetal2 edge straps
+[power]
+workload    = "test=full_load"
+sources.VDD = [["TopMetal2", 576.10, 2823.92], ["TopMetal2", 2880.48, 2823.92], ["TopMetal2", 5184.86, 2823.92], ["TopMetal2", 1728.29, 75.34], ["TopMetal2", 4032.67, 75.34]]
+sources.VSS = [["TopMetal2", 1728.29, 2857.92], ["TopMetal2", 4032.67, 2857.92], ["TopMetal2", 576.10, 41.34], ["TopMetal2", 2880.48, 41.34], ["TopMetal2", 5184.86, 41.34]]
