@@ -80,10 +80,12 @@ the following:
 * A frame in progress is ended. ``disp_valid`` and ``disp_last`` fall with the
   reset, and the rest of the frame is never sent.
 * The raster is cleared to 0. The clear starts when the core leaves reset,
-  writes every word of all 16 banks in parallel, and takes 1,024 cycles. Then
-  ``smp_ready`` rises and strobes are accepted. A strobe during the clear is
-  ignored and counted in ``STROBE_DROPS``. A strobe while ``rst_n`` holds the
-  core in reset is not counted.
+  writes every word of all 16 banks in parallel, and takes 1,024 cycles.
+  ``smp_ready`` rises on the 1,025th rising edge of ``clk`` after the edge on
+  which the core leaves reset, and strobes are accepted from then on. A strobe
+  during the clear is ignored and counted in ``STROBE_DROPS``. A strobe while
+  ``rst_n`` holds the core in reset is not counted, and whether one sampled on
+  the edge on which the core leaves reset is counted is free.
 * The first sample after the clear starts a new trace (section 5.1).
 
 3.2 Control reset
@@ -275,7 +277,9 @@ Index Name              Access Reset        Fields
 ``STATUS.FRAME`` is 1 from the strobe that starts a frame to the cycle of
 ``disp_last``. ``STATUS.BUSY`` is 1 while a frame runs or any sample, segment
 or update is held anywhere in the core, and is read 0 only when all accepted
-samples have been drawn into the raster and no frame runs. A lane that steps in a cycle counts one step, so
+samples have been drawn into the raster and no frame runs. Every word update counted in ``UPDATES`` carries at least one pixel of
+nonzero weight inside the raster. A lane that steps in a cycle counts one
+step, so
 ``STEPS`` divided by the lane count and the cycles of a window gives the lane
 step rate.
 

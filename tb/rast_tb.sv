@@ -125,6 +125,7 @@ module rast_tb;
   bit     core_up_rose  = 1'b0;
   bit     release_known = 1'b0;
   bit     clear_late    = 1'b0;
+  int     clear_length  = -1;
   longint release_edge  = 0;
   int     core_resets   = 0;
 
@@ -279,6 +280,17 @@ module rast_tb;
   // Runs at every falling edge of clk. Outputs seen here were launched at the
   // last rising edge, and inputs driven here are sampled at the next one.
 
+  // The clear has one length, so smp_ready rises the same number of cycles
+  // after every release, whether the synchronizer or test mode ended the reset.
+  function automatic void check_clear_length(int length);
+    if (clear_length < 0) begin
+      clear_length = length;
+    end else if (length != clear_length) begin
+      fail($sformatf("smp_ready rose %0d cycles after the core left reset, %0d cycles after an earlier reset",
+                     length, clear_length));
+    end
+  endfunction
+
   function automatic string frame_kind();
     if (frame_exact) return "exact";
     return "bounded";
@@ -299,12 +311,15 @@ module rast_tb;
     end else if (!core_up) begin
       if (disp_valid || disp_last) fail("disp_valid or disp_last high during the raster clear");
       if (smp_ready) begin
-        if (!release_known || edge_count < release_edge + CLEAR_CYCLES - 1) begin
+        if (!release_known || edge_count < release_edge + CLEAR_CYCLES) begin
           fail($sformatf("smp_ready rose %0d cycles after the core left reset, before the clear of %0d cycles ended",
                          edge_count - release_edge, CLEAR_CYCLES));
         end
-        if (!clear_late) note($sformatf("clear ended, smp_ready high %0d cycles after the core left reset",
-                                        edge_count - release_edge));
+        if (!clear_late) begin
+          note($sformatf("clear ended, smp_ready high %0d cycles after the core left reset",
+                         edge_count - release_edge));
+          check_clear_length(int'(edge_count - release_edge));
+        end
         core_up      = 1'b1;
         core_up_rose = 1'b1;
       end else if (release_known && !clear_late && edge_count > release_edge + CLEAR_CYCLES + 64) begin
@@ -690,9 +705,10 @@ module rast_tb;
         if (exact_window) check_range("STEPS", value, last_end.steps, last_end.steps);
         else check_range("STEPS", value, last_begin.confirmed_steps, last_end.steps);
       end
+      // every update carries at least one kept pixel
       REG_UPDATES: begin
-        if (exact_window) check_range("UPDATES", value, last_end.words, 2 * last_end.steps);
-        else check_range("UPDATES", value, last_begin.confirmed_words, 2 * last_end.steps);
+        if (exact_window) check_range("UPDATES", value, last_end.words, last_end.hits);
+        else check_range("UPDATES", value, last_begin.confirmed_words, last_end.hits);
       end
       REG_FRAMES: check_range("FRAMES", value, last_begin.frames, last_end.frames);
       REG_STROBE_DROPS: check_range("STROBE_DROPS", value, last_begin.drops, last_end.drops);
@@ -816,6 +832,14 @@ module rast_tb;
   task automatic core_reset_release();
     rst_n         = 1'b1;
     release_edge  = edge_count + 2;
+    release_known = 1'b1;
+  endtask
+
+  // In test mode the core's reset follows rst_n, so the core leaves reset
+  // as rst_n rises, two edges ahead of the synchronizer.
+  task automatic core_reset_release_direct();
+    rst_n         = 1'b1;
+    release_edge  = edge_count;
     release_known = 1'b1;
   endtask
 
@@ -1202,6 +1226,16 @@ module rast_tb;
     expect_pixel(255, 17, 8);
     expect_pixel(0, 17, 8);
 
+    // Columns -1 and 0 on six lanes at once. Every step keeps one pixel,
+    // so no word update may go to the dropped column.
+    break_trace();
+    for (int i = 0; i < 13; i++) add_sample(0.25, (i % 2 == 0) ? 2.0 : 250.0);
+    send_list(1);
+    drain(4000);
+    check_counters();
+    expect_pixel(0, 100, 152);
+    expect_pixel(255, 100, 8);
+
     // one word hit every cycle: a stationary input draws one step a sample
     break_trace();
     for (int i = 0; i < 21; i++) add_sample(128.0, 128.0);
@@ -1290,7 +1324,7 @@ module rast_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // core_reset: rst_n alone in traffic, in a frame and in a transfer
+  // core_reset: rst_n alone in traffic, frames, transfers and test mode
   // ---------------------------------------------------------------------------
 
   // Round 0 resets inside a frame with a write pending, round 1 with no
@@ -1358,6 +1392,27 @@ module rast_tb;
       wait_frame_end();
       check_counters();
     end
+
+    // A reset pulse between two edges in test mode, while busy lanes stall
+    // the FIFO output. Nothing taken before it may be drawn after it, and
+    // the clear after the direct release is as long as after the others.
+    start_source(SOURCE_RANDOM, 1, 0);
+    cycles(600);
+    dft_test_mode = 1'b1;
+    @(posedge clk);
+    #(1.1);
+    core_reset_assert();
+    stop_source();
+    #(1.4);
+    core_reset_release_direct();
+    cycles(4);
+    dft_test_mode = 1'b0;
+    wait_core_up();
+    start_source(SOURCE_LOCAL, 3, 0);
+    cycles(300);
+    drain(8000);
+    take_frame(1'b1);
+    check_counters();
 
     // reset again in the middle of the clear, which starts it over
     #(1.9);
@@ -1525,12 +1580,12 @@ module rast_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // backpressure: a full sample FIFO, gaps, frames over stalled traffic
+  // backpressure: full FIFO and queues, gaps, frames over stalled traffic
   // ---------------------------------------------------------------------------
 
   task automatic run_backpressure();
     longint start;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 80000;
     power_up();
     local_x      = 1200;
     local_y      = 1500;
@@ -1566,6 +1621,39 @@ module rast_tb;
     check_counters();
     take_frame(1'b1);
     check_counters();
+
+    // Partition queues filled behind frames, one bank at a time. The pixels
+    // of a block of 8 x 2 pixels at row 16n and column 16k or 16k + 8 lie in
+    // bank k & 3 of two partitions only, so the frame holds queues that carry
+    // that bank in every slot. DECAY is 0, so frames leave the raster as it
+    // is and the last image is exact.
+    write_register(REG_CONTROL, 32'h3);
+    for (int round = 0; round < 8; round++) begin
+      int block_x;
+      int block_y;
+      block_x = 80 * (round % 4) + ((round < 4) ? 8 : 0);
+      block_y = 16 + 32 * round;
+
+      // the jump into the block is drawn ahead of the frame
+      add_sample(real'(block_x) + 4.0, real'(block_y) + 1.0);
+      send_list(1);
+      drain(4000);
+
+      local_x      = 16 * block_x + 8;
+      local_y      = 16 * block_y + 8;
+      local_width  = 112;
+      local_height = 16;
+      frame_require_exact = 1'b1;
+      strobe_request      = 1'b1;
+      @(engine_done);
+      start_source(SOURCE_LOCAL, 1, 0);
+      source_left = 48;
+      wait_frame_end();
+    end
+    drain(8000);
+    check_counters();
+    take_frame(1'b1);
+    write_register(REG_CONTROL, 32'h7);
     note($sformatf("sample FIFO full in %0d cycles", full_cycles));
   endtask
 
