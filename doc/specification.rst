@@ -193,10 +193,19 @@ Each of the four partition ports has a queue of ``QUEUE_DEPTH`` entries. In
 each cycle a bank grants at most one queued update addressed to it and a port
 gives at most one, chosen by a 4 x 4 wavefront allocator with rotating
 priority. A credit is returned when its entry leaves the queue, as one
-``upd_credit`` pulse. The sort stops
-granting on the edge that registers ``frm_start``. The first frame op is issued
-one edge later, so an update granted on that edge reaches the frame op through
-forwarding. Updates still queued wait until the frame ends.
+``upd_credit`` pulse.
+
+The grant and the slot it names are registered, and the entry is read out of
+its slot on the way to the bank's issue register in the next cycle. Both the
+allocation and the long wires to the corner banks then have a cycle each. The
+hold that stops grants for a frame is itself a flip-flop, loaded from the next
+state of its terms, because formed from the clear flag and the frame state in
+the same cycle it cost 5 ns before the allocator began. A grant registered on
+the edge that registers ``frm_start`` cannot issue at ``E + 1``, where the first
+frame op goes, so its entry is held in the sort (one register a bank) and
+issues when the hold ends. Updates still queued wait until the frame ends.
+Together these took the placed partition from WNS -2.10 ns to 0.00 ns
+(``part-place-2``).
 
 A credit is spent in the crossbar output register and passes the spine
 register and the partition input flops. The ``upd_credit`` pulse of its entry

@@ -9,7 +9,6 @@ module rast_bank (
   input  logic        dft_scan_en,
 
   // update granted by the sort
-  input  logic        bank_request,
   input  logic        grant_valid,
   input  logic [9:0]  grant_addr,
   input  logic [15:0] grant_weight,
@@ -82,8 +81,7 @@ module rast_bank (
 
   // History entries stay in the enable so that the forwarding window always
   // drains to empty before the clock stops.
-  // A request may lose the allocation, which only costs an idle edge.
-  assign gate_enable = bank_request | frame_valid | sweep_write | busy;
+  assign gate_enable = grant_valid | frame_valid | sweep_write | busy;
 
   rast_clock_gate u_gate (
     .clk         (clk),

@@ -44,7 +44,6 @@ module rast_part #(
   logic         root_enable;
   logic [3:0]   gain;
 
-  logic [3:0]   bank_request;
   logic [3:0]   grant_valid;
   logic [39:0]  grant_addr;
   logic [63:0]  grant_weight;
@@ -68,8 +67,10 @@ module rast_part #(
   // ---------------------------------------------------------------------------
 
   // The port terms open the gate on the edge that captures an arriving update
-  // or frame start, and part_busy keeps it open from the next cycle on.
-  assign root_enable = part_busy | (|upd_valid) | frm_start | ~part_clear_done;
+  // or frame start, and part_busy keeps it open from the next cycle on. The
+  // ports must reach the gate through this OR alone, because the gate sits
+  // ahead of the clock tree and gets less of the input budget than a flop.
+  assign root_enable = part_busy | ~part_clear_done | (|upd_valid) | frm_start;
 
   rast_clock_gate u_root_gate (
     .clk         (clk),
@@ -109,7 +110,6 @@ module rast_part #(
     .upd_weight   (upd_weight),
     .upd_credit   (upd_credit),
     .hold_grants  (hold_grants),
-    .bank_request (bank_request),
     .grant_valid  (grant_valid),
     .grant_addr   (grant_addr),
     .grant_weight (grant_weight),
@@ -150,7 +150,6 @@ module rast_part #(
       .clk          (part_clk),
       .rst_n        (rst_n),
       .dft_scan_en  (dft_scan_en),
-      .bank_request (bank_request[bank]),
       .grant_valid  (grant_valid[bank]),
       .grant_addr   (grant_addr[10*bank +: 10]),
       .grant_weight (grant_weight[16*bank +: 16]),

@@ -68,6 +68,7 @@ module rast_part_frame (
   logic [31:0] writeback_data;
 
   logic [9:0]  clear_addr;
+  logic        clear_last;
 
   // ---------------------------------------------------------------------------
   // Input registers
@@ -124,7 +125,15 @@ module rast_part_frame (
 
   // Updates stop from the start request until the last write-back has landed,
   // so an update issued after the frame never needs the scaled word forwarded.
-  assign hold_grants = start_request | running | (drain_count != 3'd0) | ~part_clear_done;
+  // The hold is registered from the next state of each term, to keep the
+  // start, frame and clear status out of the allocation path.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_grants <= 1'b1;
+    end else begin
+      hold_grants <= frm_start | frame_op | (drain_count > 3'd1) | ~(part_clear_done | clear_last);
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Frame read address
@@ -207,13 +216,15 @@ module rast_part_frame (
   // Raster clear
   // ---------------------------------------------------------------------------
 
+  assign clear_last = (clear_addr == 10'd1023);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_addr      <= '0;
       part_clear_done <= 1'b0;
     end else if (!part_clear_done) begin
       clear_addr <= clear_addr + 10'd1;
-      if (clear_addr == 10'd1023) begin
+      if (clear_last) begin
         part_clear_done <= 1'b1;
       end
     end

@@ -18,7 +18,6 @@ module rast_part_sort #(
 
   // grants to the banks
   input  logic        hold_grants,
-  output logic [3:0]  bank_request,
   output logic [3:0]  grant_valid,
   output logic [39:0] grant_addr,
   output logic [63:0] grant_weight,
@@ -37,28 +36,38 @@ module rast_part_sort #(
   endfunction
 
   logic [3:0]             input_valid;
-  logic [1:0]             input_bank   [4];
-  logic [9:0]             input_addr   [4];
-  logic [15:0]            input_weight [4];
+  logic [1:0]             input_bank      [4];
+  logic [9:0]             input_addr      [4];
+  logic [15:0]            input_weight    [4];
 
-  logic [QUEUE_DEPTH-1:0] slot_valid   [4];
-  logic [1:0]             slot_bank    [4][QUEUE_DEPTH];
-  logic [9:0]             slot_addr    [4][QUEUE_DEPTH];
-  logic [15:0]            slot_weight  [4][QUEUE_DEPTH];
-  logic [PAIRS-1:0]       slot_order   [4];
+  logic [QUEUE_DEPTH-1:0] slot_valid      [4];
+  logic [1:0]             slot_bank       [4][QUEUE_DEPTH];
+  logic [9:0]             slot_addr       [4][QUEUE_DEPTH];
+  logic [15:0]            slot_weight     [4][QUEUE_DEPTH];
+  logic [PAIRS-1:0]       slot_order      [4];
 
-  logic [QUEUE_DEPTH-1:0] oldest       [4][4];
-  logic [3:0]             request      [4];
-  logic [9:0]             head_addr    [4][4];
-  logic [15:0]            head_weight  [4][4];
+  logic [QUEUE_DEPTH-1:0] oldest          [4][4];
+  logic [3:0]             request         [4];
 
   logic [3:0]             priority_first;
-  logic [3:0]             wavefront    [4][4];
-  logic [3:0]             grant        [4];
+  logic [3:0]             wavefront       [4][4];
+  logic [3:0]             grant           [4];
   logic [3:0]             port_granted;
 
-  logic [QUEUE_DEPTH-1:0] remove       [4];
-  logic [QUEUE_DEPTH-1:0] insert       [4];
+  logic [QUEUE_DEPTH-1:0] remove          [4];
+  logic [QUEUE_DEPTH-1:0] insert          [4];
+
+  logic [3:0]             selected_bank   [4];
+  logic [QUEUE_DEPTH-1:0] selected_slot   [4];
+  logic [9:0]             selected_addr   [4];
+  logic [15:0]            selected_weight [4];
+  logic [3:0]             grant_pending;
+  logic [9:0]             entry_addr      [4];
+  logic [15:0]            entry_weight    [4];
+
+  logic [3:0]             grant_held;
+  logic [9:0]             held_addr       [4];
+  logic [15:0]            held_weight     [4];
 
   // ---------------------------------------------------------------------------
   // Input registers
@@ -103,12 +112,6 @@ module rast_part_sort #(
           end
         end
 
-        head_addr[port][bank]   = '0;
-        head_weight[port][bank] = '0;
-        for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
-          head_addr[port][bank]   = head_addr[port][bank] | ({10{oldest[port][bank][slot]}} & slot_addr[port][slot]);
-          head_weight[port][bank] = head_weight[port][bank] | ({16{oldest[port][bank][slot]}} & slot_weight[port][slot]);
-        end
         request[port][bank] = (|hit) & ~hold_grants;
       end
     end
@@ -163,26 +166,85 @@ module rast_part_sort #(
   end
 
   // ---------------------------------------------------------------------------
-  // Grants to the banks
+  // Grant registers
   // ---------------------------------------------------------------------------
 
-  // Any request opens the bank clock gate, ahead of the allocation
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      bank_request[bank] = request[0][bank] | request[1][bank] | request[2][bank] | request[3][bank];
+  // Only the grant and its slot are registered. The entry is read out of the
+  // slot in the next cycle, on the way to the bank, which is safe because the
+  // input takes only a slot that was free before the edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int port = 0; port < 4; port++) begin
+        selected_bank[port] <= '0;
+      end
+    end else if (!hold_grants) begin
+      for (int port = 0; port < 4; port++) begin
+        selected_bank[port] <= grant[port];
+      end
     end
   end
 
-  always_comb begin
-    grant_valid  = '0;
-    grant_addr   = '0;
-    grant_weight = '0;
-    for (int bank = 0; bank < 4; bank++) begin
+  always_ff @(posedge clk) begin
+    if (!hold_grants) begin
       for (int port = 0; port < 4; port++) begin
-        grant_valid[bank]           = grant_valid[bank] | grant[port][bank];
-        grant_addr[10*bank +: 10]   = grant_addr[10*bank +: 10] | ({10{grant[port][bank]}} & head_addr[port][bank]);
-        grant_weight[16*bank +: 16] = grant_weight[16*bank +: 16] | ({16{grant[port][bank]}} & head_weight[port][bank]);
+        selected_slot[port] <= remove[port];
       end
+    end
+  end
+
+  // Entry of each port's grant
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      selected_addr[port]   = '0;
+      selected_weight[port] = '0;
+      for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+        selected_addr[port]   = selected_addr[port] | ({10{selected_slot[port][slot]}} & slot_addr[port][slot]);
+        selected_weight[port] = selected_weight[port] | ({16{selected_slot[port][slot]}} & slot_weight[port][slot]);
+      end
+    end
+  end
+
+  // Entry of each bank's grant
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      grant_pending[bank] = 1'b0;
+      entry_addr[bank]    = '0;
+      entry_weight[bank]  = '0;
+      for (int port = 0; port < 4; port++) begin
+        grant_pending[bank] = grant_pending[bank] | selected_bank[port][bank];
+        entry_addr[bank]    = entry_addr[bank] | ({10{selected_bank[port][bank]}} & selected_addr[port]);
+        entry_weight[bank]  = entry_weight[bank] | ({16{selected_bank[port][bank]}} & selected_weight[port]);
+      end
+    end
+  end
+
+  // A grant registered on the edge that also registers frm_start must not
+  // issue during the frame. Its entry is copied out of the slot in the next
+  // cycle, before the slot can be refilled, and issues from here once the
+  // hold ends.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grant_held <= '0;
+    end else begin
+      grant_held <= grant_pending & {4{hold_grants}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      if (hold_grants && grant_pending[bank] && !grant_held[bank]) begin
+        held_addr[bank]   <= entry_addr[bank];
+        held_weight[bank] <= entry_weight[bank];
+      end
+    end
+  end
+
+  // Grants to the banks
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      grant_valid[bank]           = grant_pending[bank] & ~hold_grants;
+      grant_addr[10*bank +: 10]   = grant_held[bank] ? held_addr[bank] : entry_addr[bank];
+      grant_weight[16*bank +: 16] = grant_held[bank] ? held_weight[bank] : entry_weight[bank];
     end
   end
 
@@ -251,7 +313,7 @@ module rast_part_sort #(
   // ---------------------------------------------------------------------------
 
   always_comb begin
-    busy = |input_valid;
+    busy = (|input_valid) | (|grant_pending);
     for (int port = 0; port < 4; port++) begin
       busy = busy | (|slot_valid[port]);
     end
