@@ -23,9 +23,9 @@ view.load_layer_props(os.environ["LAYOUT_LYP"])
 view.max_hier()
 view.zoom_fit()
 
-# Cell outlines, pins, the SRAM straps (Metal5) and the supply straps
-# (TopMetal1) only; the Metal1 rails would cover the cells.
-shown = {(189, 4), (10, 2), (50, 2), (67, 0), (126, 0)}
+# Cell and macro outlines and pins only. Rails and straps would cover the
+# cells at this scale.
+shown = {(189, 4), (10, 2), (50, 2)}
 layer = view.begin_layers()
 while not layer.at_end():
     node = layer.current()

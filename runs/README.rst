@@ -1,0 +1,28 @@
+.. ----------------------------------------------------------------------------
+.. README.rst
+.. Table of implementation runs
+.. ----------------------------------------------------------------------------
+
+=================
+Lairg-RAST Runs
+=================
+
+Every run that decided something is listed in the table below, failed ones
+too, with a record of its own. Timing is at the slow corner (1.08 V, 125 C)
+with ideal clocks and placement parasitics, as the flow reports it after
+detailed placement, unless the record says otherwise. Hold, overflow and DRC
+are given only for runs that reached clock tree, global route and detailed
+route, so none of the runs so far has them.
+
+=========================== ========= ========== ========== ========== ====== ======== ===== ====================== ========
+Run                         Level     Stage      WNS (ns)   TNS (ns)   Hold   Overflow DRC   Area                   Commit
+=========================== ========= ========== ========== ========== ====== ======== ===== ====================== ========
+``synthesis-1``             both      synthesis  n/a        n/a        n/a    n/a      n/a   top 22,014 logic cells 1cbeb0d
+``top-place-1``             top       placement  -6.45      -1,697     n/a    n/a      n/a   5,761 x 2,899 um die   1cbeb0d
+``part-place-1``            partition placement  -2.10      -51.98     n/a    n/a      n/a   52.7% of 1,964 x 1,308 8a6c0ad
+``part-place-2``            partition placement  0.00       0.00       n/a    n/a      n/a   53% of 1,964 x 1,308   9e9103c
+=========================== ========= ========== ========== ========== ====== ======== ===== ====================== ========
+
+The top's WNS and TNS in ``top-place-1`` count only its own paths, because
+the partition view it used put the whole partition clock tree into every
+boundary arc.
