@@ -81,6 +81,25 @@ $(PART_PLACE_STAMP): | $(PART_GPLACE_STAMP)
 part-early: $(PART_PLACE_STAMP)
 	signoff run signoff/rast_part.toml --early $(PART_PLACE_ODB) --out $(PART_WORK)/early
 
+# Abstract and timing views of the placed partition for the top, one
+# session a corner
+PART_VIEW_DIR   = $(PART_WORK)/views
+PART_VIEW_FILES = $(addprefix $(PART_VIEW_DIR)/,rast_part.lef rast_part_slow.lib rast_part_typ.lib rast_part_fast.lib)
+
+.PHONY: part-views
+part-views: $(PART_VIEW_FILES)
+
+$(PART_VIEW_FILES) &: $(PART_PLACE_STAMP)
+	mkdir -p $(PART_VIEW_DIR)
+	$(PART_ORFS) print-PLATFORM_DIR print-SLOW_LIB_FILES print-TYP_LIB_FILES print-FAST_LIB_FILES \
+	    > $(PART_VIEW_DIR)/settings.txt
+	for corner in slow typ fast; do \
+	    VIEW_ODB=$(PART_PLACE_ODB) VIEW_SDC=constraints/rast_part_func.sdc VIEW_CORNER=$$corner \
+	    VIEW_SETTINGS=$(PART_VIEW_DIR)/settings.txt VIEW_DIR=$(PART_VIEW_DIR) \
+	        openroad -no_init -no_splash -exit flow/rast_top/part_views.tcl > $(PART_VIEW_DIR)/$$corner.log 2>&1 \
+	        || { tail -n 20 $(PART_VIEW_DIR)/$$corner.log; exit 1; }; \
+	done
+
 # Layout picture of the placed partition
 part-image: $(PART_PLACE_STAMP) part-settings
 	mkdir -p runs
@@ -135,5 +154,55 @@ check-floorplan: $(PART_PLACE_STAMP) part-settings top-settings
 
 # ===== Other levels and models ================================================
 
+-include flow/rast_part/backend.mk
 -include flow/rast_top/top.mk
 -include model/model.mk
+
+# ===== Project checks =========================================================
+
+CHECKS_WORK = $(PROJECT_ROOT)/build/checks
+
+.PHONY: xstate scan-shift-part hash-check
+xstate:
+	python3 scripts/xstate/run.py --out $(CHECKS_WORK)/xstate
+
+scan-shift-part: $(PART_PLACE_STAMP)
+	python3 scripts/scan_shift/run.py $(PART_PLACE_ODB) --top rast_part --out $(CHECKS_WORK)/scan_shift_part
+
+hash-check:
+	python3 model/rast_model.py check-hash
+
+# ===== Tests ==================================================================
+
+# What CI runs on every landing. The sign-off runs of the bench and its
+# mutants go in the background beside the partition flow, and every step's
+# verdict is collected before the summary line.
+CI_WORK = $(PROJECT_ROOT)/build/ci
+
+.PHONY: test
+test:
+	rm -rf $(CI_WORK) && mkdir -p $(CI_WORK)
+	signoff lock
+	signoff run signoff/rast_top.toml --only lock,design,bench,mutants --out $(CI_WORK)/top \
+	    > $(CI_WORK)/top.log 2>&1 & top_job=$$!; \
+	signoff run signoff/rast_part.toml --only lock,design,bench,mutants --out $(CI_WORK)/part \
+	    > $(CI_WORK)/part.log 2>&1 & part_job=$$!; \
+	passed=0; failed=0; \
+	for step in hash-check xstate ci-flow part-early check-floorplan scan-shift-part top-early-synth; do \
+	    if $(MAKE) --no-print-directory $$step > $(CI_WORK)/$$step.log 2>&1; then \
+	        echo "PASS  $$step"; passed=$$((passed + 1)); \
+	    else \
+	        echo "FAIL  $$step"; tail -30 $(CI_WORK)/$$step.log; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	for level in top part; do \
+	    if [ $$level = top ]; then job=$$top_job; else job=$$part_job; fi; \
+	    if wait $$job; then \
+	        echo "PASS  signoff $$level"; passed=$$((passed + 1)); \
+	    else \
+	        echo "FAIL  signoff $$level"; failed=$$((failed + 1)); \
+	    fi; \
+	    grep -E "^(PASS|FAIL|SIGNOFF)|survivor|fail " $(CI_WORK)/$$level.log; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

@@ -6,9 +6,10 @@
 include = "signoff/rast_top.limits.toml"
 design  = "design.json"
 
-# The partition's views, from its own build
+# The partition's views from make part-views, and its GDS from its build
 [vars]
-part_views = "build/rast_part/results/ihp-sg13g2/rast_part/base"
+part_views   = "build/rast_part/views"
+part_results = "build/rast_part/results/ihp-sg13g2/rast_part/base"
 
 [files]
 synth = "build/rast_top/results/ihp-sg13g2/rast_top/base/1_2_yosys.v"
@@ -58,7 +59,7 @@ name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 [[macro]]
 name = "rast_part"
 lef  = "$part_views/rast_part.lef"
-gds  = "$part_views/6_final.gds"
+gds  = "$part_results/6_final.gds"
 lib  = { slow = "$part_views/rast_part_slow.lib", typical = "$part_views/rast_part_typ.lib", fast = "$part_views/rast_part_fast.lib" }
 
 # ===== Crossings ==============================================================

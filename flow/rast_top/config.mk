@@ -13,11 +13,11 @@ export NUM_CORES     = 6
 
 # ===== Partition views ========================================================
 
-# The partition is a hardened block: its abstract, one timing view for each
-# corner, and its GDS come from the partition build.
-PART_VIEWS          ?= $(PROJECT_ROOT)/build/rast_part/results/ihp-sg13g2/rast_part/base
+# The partition is a hardened block: its abstract and one timing view for
+# each corner come from make part-views, its GDS from the partition build.
+PART_VIEWS          ?= $(PROJECT_ROOT)/build/rast_part/views
 PART_LEF            ?= $(PART_VIEWS)/rast_part.lef
-PART_GDS            ?= $(PART_VIEWS)/6_final.gds
+PART_GDS            ?= $(PROJECT_ROOT)/build/rast_part/results/ihp-sg13g2/rast_part/base/6_final.gds
 
 export ADDITIONAL_LEFS      += $(PART_LEF)
 export ADDITIONAL_GDS       += $(PART_GDS)
@@ -50,10 +50,11 @@ endif
 export DIE_AREA           = 0 0 5760 2880
 export CORE_AREA          = 10 10 5750 2870
 
-export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
-export IO_CONSTRAINTS     = $(TOP_FLOW)/pins.tcl
-export PDN_TCL            = $(TOP_FLOW)/pdn.tcl
-export MACRO_PLACE_HALO   = 20 20
+export POST_FLOORPLAN_TCL   = $(TOP_FLOW)/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/registers.tcl
+export IO_CONSTRAINTS       = $(TOP_FLOW)/pins.tcl
+export PDN_TCL              = $(TOP_FLOW)/pdn.tcl
+export MACRO_PLACE_HALO     = 20 20
 
 # ===== Placement ==============================================================
 
@@ -61,6 +62,7 @@ export MAX_ROUTING_LAYER             = TopMetal1
 export PLACE_DENSITY                 = 0.55
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan.tcl
 export POST_GLOBAL_PLACE_TCL         = $(PROJECT_ROOT)/flow/common/global_connect.tcl
+export POST_RESIZE_TCL               = $(TOP_FLOW)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL         = $(PROJECT_ROOT)/flow/common/global_connect.tcl
 
 # ===== Scan ===================================================================

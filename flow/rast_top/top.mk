@@ -10,8 +10,11 @@ TOP_ORFS     = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG)
 TOP_RTL     := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
                    $(PROJECT_ROOT)/design.json)
 
+# The partition's own modules reach the top only through its views.
+TOP_OWN_RTL  = $(filter-out rtl/rast_part.sv rtl/rast_part_sort.sv rtl/rast_part_frame.sv rtl/rast_bank.sv,$(TOP_RTL))
+
 # The partition's abstract and timing views, as config.mk reads them
-TOP_PART_VIEWS = build/rast_part/results/ihp-sg13g2/rast_part/base
+TOP_PART_VIEWS = build/rast_part/views
 TOP_PART_LEF   = $(TOP_PART_VIEWS)/rast_part.lef
 TOP_PART_LIBS  = $(TOP_PART_VIEWS)/rast_part_slow.lib $(TOP_PART_VIEWS)/rast_part_fast.lib \
                  $(TOP_PART_VIEWS)/rast_part_typ.lib
@@ -19,13 +22,13 @@ TOP_PART_LIBS  = $(TOP_PART_VIEWS)/rast_part_slow.lib $(TOP_PART_VIEWS)/rast_par
 # ===== Stages =================================================================
 
 # Stamps are named after a hash of each stage's inputs, as for the partition.
-TOP_SYNTH_HASH     := $(call stage_hash,top-synth,$(TOP_RTL) design.json flow/rast_top/config.mk \
+TOP_SYNTH_HASH     := $(call stage_hash,top-synth,$(TOP_OWN_RTL) design.json flow/rast_top/config.mk \
                           $(COMMON_FLOW) constraints/rast_top_func.sdc $(wildcard $(TOP_PART_LIBS)))
 TOP_FLOORPLAN_HASH := $(call stage_hash,$(TOP_SYNTH_HASH),flow/rast_top/floorplan.tcl \
-                          flow/rast_top/pins.tcl flow/rast_top/pdn.tcl flow/common/sram_grid.tcl $(wildcard $(TOP_PART_LEF)))
+                          flow/rast_top/registers.tcl flow/rast_top/pins.tcl flow/rast_top/pdn.tcl flow/common/sram_grid.tcl $(wildcard $(TOP_PART_LEF)))
 TOP_GPLACE_HASH    := $(call stage_hash,$(TOP_FLOORPLAN_HASH),flow/rast_top/scan.tcl \
                           flow/common/scan.tcl flow/common/global_connect.tcl)
-TOP_PLACE_HASH     := $(call stage_hash,$(TOP_GPLACE_HASH),)
+TOP_PLACE_HASH     := $(call stage_hash,$(TOP_GPLACE_HASH),flow/rast_top/place_repair.tcl)
 
 TOP_SYNTH_STAMP     = $(TOP_STAMPS)/1-synth-$(TOP_SYNTH_HASH)
 TOP_FLOORPLAN_STAMP = $(TOP_STAMPS)/2-floorplan-$(TOP_FLOORPLAN_HASH)
@@ -34,13 +37,14 @@ TOP_PLACE_STAMP     = $(TOP_STAMPS)/4-place-$(TOP_PLACE_HASH)
 
 TOP_PLACE_ODB       = $(TOP_RESULTS)/3_place.odb
 
-.PHONY: top-synth top-floorplan top-place top-early top-image
+.PHONY: top-synth top-floorplan top-place top-early top-early-synth top-image
 
 top-synth: $(TOP_SYNTH_STAMP)
 top-floorplan: $(TOP_FLOORPLAN_STAMP)
 top-place: $(TOP_PLACE_STAMP)
 
-$(TOP_SYNTH_STAMP):
+# Synthesis reads the partition as its Liberty view, like the SRAM.
+$(TOP_SYNTH_STAMP): | $(PART_VIEW_FILES)
 	rm -f $(TOP_STAMPS)/[1-4]-*
 	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -70,6 +74,10 @@ $(TOP_PLACE_STAMP): | $(TOP_GPLACE_STAMP)
 # Constraints and taps of the placed top against its limits
 top-early: $(TOP_PLACE_STAMP)
 	signoff run signoff/rast_top.toml --early $(TOP_PLACE_ODB) --out $(TOP_WORK)/early
+
+# Constraints of the synthesized top, for CI, which places only the partition
+top-early-synth: $(TOP_SYNTH_STAMP)
+	signoff run signoff/rast_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(TOP_WORK)/early_synth
 
 # Layout picture of the placed top
 top-image: $(TOP_PLACE_STAMP) top-settings

@@ -1,0 +1,65 @@
+# -----------------------------------------------------------------------------
+# part_views.tcl
+# Partition abstract and timing view for one corner
+# -----------------------------------------------------------------------------
+
+source [file join $::env(PROJECT_ROOT) flow common settings.tcl]
+set settings [read_settings $::env(VIEW_SETTINGS)]
+set corner   $::env(VIEW_CORNER)
+set views    $::env(VIEW_DIR)
+
+# ===== Design =================================================================
+
+# One corner a session, because with several loaded the fast view takes the
+# slow corner's clock-to-output.
+foreach library [dict get $settings [string toupper $corner]_LIB_FILES] {
+    read_liberty $library
+}
+read_db $::env(VIEW_ODB)
+
+# ===== Constraints ============================================================
+
+# The partition's own functional SDC, without its ports' driving cell. The
+# model would add that cell's delay to every arc, and the top times its own
+# drivers.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
+read_sdc $::env(VIEW_SDC)
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
+
+source [file join [dict get $settings PLATFORM_DIR] setRC.tcl]
+estimate_parasitics -placement
+
+# ===== Clock network ==========================================================
+
+# Before the partition's tree is built, its clock net runs unbuffered from the
+# root gate to some 1,300 flops, and the model would give the clock pin about
+# 16 ns of insertion delay. The clock network is made ideal instead (no delay
+# from the port through the clock gates to the flops), so the view assumes
+# that the top's tree balances the partition's insertion delay against its own
+# flops. Views for the clock tree come from the partition's built tree.
+set clock_gates [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp*"]
+set clock_nets  [get_nets clk]
+foreach gate $clock_gates {
+    lappend clock_nets [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+    set_assigned_delay -cell -from [get_pins -of_objects $gate -filter "lib_pin_name == CLK"] \
+        -to [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"] 0.0
+}
+foreach net $clock_nets {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] == 0} {
+        set driver [get_ports [get_full_name $net]]
+    }
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        set_assigned_delay -net -from $driver -to $load 0.0
+    }
+}
+report_clock_latency
+
+# ===== Views ==================================================================
+
+write_timing_model -library_name rast_part_$corner [file join $views rast_part_$corner.lib]
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers [file join $views rast_part.lef]
+}

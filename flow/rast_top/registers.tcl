@@ -1,0 +1,136 @@
+# -----------------------------------------------------------------------------
+# registers.tcl
+# Boundary register groups fixed along the data flow
+# -----------------------------------------------------------------------------
+
+# The macro placer stops on a fixed standard cell, so this runs after it.
+# Fixing the register at each end of a long hop holds the logic between in
+# its region, where placement regions made the global placer diverge.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set site  [[lindex [$block getRows] 0] getSite]
+
+# Flops whose names match one of the patterns, in bus bit order
+proc flops_named {patterns} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match sg13g2_*df* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set name [string map {\\ {}} [$inst getName]]
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                lappend found [list $name $inst]
+                break
+            }
+        }
+    }
+    return [lmap entry [lsort -dictionary -index 0 $found] {lindex $entry 1}]
+}
+
+# Fixes the flops in a block of rows from y_low upward, spread evenly across
+# x_low to x_high, so the buffers of their nets find room between them.
+proc place_flop_block {name flops x_low x_high y_low rows} {
+    set block  [ord::get_db_block]
+    set core   [$block getCoreArea]
+    set site   [[lindex [$block getRows] 0] getSite]
+    set height [$site getHeight]
+    set pitch  [$site getWidth]
+    set width  [[[lindex $flops 0] getMaster] getWidth]
+    set count  [llength $flops]
+    set across [expr {int(ceil(double($count) / $rows))}]
+    set step   [expr {($x_high - $x_low) / $across}]
+    if {$step < $width} {
+        error "$name: $count flops do not fit in $rows rows"
+    }
+
+    set first_row [expr {int(ceil(double($y_low - [$core yMin]) / $height))}]
+    set index 0
+    foreach flop $flops {
+        set row [expr {$first_row + $index / $across}]
+        set y   [expr {[$core yMin] + $row * $height}]
+        set x   [expr {$x_low + ($index % $across) * $step}]
+        set x   [expr {[$core xMin] + (($x - [$core xMin]) / $pitch) * $pitch}]
+        foreach block_row [$block getRows] {
+            if {[lindex [$block_row getOrigin] 1] == $y} {
+                $flop setOrient [$block_row getOrient]
+            }
+        }
+        $flop setLocation $x $y
+        $flop setPlacementStatus FIRM
+        incr index
+    }
+    puts [format "%s: %d flops in %d rows, x %.1f to %.1f um, y from %.1f um" $name $count $rows \
+        [expr {double($x_low) / [$block getDbUnitsPerMicron]}] [expr {double($x_high) / [$block getDbUnitsPerMicron]}] \
+        [expr {double([$core yMin] + $first_row * $height) / [$block getDbUnitsPerMicron]}]]
+}
+
+# ===== Outline ================================================================
+
+set boxes [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "rast_part"} {
+        dict set boxes [$inst getName] [$inst getBBox]
+    }
+}
+set south_west [dict get $boxes u_part_sw]
+set south_east [dict get $boxes u_part_se]
+set north_west [dict get $boxes u_part_nw]
+
+set halo         [expr {round(10.0 * $dbu)}]
+set spine_bottom [expr {[$south_west yMax] + $halo}]
+set spine_top    [expr {[$north_west yMin] - $halo}]
+set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
+set channel      [expr {([$south_west xMax] + [$south_east xMin]) / 2}]
+set row_height   [$site getHeight]
+set spine_rows   [expr {($spine_top - $spine_bottom) / $row_height - 1}]
+set half_rows    [expr {$spine_rows / 2}]
+
+# ===== Spine register =========================================================
+
+# Each partition's update data, valid and credit bits sit on the side of the
+# spine that faces its pins. The west partitions' register is centred on their
+# pin row, and the east partitions' by the plain channel, near the middle of
+# the partition span. No hop then exceeds about 2 mm, and no update wire
+# runs back west along the spine, which had overflowed its horizontal tracks.
+set west_pins    [expr {([$south_west xMin] + [$south_west xMax]) / 2}]
+set block_width  [expr {round(300.0 * $dbu)}]
+set spine_parts  [dict create 0 {west south} 1 {east south} 2 {west north} 3 {east north}]
+dict for {part side} $spine_parts {
+    lassign $side column row
+    set patterns [list [format {u_spine.g_part\[%d\].*} $part]]
+    for {set port 0} {$port < 4} {incr port} {
+        lappend patterns [format {u_spine.upd_valid_out\[%d\]*} [expr {4 * $part + $port}]]
+        lappend patterns [format {u_spine.credit_out\[%d\]*} [expr {4 * $part + $port}]]
+    }
+    set centre [expr {$column eq "west" ? $west_pins : $channel}]
+    set x_low  [expr {$centre - $block_width / 2}]
+    set y_low  [expr {$row eq "south" ? $spine_bottom : $spine_middle + $row_height}]
+    place_flop_block "u_spine part $part" [flops_named $patterns] $x_low [expr {$x_low + $block_width}] \
+        $y_low [expr {$half_rows - 1}]
+}
+
+# Frame start reaches all four partitions on the same edge from the channel.
+set flops [flops_named {u_spine.frame_start_out*}]
+place_flop_block "u_spine frame start" $flops [expr {$channel - round(10.0 * $dbu)}] \
+    [expr {$channel + round(10.0 * $dbu)}] [expr {$spine_middle - $row_height}] 1
+
+# ===== Crossbar output register ===============================================
+
+# At the west end of the spine, so the crossbar stays in the west region.
+set flops  [flops_named {u_xbar.g_destination*.valid_q* u_xbar.g_destination*.bank_q*
+                         u_xbar.g_destination*.addr_q* u_xbar.g_destination*.weight_q*}]
+set x_high [expr {[$south_west xMin] - $halo - round(20.0 * $dbu)}]
+set x_low  [expr {$x_high - round(400.0 * $dbu)}]
+place_flop_block "u_xbar output" $flops $x_low $x_high $spine_bottom $spine_rows
+
+# ===== Pixel output register ==================================================
+
+# Along the east edge, beside the disp_ pins. The frame return has the whole
+# cycle to cross the die, the pixel outputs only what their budget leaves.
+set flops  [flops_named {u_frame.disp_data* u_frame.disp_valid* u_frame.disp_last*}]
+set x_high [expr {[$core xMax] - round(20.0 * $dbu)}]
+set x_low  [expr {$x_high - round(120.0 * $dbu)}]
+set rows   [expr {round(360.0 * $dbu) / $row_height}]
+place_flop_block "u_frame output" $flops $x_low $x_high [expr {$spine_middle - round(180.0 * $dbu)}] $rows
