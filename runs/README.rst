@@ -11,8 +11,9 @@ Every run that decided something is listed in the table below, failed ones
 too, with a record of its own. Timing is at the slow corner (1.08 V, 125 C)
 with ideal clocks and placement parasitics, as the flow reports it after
 detailed placement, unless the record says otherwise. Hold, overflow and DRC
-are given only for runs that reached clock tree, global route and detailed
-route, so none of the runs so far has them.
+are given only for runs that reached them. The top's overflow is that of a
+trial global route of the placed database (5 rip-up iterations), and its hold
+figure is on ideal clocks before any hold repair.
 
 =========================== ========= ========== ========== ========== ====== ======== ===== ====================== ========
 Run                         Level     Stage      WNS (ns)   TNS (ns)   Hold   Overflow DRC   Area                   Commit
@@ -21,6 +22,10 @@ Run                         Level     Stage      WNS (ns)   TNS (ns)   Hold   Ov
 ``top-place-1``             top       placement  -6.45      -1,697     n/a    n/a      n/a   5,761 x 2,899 um die   1cbeb0d
 ``part-place-1``            partition placement  -2.10      -51.98     n/a    n/a      n/a   52.7% of 1,964 x 1,308 8a6c0ad
 ``part-place-2``            partition placement  0.00       0.00       n/a    n/a      n/a   53% of 1,964 x 1,308   9e9103c
+``top-place-2`` run 1       top       placement  -6.72      -673.52    n/a    1,289    n/a   5,761 x 2,899 um die   414db14
+``top-place-2`` run 2       top       placement  -3.85      -45.05     n/a    n/a      n/a   5,761 x 2,899 um die   414db14
+``top-place-2`` run 3       top       placement  -2.79      -15.54     n/a    39,233   n/a   5,761 x 2,899 um die   414db14
+``top-place-2`` run 5       top       placement  +0.34      0.00       -0.63  10,304   n/a   5,761 x 2,899 um die   713e8f9
 =========================== ========= ========== ========== ========== ====== ======== ===== ====================== ========
 
 The top's WNS and TNS in ``top-place-1`` count only its own paths, because

@@ -1,3 +1,8 @@
+.. ----------------------------------------------------------------------------
+.. top-place-2.rst
+.. Top placement runs at 10 ns with six lanes
+.. ----------------------------------------------------------------------------
+
 ==========================
 rast_top Placement Runs
 ==========================
