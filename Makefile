@@ -181,9 +181,9 @@ CI_WORK = $(PROJECT_ROOT)/build/ci
 
 .PHONY: test
 test:
-	rm -rf $(CI_WORK) && mkdir -p $(CI_WORK)
-	signoff lock
-	signoff run signoff/rast_top.toml --only lock,design,bench,mutants --out $(CI_WORK)/top \
+	@rm -rf $(CI_WORK) && mkdir -p $(CI_WORK)
+	@signoff lock
+	@signoff run signoff/rast_top.toml --only lock,design,bench,mutants --out $(CI_WORK)/top \
 	    > $(CI_WORK)/top.log 2>&1 & top_job=$$!; \
 	signoff run signoff/rast_part.toml --only lock,design,bench,mutants --out $(CI_WORK)/part \
 	    > $(CI_WORK)/part.log 2>&1 & part_job=$$!; \
