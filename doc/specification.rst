@@ -502,7 +502,7 @@ The plan view is drawn below, with x and y in um::
            | FIFO  | pins on south   | pins on south   |      |
       1540 |       +-----------------+-----------------+      |
            | setup | spine: update and return buses,   | east |
-           | lanes | spine register near the middle    | disp |
+           | lanes | spine registers by the partitions | disp |
       1340 |       +-----------------+-----------------+      |
            | xbar  | u_part_sw (R0)  | u_part_se (R0)  |      |
            | ctrl  | pins on north   | pins on north   |      |
@@ -522,17 +522,26 @@ west edge, ``disp_`` on the east edge, and ``ctrl_`` and ``dft_`` on the south
 edge of the west region.
 
 The spine holds the spine register and its buffers, so it is not a plain
-channel. At its west end about 580 signals cross it (the update, configuration,
-credit, status and scan wires of all four partitions), against about 950
-east-west tracks on Metal3 and Metal5 at the 0.42 um pitch. The spine register
-sits near the middle of the partition span, at about x = 3,255 um. The hop
-from the crossbar to it is about 2.0 to 2.3 mm, and from it to the farthest
-partition pin about 1.1 mm, so no hop exceeds about 2.5 mm.
+channel. At its west end about 610 nets cross it (the update, configuration,
+credit, status and scan wires of all four partitions), against 954 east-west
+tracks on Metal3 and Metal5 at the 0.42 um pitch, of which the global router
+is allowed 739. TopMetal1 runs north to south and carries no bus. The
+crossbar's output register is fixed at the spine's west end. The spine
+register is grouped by the partition it feeds: the west partitions' flops
+sit directly above or below their pins, centred at about x = 2,241 um, and
+the east partitions' flops and the frame start beside the plain channel at
+about x = 3,253 um, so the frame start reaches all four partitions on the
+same edge. No hop exceeds about 2.5 mm. Soft blockages keep other logic out
+of the spine, because cells spread there took about 300 of its tracks
+(``top-place-3``).
 
 The top routes signals on Metal1 to TopMetal1, only outside the partitions,
 and keeps TopMetal2 for power. TopMetal2 straps cross the whole die, join the
 partition TopMetal1 straps they cross, and are widened near the taps. TopMetal1
-straps cover the west and east regions, the spine and the plain channel. The
+straps cover the west and east regions, the plain channel and the spine east
+of x = 2,433 um. The spine's west stretch from the partitions' west edge to
+x = 2,433 um has none, because the via stacks from every Metal1 rail to each
+strap blocked the horizontal tracks that the buses need there. The
 ten taps are spread evenly along the north and south edges at a pitch of
 5,760 / 5 = 1,152 um, centred at x = 576, 1,728, 2,880, 4,032 and 5,184 um. The
 north edge carries VDD, VSS, VDD, VSS, VDD and the south edge VSS, VDD, VSS,

@@ -65,6 +65,10 @@ export POST_GLOBAL_PLACE_TCL         = $(PROJECT_ROOT)/flow/common/global_connec
 export POST_RESIZE_TCL               = $(TOP_FLOW)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL         = $(PROJECT_ROOT)/flow/common/global_connect.tcl
 
+# ===== Global route ===========================================================
+
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
+
 # ===== Scan ===================================================================
 
 # The top's own chains are three on clk and one on ctrl_clk, on scan port

@@ -13,12 +13,38 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# ===== Spine stretch without straps ===========================================
+
+# The spine's west stretch, from the west partitions' outer edge to just past
+# their pin row, carries about 600 bus wires east on Metal3 and Metal5, the
+# only horizontal signal layers. A TopMetal1 strap there joined every Metal1
+# rail through a via stack across Metal2 to Metal5, so no strap is built over
+# that stretch. Its rails are fed from the west region and from the straps
+# east of the pin row, at most about 1 mm away, and it holds only the west
+# partitions' spine register and buffers. The obstruction keeps signals off
+# TopMetal1 there too, which the spine does not need.
+set tech        [ord::get_db_tech]
+set dbu         [$block getDbUnitsPerMicron]
+set south_west  [$block findInst u_part_sw]
+set north_west  [$block findInst u_part_nw]
+set pin_east    0
+foreach iterm [$south_west getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        set pin_east [expr {max($pin_east, [[$iterm getBBox] xMax])}]
+    }
+}
+set stretch_east [expr {$pin_east + round(40.0 * $dbu)}]
+odb::dbObstruction_create $block [$tech findLayer TopMetal1] \
+    [[$south_west getBBox] xMin] [[$south_west getBBox] yMax] $stretch_east [[$north_west getBBox] yMin]
+puts [format "No TopMetal1 straps over the spine from x %.1f to %.1f um" \
+    [expr {double([[$south_west getBBox] xMin]) / $dbu}] [expr {double($stretch_east) / $dbu}]]
+
 # ===== Core grid ==============================================================
 
-# TopMetal1 runs south to north in the west and east regions, the spine and
-# the channels. pdngen cuts it around the partitions, whose own TopMetal1
-# straps carry the current there. TopMetal2 runs west to east over the whole
-# die and joins them all.
+# TopMetal1 runs south to north in the west and east regions, the spine
+# and the channels, except over the stretch above. pdngen cuts it around the
+# partitions, whose own TopMetal1 straps carry the current there. TopMetal2
+# runs west to east over the whole die and joins them all.
 define_pdn_grid -name top -voltage_domains CORE
 
 add_pdn_stripe  -grid top -layer Metal1    -width 0.44 -followpins

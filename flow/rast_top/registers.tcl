@@ -66,6 +66,84 @@ proc place_flop_block {name flops x_low x_high y_low rows} {
         [expr {double([$core yMin] + $first_row * $height) / [$block getDbUnitsPerMicron]}]]
 }
 
+# Centre x of the pin of the partition on the flop's D or Q net
+proc partition_pin_x {flop partition} {
+    foreach iterm [$flop getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [[$iterm getMTerm] getName] ni {D Q}} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            if {[[$other getInst] getName] eq $partition} {
+                set box [$other getBBox]
+                return [expr {([$box xMin] + [$box xMax]) / 2}]
+            }
+        }
+    }
+    return {}
+}
+
+# Fixes each flop centred on the x of its partition pin. Flops that are
+# neighbours in pin order go to successive rows, from first_row on in the
+# given direction, so that flops sharing a row stand a flop width apart.
+proc place_flops_at_pins {name flops partition first_row direction rows_available} {
+    set block  [ord::get_db_block]
+    set core   [$block getCoreArea]
+    set site   [[lindex [$block getRows] 0] getSite]
+    set height [$site getHeight]
+    set pitch  [$site getWidth]
+
+    set entries {}
+    set width   0
+    foreach flop $flops {
+        set x [partition_pin_x $flop $partition]
+        if {$x eq ""} {
+            error "$name: [$flop getName] reaches no pin of $partition"
+        }
+        lappend entries [list $x $flop]
+        set width [expr {max($width, [[$flop getMaster] getWidth])}]
+    }
+    set entries [lsort -integer -index 0 $entries]
+    set count   [llength $entries]
+
+    for {set rows 1} {$rows <= $rows_available} {incr rows} {
+        set apart 1
+        for {set index 0} {$index + $rows < $count} {incr index} {
+            set gap [expr {[lindex $entries [expr {$index + $rows}] 0] - [lindex $entries $index 0]}]
+            if {$gap < $width + $pitch} {
+                set apart 0
+                break
+            }
+        }
+        if {$apart} {
+            break
+        }
+    }
+    if {$rows > $rows_available} {
+        error "$name: $count flops do not fit under their pins in $rows_available rows"
+    }
+
+    set index 0
+    foreach entry $entries {
+        lassign $entry pin_x flop
+        set row [expr {$first_row + $direction * ($index % $rows)}]
+        set y   [expr {[$core yMin] + $row * $height}]
+        set x   [expr {$pin_x - [[$flop getMaster] getWidth] / 2}]
+        set x   [expr {[$core xMin] + (($x - [$core xMin]) / $pitch) * $pitch}]
+        foreach block_row [$block getRows] {
+            if {[lindex [$block_row getOrigin] 1] == $y} {
+                $flop setOrient [$block_row getOrient]
+            }
+        }
+        $flop setLocation $x $y
+        $flop setPlacementStatus FIRM
+        incr index
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    puts [format "%s: %d flops under their pins in %d rows, x %.1f to %.1f um" $name $count $rows \
+        [expr {double([lindex $entries 0 0]) / $dbu}] [expr {double([lindex $entries end 0]) / $dbu}]]
+}
+
 # ===== Outline ================================================================
 
 set boxes [dict create]
@@ -90,13 +168,15 @@ set half_rows    [expr {$spine_rows / 2}]
 # ===== Spine register =========================================================
 
 # Each partition's update data, valid and credit bits sit on the side of the
-# spine that faces its pins. The west partitions' register is centred on their
-# pin row, and the east partitions' by the plain channel, near the middle of
-# the partition span. No hop then exceeds about 2 mm, and no update wire
-# runs back west along the spine, which had overflowed its horizontal tracks.
-set west_pins    [expr {([$south_west xMin] + [$south_west xMax]) / 2}]
-set block_width  [expr {round(300.0 * $dbu)}]
-set spine_parts  [dict create 0 {west south} 1 {east south} 2 {west north} 3 {east north}]
+# spine that faces its pins. The east partitions' register is centred on the
+# plain channel, near the middle of the partition span, so no hop exceeds
+# about 2 mm. The west partitions' flops stand each straight above or below
+# the pin it serves, so the bus ends on them from the west and no wire runs
+# along the pin row.
+set block_width [expr {round(300.0 * $dbu)}]
+set spine_parts [dict create 0 {west south} 1 {east south} 2 {west north} 3 {east north}]
+set bottom_row  [expr {($spine_bottom - [$core yMin] + $row_height - 1) / $row_height}]
+set top_row     [expr {($spine_top - [$core yMin]) / $row_height - 1}]
 dict for {part side} $spine_parts {
     lassign $side column row
     set patterns [list [format {u_spine.g_part\[%d\].*} $part]]
@@ -104,11 +184,18 @@ dict for {part side} $spine_parts {
         lappend patterns [format {u_spine.upd_valid_out\[%d\]*} [expr {4 * $part + $port}]]
         lappend patterns [format {u_spine.credit_out\[%d\]*} [expr {4 * $part + $port}]]
     }
-    set centre [expr {$column eq "west" ? $west_pins : $channel}]
-    set x_low  [expr {$centre - $block_width / 2}]
-    set y_low  [expr {$row eq "south" ? $spine_bottom : $spine_middle + $row_height}]
-    place_flop_block "u_spine part $part" [flops_named $patterns] $x_low [expr {$x_low + $block_width}] \
-        $y_low [expr {$half_rows - 1}]
+    if {$column eq "west"} {
+        set first_row [expr {$row eq "south" ? $bottom_row : $top_row}]
+        set direction [expr {$row eq "south" ? 1 : -1}]
+        set partition [expr {$row eq "south" ? "u_part_sw" : "u_part_nw"}]
+        place_flops_at_pins "u_spine part $part" [flops_named $patterns] $partition $first_row $direction \
+            [expr {$half_rows - 1}]
+    } else {
+        set x_low [expr {$channel - $block_width / 2}]
+        set y_low [expr {$row eq "south" ? $spine_bottom : $spine_middle + $row_height}]
+        place_flop_block "u_spine part $part" [flops_named $patterns] $x_low [expr {$x_low + $block_width}] \
+            $y_low [expr {$half_rows - 1}]
+    }
 }
 
 # Frame start reaches all four partitions on the same edge from the channel.
@@ -134,3 +221,33 @@ set x_high [expr {[$core xMax] - round(20.0 * $dbu)}]
 set x_low  [expr {$x_high - round(120.0 * $dbu)}]
 set rows   [expr {round(360.0 * $dbu) / $row_height}]
 place_flop_block "u_frame output" $flops $x_low $x_high [expr {$spine_middle - round(180.0 * $dbu)}] $rows
+
+# ===== Spine keep-out =========================================================
+
+# Metal3 and Metal5 are the only horizontal signal layers across the spine,
+# and its west stretch carries about 600 bus wires. The global placer had
+# spread about 1,200 cells, most of them crossbar logic, into that stretch,
+# and their own nets took the tracks the buses needed. Soft blockages keep the placer out of the
+# spine beside the register windows, while the legalizer may still put
+# repair and clock buffers there.
+set window_margin [expr {round(40.0 * $dbu)}]
+set pin_low       [[$block getDieArea] xMax]
+set pin_high      0
+foreach iterm [[$block findInst u_part_sw] getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        set box      [$iterm getBBox]
+        set pin_low  [expr {min($pin_low, [$box xMin])}]
+        set pin_high [expr {max($pin_high, [$box xMax])}]
+    }
+}
+set channel_low  [expr {$channel - $block_width / 2 - $window_margin}]
+set channel_high [expr {$channel + $block_width / 2 + $window_margin}]
+set spine_spans  [list \
+    [$south_west xMin]                     [expr {$pin_low - $window_margin}] \
+    [expr {$pin_high + $window_margin}]    $channel_low \
+    $channel_high                          [$south_east xMax]]
+foreach {x_low x_high} $spine_spans {
+    set blockage [odb::dbBlockage_create $block $x_low [$south_west yMax] $x_high [$north_west yMin]]
+    $blockage setSoft
+    puts [format "Spine keep-out x %.1f to %.1f um" [expr {double($x_low) / $dbu}] [expr {double($x_high) / $dbu}]]
+}

@@ -69,6 +69,23 @@ $(TOP_PLACE_STAMP): | $(TOP_GPLACE_STAMP)
 	    2>&1 | tee $(TOP_WORK)/place_cells.txt
 	touch $@
 
+# ===== Trial global route =====================================================
+
+# The placed top routed globally with the later stages' layer settings, so
+# the floorplan is judged before the clock tree exists
+TOP_GRT_WORK = $(TOP_WORK)/grt
+
+.PHONY: top-grt
+top-grt: $(TOP_PLACE_STAMP)
+	mkdir -p $(TOP_GRT_WORK)
+	$(TOP_ORFS) print-NUM_CORES print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER \
+	    print-GLOBAL_ROUTE_ARGS > $(TOP_GRT_WORK)/settings.txt
+	ROUTE_ODB=$(TOP_PLACE_ODB) ROUTE_SETTINGS=$(TOP_GRT_WORK)/settings.txt \
+	ROUTE_REPORT=$(TOP_GRT_WORK)/congestion.rpt \
+	    openroad -no_init -no_splash -exit flow/rast_top/trial_route.tcl > $(TOP_GRT_WORK)/global_route.log 2>&1 \
+	    || { tail -n 20 $(TOP_GRT_WORK)/global_route.log; exit 1; }
+	grep -A 12 "GRT-0096" $(TOP_GRT_WORK)/global_route.log
+
 # ===== Checks and pictures ====================================================
 
 # Constraints and taps of the placed top against its limits

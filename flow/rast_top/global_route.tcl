@@ -1,0 +1,14 @@
+# -----------------------------------------------------------------------------
+# global_route.tcl
+# Global routing capacity by layer for the top
+# -----------------------------------------------------------------------------
+
+# Metal3 and Metal5 are the only horizontal signal layers across the spine.
+# Metal3 keeps the floorplan's 0.3, and the layers above it, which hold no
+# cell pins, keep 0.15 for vias. Metal2 keeps half its tracks for the pin
+# escapes of the west region.
+set_global_routing_layer_adjustment Metal2    0.5
+set_global_routing_layer_adjustment Metal3    0.3
+set_global_routing_layer_adjustment Metal4    0.15
+set_global_routing_layer_adjustment Metal5    0.15
+set_global_routing_layer_adjustment TopMetal1 0.15
