@@ -26,6 +26,8 @@ Run                         Level     Stage      WNS (ns)   TNS (ns)   Hold   Ov
 ``top-place-2`` run 2       top       placement  -3.85      -45.05     n/a    n/a      n/a   5,761 x 2,899 um die   414db14
 ``top-place-2`` run 3       top       placement  -2.79      -15.54     n/a    39,233   n/a   5,761 x 2,899 um die   414db14
 ``top-place-2`` run 5       top       placement  +0.34      0.00       -0.63  10,304   n/a   5,761 x 2,899 um die   713e8f9
+``top-place-3`` run 6       top       placement  +0.12      0.00       -0.64  0        n/a   5,761 x 2,899 um die   713e8f9
+``top-place-3`` run 7       top       placement  -0.23      -0.23      -0.64  0        n/a   5,761 x 2,899 um die   f1f934f
 =========================== ========= ========== ========== ========== ====== ======== ===== ====================== ========
 
 The top's WNS and TNS in ``top-place-1`` count only its own paths, because
