@@ -6,6 +6,10 @@
 include = "signoff/rast_part.limits.toml"
 design  = "designs/rast_part.json"
 
+# DRC takes about half an hour on the 2.6 mm2 die, so every time-out is
+# tripled.
+patience = 3
+
 [files]
 synth = "build/rast_part/results/ihp-sg13g2/rast_part/base/1_2_yosys.v"
 odb   = "build/rast_part/results/ihp-sg13g2/rast_part/base/6_final.odb"

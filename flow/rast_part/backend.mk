@@ -1,0 +1,95 @@
+# -----------------------------------------------------------------------------
+# backend.mk
+# Partition clock tree, routing, GDS, sign-off and final views
+# -----------------------------------------------------------------------------
+
+# The later stages read backend_config.mk, which includes config.mk, and
+# write to the same ORFS work folder.
+PART_BACKEND_CONFIG = $(PROJECT_ROOT)/flow/rast_part/backend_config.mk
+PART_BACKEND_ORFS   = $(ORFS) DESIGN_CONFIG=$(PART_BACKEND_CONFIG)
+
+PART_CTS_HASH    := $(call stage_hash,$(PART_PLACE_HASH),flow/rast_part/backend_config.mk \
+                       flow/rast_part/root_gate.tcl flow/common/post_cts.tcl)
+PART_GROUTE_HASH := $(call stage_hash,$(PART_CTS_HASH),flow/rast_part/global_route.tcl)
+PART_ROUTE_HASH  := $(call stage_hash,$(PART_GROUTE_HASH),)
+PART_FINAL_HASH  := $(call stage_hash,$(PART_ROUTE_HASH),)
+
+PART_CTS_STAMP    = $(PART_STAMPS)/5-cts-$(PART_CTS_HASH)
+PART_GROUTE_STAMP = $(PART_STAMPS)/6-groute-$(PART_GROUTE_HASH)
+PART_ROUTE_STAMP  = $(PART_STAMPS)/7-route-$(PART_ROUTE_HASH)
+PART_FINAL_STAMP  = $(PART_STAMPS)/8-final-$(PART_FINAL_HASH)
+
+PART_FINAL_ODB    = $(PART_RESULTS)/6_final.odb
+
+.PHONY: part-cts part-groute part-route part-final part-signoff
+
+part-cts: $(PART_CTS_STAMP)
+part-groute: $(PART_GROUTE_STAMP)
+part-route: $(PART_ROUTE_STAMP)
+part-final: $(PART_FINAL_STAMP)
+
+# ===== Clock tree =============================================================
+
+$(PART_CTS_STAMP): | $(PART_PLACE_STAMP)
+	rm -f $(PART_STAMPS)/[5-8]-*
+	$(PART_BACKEND_ORFS) clean_cts
+	$(PART_BACKEND_ORFS) do-4_1_cts do-4_cts
+	touch $@
+
+# ===== Routing ================================================================
+
+$(PART_GROUTE_STAMP): | $(PART_CTS_STAMP)
+	rm -f $(PART_STAMPS)/[6-8]-*
+	$(PART_BACKEND_ORFS) clean_route
+	$(PART_BACKEND_ORFS) do-5_1_grt
+	touch $@
+
+# Detailed routing with the antenna repair after it
+$(PART_ROUTE_STAMP): | $(PART_GROUTE_STAMP)
+	rm -f $(PART_STAMPS)/[7-8]-*
+	$(PART_BACKEND_ORFS) do-5_2_route
+	touch $@
+
+# ===== Fill, final report and GDS =============================================
+
+$(PART_FINAL_STAMP): | $(PART_ROUTE_STAMP)
+	rm -f $(PART_STAMPS)/8-*
+	$(PART_BACKEND_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(PART_BACKEND_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(PART_BACKEND_ORFS) do-gds
+	CELLS_ODB=$(PART_FINAL_ODB) openroad -no_init -no_splash -exit flow/common/cell_count.tcl \
+	    2>&1 | tee $(PART_WORK)/final_cells.txt
+	touch $@
+
+# ===== Sign-off ===============================================================
+
+part-signoff: $(PART_FINAL_STAMP)
+	signoff run signoff/rast_part.toml --out $(PART_WORK)/signoff_full
+
+# ===== Final views ============================================================
+
+# Abstract and timing views of the routed partition for the top, one session
+# a corner, because with several corners loaded every view takes the slow
+# clock-to-output.
+PART_FINAL_VIEW_DIR   = $(PART_WORK)/views_final
+PART_FINAL_VIEW_FILES = $(addprefix $(PART_FINAL_VIEW_DIR)/,rast_part.lef rast_part.gds rast_part.v \
+                            rast_part.spef rast_part.sdc rast_part_slow.lib rast_part_typ.lib \
+                            rast_part_fast.lib)
+
+.PHONY: part-views-final
+part-views-final: $(PART_FINAL_VIEW_FILES)
+
+$(PART_FINAL_VIEW_FILES) &: $(PART_FINAL_STAMP)
+	mkdir -p $(PART_FINAL_VIEW_DIR)
+	$(PART_BACKEND_ORFS) print-PLATFORM_DIR print-SLOW_LIB_FILES print-TYP_LIB_FILES print-FAST_LIB_FILES \
+	    print-RCX_RULES > $(PART_FINAL_VIEW_DIR)/settings.txt
+	for corner in slow typ fast; do \
+	    VIEW_ODB=$(PART_FINAL_ODB) VIEW_SDC=constraints/rast_part_func.sdc VIEW_CORNER=$$corner \
+	    VIEW_SETTINGS=$(PART_FINAL_VIEW_DIR)/settings.txt VIEW_DIR=$(PART_FINAL_VIEW_DIR) \
+	        openroad -no_init -no_splash -exit flow/rast_part/views.tcl > $(PART_FINAL_VIEW_DIR)/$$corner.log 2>&1 \
+	        || { tail -n 20 $(PART_FINAL_VIEW_DIR)/$$corner.log; exit 1; }; \
+	done
+	cp $(PART_RESULTS)/6_final.gds $(PART_FINAL_VIEW_DIR)/rast_part.gds
+	cp $(PART_RESULTS)/6_final.v $(PART_FINAL_VIEW_DIR)/rast_part.v
+	cp $(PART_RESULTS)/6_final.spef $(PART_FINAL_VIEW_DIR)/rast_part.spef
+	cp constraints/rast_part_func.sdc $(PART_FINAL_VIEW_DIR)/rast_part.sdc

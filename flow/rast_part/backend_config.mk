@@ -1,0 +1,32 @@
+# -----------------------------------------------------------------------------
+# backend_config.mk
+# ORFS settings for the partition from the clock tree on
+# -----------------------------------------------------------------------------
+
+# The stages up to placement read config.mk alone, so their stamps stay
+# valid while the later settings change.
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# ===== Clock tree =============================================================
+
+export PRE_CTS_TCL           = $(PART_FLOW)/root_gate.tcl
+
+# The SRAMs' data and address pins lost up to 0.13 ns of hold from the
+# estimated to the extracted parasitics, so the repairs after the tree and
+# after global routing keep 0.2 ns in place of 0.05.
+export HOLD_SLACK_MARGIN     = 0.2
+
+# ===== Global route ===========================================================
+
+export PRE_GLOBAL_ROUTE_TCL  = $(PART_FLOW)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/global_connect.tcl
+
+# ===== Detailed route =========================================================
+
+# Diodes from the antenna repair come after the grid.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/global_connect.tcl
+
+# ===== Fill ===================================================================
+
+# Decap cells break Metal1 spacing (M1.b) in the kit's deck.
+export FILL_CELLS            = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
