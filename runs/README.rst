@@ -22,6 +22,7 @@ Run                         Level     Stage      WNS (ns)   TNS (ns)   Hold   Ov
 ``top-place-1``             top       placement  -6.45      -1,697     n/a    n/a      n/a   5,761 x 2,899 um die   1cbeb0d
 ``part-place-1``            partition placement  -2.10      -51.98     n/a    n/a      n/a   52.7% of 1,964 x 1,308 8a6c0ad
 ``part-place-2``            partition placement  0.00       0.00       n/a    n/a      n/a   53% of 1,964 x 1,308   9e9103c
+``part-route-1``            partition GDS        +0.035     0.00       +0.066 0        0     55.3% of 1,963 x 1,308 90163ae
 ``top-place-2`` run 1       top       placement  -6.72      -673.52    n/a    1,289    n/a   5,761 x 2,899 um die   414db14
 ``top-place-2`` run 2       top       placement  -3.85      -45.05     n/a    n/a      n/a   5,761 x 2,899 um die   414db14
 ``top-place-2`` run 3       top       placement  -2.79      -15.54     n/a    39,233   n/a   5,761 x 2,899 um die   414db14
@@ -30,6 +31,8 @@ Run                         Level     Stage      WNS (ns)   TNS (ns)   Hold   Ov
 ``top-place-3`` run 7       top       placement  -0.23      -0.23      -0.64  0        n/a   5,761 x 2,899 um die   f1f934f
 =========================== ========= ========== ========== ========== ====== ======== ===== ====================== ========
 
+The figures of ``part-route-1`` are those of the whole sign-off run on its
+second database (extracted, every mode and corner, worst of each).
 The top's WNS and TNS in ``top-place-1`` count only its own paths, because
 the partition view it used put the whole partition clock tree into every
 boundary arc.

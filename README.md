@@ -13,9 +13,11 @@ holds 17 two-port SRAMs.
 
 ![Placed partition](runs/rast_part_place.png)
 
-The design is **not signed off**. It has been synthesized and placed at full
-size at both levels. Clock tree, routing, GDS and the whole sign-off run have
-not been done yet.
+The design is **not signed off**. Both levels are synthesized and placed at
+full size at 10 ns. The partition is routed to GDS, and its whole sign-off run
+gives SIGNOFF OPEN with two items open (`signoff/pending`). The top has been
+placed and routed globally, but not yet taken through its clock tree,
+detailed routing or sign-off.
 
 ## Targets and results
 
@@ -25,19 +27,21 @@ the commit it comes from.
 
 | Target | Requirement | Measured | Source | Commit |
 |---|---|---|---|---|
-| Core clock, setup at the slow corner | 10.0 ns | partition WNS 0.00 ns, top +0.34 ns after placement (ideal clocks, estimate) | `part-place-2`, `top-place-2` run 5 | 9e9103c, 713e8f9 |
-| Control clock | 40.0 ns, asynchronous | constrained, met after placement | `top-place-2` run 5 | 713e8f9 |
+| Core clock, setup at the slow corner | 10.0 ns | partition +0.035 ns signed off; top -0.23 ns on one endpoint after placement (ideal clocks, estimate) | `part-route-1`, `top-place-3` run 7 | 90163ae, f1f934f |
+| Hold, slow and fast corners | no violation | partition +0.066 ns (fast); top not built | `part-route-1` | 90163ae |
+| Control clock | 40.0 ns, asynchronous | constrained, met after placement | `top-place-3` run 7 | f1f934f |
 | Uncertainty, OCV, port budgets and drivers | 0.3 / 0.05 ns, 5%, 4.0 / 5.0 / 16 ns | in the SDC of both modes, early sign-off passes its sdc items | `make part-early`, `top-early` | 713e8f9 |
 | First pixel word after the strobe | at most 9 cycles | 7 cycles (RTL) | bench, every run with a frame | d9508c5 |
 | Lane step rate, random trace | at least 75% | 99.3% (RTL) | bench `random_trace` | d9508c5 |
 | Lane count | 6 to 10, top own cells near 15,000 | 6 lanes, 19,157 logic cells | `synthesis-1` | e6d6020 |
 | Partition size | about 15,000 cells | 13,690 logic cells, 14,917 in all | `part-place-2` | 9e9103c |
-| Partition utilization | 52% | 53% after placement | `part-place-2` | 9e9103c |
-| Plain channel between partitions | at most 40 um | 39.8 um | `top-place-2` | 713e8f9 |
+| Partition utilization | 52% | 53% after placement, 55.3% routed with hold buffers | `part-place-2`, `part-route-1` | 9e9103c, 90163ae |
+| Plain channel between partitions | at most 40 um | 39.8 um | `top-place-3` | f1f934f |
 | Flops behind clock gates | at least 92% | top 99.3%, partition 100% (synthesized netlists) | synthesis counts | 8bc5316, 85c273b |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 27 and 20, partition 29 and 20 | `signoff --only mutants` | d9508c5 |
-| Hold, slow and fast corners | no violation | not measured (no clock tree yet) | | |
-| Static IR drop at 1.25 x full load | 2% per rail (1.2% top, 0.4% partition) | not measured | | |
+| Static IR drop | 0.4% for the partition at the sign-off workload | partition 0.044% (0.53 mV); top not measured; the 1.25 x full-load case is not run | `part-route-1` | 90163ae |
+| Top global route | no overflow | 0 after 30 iterations | `top-place-3` run 7 | f1f934f |
+| RTL coverage | 90% of lines and branches | 100% and 100% (partition) | `part-route-1` | 90163ae |
 | Idle power | standard cells 15%, SRAM 5% of full load | not measured | | |
 | Partial-load power | 45% of full load | not measured | | |
 
@@ -56,16 +60,20 @@ Closed:
 - The self-checking testbench: 11 runs, 12.6 s together, all passing, with
   both levels' mutant bars met.
 - Constraints of both levels in both modes, and both levels placed at 10 ns
-  with no setup violation at the slow corner on ideal clocks.
+  within 5% of the period at the slow corner, the top's global route with no
+  overflow.
+- The partition through clock tree, routing (no DRC or antenna fault), fill,
+  GDS and hand-off views, with a whole sign-off run.
 - CI (`make test`).
 
 Open:
 
-- The top's trial global route overflows (10,304 after 5 iterations) where
-  about 600 update signals enter the west end of the spine. Detailed routing
-  of the top has not been started.
-- Clock trees, routing, GDS and the whole sign-off run of the top. The
-  partition's back end is recorded in `runs/` as far as it has gone.
+- The top's clock tree, detailed routing, GDS and whole sign-off run. Its
+  placed setup misses by 0.23 ns on one endpoint (estimate, ideal clocks).
+- The partition's two open items: one net's slew (2.91 ns against 2.507 ns,
+  an unbuffered 800 um wire into a `frm_data` register) and the record row of
+  `runs/signoff.csv`. Its 2,179 hold buffers come from a 0.2 ns margin on
+  every endpoint, which a margin on the SRAM pins alone would cut.
 - Power for the three workloads, static IR drop, flat timing across the
   hierarchy, frame latency on the routed netlist, and the scan shift
   simulation of the top.
