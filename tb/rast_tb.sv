@@ -896,7 +896,7 @@ module rast_tb;
   endtask
 
   // ===========================================================================
-  // Run helpers
+  // Shared run tasks
   // ===========================================================================
 
   task automatic start_source(int kind, int interval, int gap_pct);
