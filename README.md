@@ -11,7 +11,7 @@ pipelines), placed four times, and the top `rast_top` (sample FIFO, segment
 setup, 6 stepper lanes, update crossbar, frame output and control port). It
 holds 17 two-port SRAMs.
 
-![Placed partition](runs/rast_part_place.png)
+![Placed partition: four SRAMs around the central channel and the stem to the north pins](runs/rast_part_place.png)
 
 The design is **not signed off**. Both levels are synthesized and placed at
 full size at 10 ns. The partition is routed to GDS, and its whole sign-off run
@@ -27,7 +27,7 @@ the commit it comes from.
 
 | Target | Requirement | Measured | Source | Commit |
 |---|---|---|---|---|
-| Core clock, setup at the slow corner | 10.0 ns | partition +0.035 ns signed off; top -0.23 ns on one endpoint after placement (ideal clocks, estimate) | `part-route-1`, `top-place-3` run 7 | 90163ae, f1f934f |
+| Core clock, setup at the slow corner | 10.0 ns | partition +0.035 ns at sign-off; top -0.23 ns on one endpoint after placement (ideal clocks, estimate) | `part-route-1`, `top-place-3` run 7 | 90163ae, f1f934f |
 | Hold, slow and fast corners | no violation | partition +0.066 ns (fast); top not built | `part-route-1` | 90163ae |
 | Control clock | 40.0 ns, asynchronous | constrained, met after placement | `top-place-3` run 7 | f1f934f |
 | Uncertainty, OCV, port budgets and drivers | 0.3 / 0.05 ns, 5%, 4.0 / 5.0 / 16 ns | in the SDC of both modes, early sign-off passes its sdc items | `make part-early`, `top-early` | 713e8f9 |
@@ -42,6 +42,7 @@ the commit it comes from.
 | Static IR drop | 0.4% for the partition at the sign-off workload | partition 0.044% (0.53 mV); top not measured; the 1.25 x full-load case is not run | `part-route-1` | 90163ae |
 | Top global route | no overflow | 0 after 30 iterations | `top-place-3` run 7 | f1f934f |
 | RTL coverage | 90% of lines and branches | 100% and 100% (partition) | `part-route-1` | 90163ae |
+| Full-load power | reference for the ratios below | partition 32.4 mW at typical on the bench's full-load run; top not measured | `part-route-1` | 90163ae |
 | Idle power | standard cells 15%, SRAM 5% of full load | not measured | | |
 | Partial-load power | 45% of full load | not measured | | |
 
@@ -97,8 +98,8 @@ The test command is `make test`, which CI runs through `.ci/run`. It runs the
 sign-off tool's lock, design, bench and mutant checks at both levels, the hash
 check of the model, the four-state reset simulation, the partition flow through
 placement with its CI rules, the early sign-off of both levels, the floorplan
-and scan check, and the scan shift simulation of the placed partition. It takes
-about 20 minutes on 15 cores.
+and scan check, and the scan shift simulation of the placed partition. It took
+10 to 15 minutes from a clean clone on this 15-core machine.
 
 Other targets:
 
