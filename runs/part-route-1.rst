@@ -232,3 +232,12 @@ recovery through the flow's reset buffers into the sort (+0.035 ns at
 sign-off) and the root gate's enable (+0.011 ns at global routing). The
 stacked supply vias under the TopMetal1 straps take every vertical track of
 their gcells, which the router has to detour around.
+
+9. Record
+=========
+
+A run of the timing, layout and record groups with ``--record`` on the same
+database then wrote the partition's figures to ``runs/signoff.csv`` (setup
++0.0345 ns, hold +0.0663 ns, power 32.36 mW, cell area 363,228 um2), and its
+pending row was removed. Every other check of that run passed except the
+slew that stays open.

@@ -15,7 +15,7 @@ holds 17 two-port SRAMs.
 
 The design is **not signed off**. Both levels are synthesized and placed at
 full size at 10 ns. The partition is routed to GDS, and its whole sign-off run
-gives SIGNOFF OPEN with two items open (`signoff/pending`). The top has been
+gave SIGNOFF OPEN with one net's slew open (`signoff/pending`). The top has been
 placed and routed globally, but not yet taken through its clock tree,
 detailed routing or sign-off.
 
@@ -71,10 +71,11 @@ Open:
 
 - The top's clock tree, detailed routing, GDS and whole sign-off run. Its
   placed setup misses by 0.23 ns on one endpoint (estimate, ideal clocks).
-- The partition's two open items: one net's slew (2.91 ns against 2.507 ns,
-  an unbuffered 800 um wire into a `frm_data` register) and the record row of
-  `runs/signoff.csv`. Its 2,179 hold buffers come from a 0.2 ns margin on
-  every endpoint, which a margin on the SRAM pins alone would cut.
+- The partition's open item: one net's slew (2.91 ns against 2.507 ns, an
+  unbuffered 800 um wire into a `frm_data` register), in both modes. Its
+  2,179 hold buffers come from a 0.2 ns margin on every endpoint, which a
+  margin on the SRAM pins alone would cut. Its figures are recorded in
+  `runs/signoff.csv` from the timing, layout and record groups.
 - Power for the three workloads, static IR drop, flat timing across the
   hierarchy, frame latency on the routed netlist, and the scan shift
   simulation of the top.
