@@ -94,9 +94,9 @@ $(PART_VIEW_FILES) &: $(PART_PLACE_STAMP)
 	$(PART_ORFS) print-PLATFORM_DIR print-SLOW_LIB_FILES print-TYP_LIB_FILES print-FAST_LIB_FILES \
 	    > $(PART_VIEW_DIR)/settings.txt
 	for corner in slow typ fast; do \
-	    VIEW_ODB=$(PART_PLACE_ODB) VIEW_SDC=constraints/rast_part_func.sdc VIEW_CORNER=$$corner \
+	    VIEW_ODB=$(PART_PLACE_ODB) VIEW_STAGE=placed VIEW_SDC=constraints/rast_part_func.sdc VIEW_CORNER=$$corner \
 	    VIEW_SETTINGS=$(PART_VIEW_DIR)/settings.txt VIEW_DIR=$(PART_VIEW_DIR) \
-	        openroad -no_init -no_splash -exit flow/rast_top/part_views.tcl > $(PART_VIEW_DIR)/$$corner.log 2>&1 \
+	        openroad -no_init -no_splash -exit flow/rast_part/views.tcl > $(PART_VIEW_DIR)/$$corner.log 2>&1 \
 	        || { tail -n 20 $(PART_VIEW_DIR)/$$corner.log; exit 1; }; \
 	done
 

@@ -84,7 +84,7 @@ $(PART_FINAL_VIEW_FILES) &: $(PART_FINAL_STAMP)
 	$(PART_BACKEND_ORFS) print-PLATFORM_DIR print-SLOW_LIB_FILES print-TYP_LIB_FILES print-FAST_LIB_FILES \
 	    print-RCX_RULES > $(PART_FINAL_VIEW_DIR)/settings.txt
 	for corner in slow typ fast; do \
-	    VIEW_ODB=$(PART_FINAL_ODB) VIEW_SDC=constraints/rast_part_func.sdc VIEW_CORNER=$$corner \
+	    VIEW_ODB=$(PART_FINAL_ODB) VIEW_STAGE=routed VIEW_SDC=constraints/rast_part_func.sdc VIEW_CORNER=$$corner \
 	    VIEW_SETTINGS=$(PART_FINAL_VIEW_DIR)/settings.txt VIEW_DIR=$(PART_FINAL_VIEW_DIR) \
 	        openroad -no_init -no_splash -exit flow/rast_part/views.tcl > $(PART_FINAL_VIEW_DIR)/$$corner.log 2>&1 \
 	        || { tail -n 20 $(PART_FINAL_VIEW_DIR)/$$corner.log; exit 1; }; \

@@ -1,12 +1,13 @@
 # -----------------------------------------------------------------------------
 # views.tcl
-# Routed partition abstract and timing view, one corner
+# Partition abstract and timing view, one corner
 # -----------------------------------------------------------------------------
 
 source [file join $::env(PROJECT_ROOT) flow common settings.tcl]
 set settings [read_settings $::env(VIEW_SETTINGS)]
 set corner   $::env(VIEW_CORNER)
 set views    $::env(VIEW_DIR)
+set routed   [expr {$::env(VIEW_STAGE) eq "routed"}]
 
 # ===== Design =================================================================
 
@@ -19,23 +20,56 @@ read_db $::env(VIEW_ODB)
 
 # ===== Parasitics =============================================================
 
-# Extracted before the SDC is read, since the port delays count from the
-# mean clock arrival of the routed tree.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file [dict get $settings RCX_RULES]
+# A routed database is extracted before the SDC is read, since the port
+# delays count from the mean clock arrival of the routed tree.
+if {$routed} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file [dict get $settings RCX_RULES]
+    set ::clock_tree_built 1
+}
 
 # ===== Constraints ============================================================
 
 # The partition's own functional SDC, without its ports' driving cell. The
 # model would add that cell's delay to every arc, and the top times its own
 # drivers.
-set ::clock_tree_built 1
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
 read_sdc $::env(VIEW_SDC)
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
-set_propagated_clock [all_clocks]
+
+# ===== Clock network ==========================================================
+
+# Before the partition's tree is built, its clock net runs unbuffered from the
+# root gate to some 1,300 flops, and the model would give the clock pin about
+# 16 ns of insertion delay. A placed view therefore has an ideal clock network
+# (no delay from the port through the clock gates to the flops), and assumes
+# that the top's tree balances the partition's insertion delay against its own
+# flops. Views for the top's clock tree come from the routed partition.
+if {$routed} {
+    set_propagated_clock [all_clocks]
+} else {
+    source [file join [dict get $settings PLATFORM_DIR] setRC.tcl]
+    estimate_parasitics -placement
+
+    set clock_gates [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp*"]
+    set clock_nets  [get_nets clk]
+    foreach gate $clock_gates {
+        lappend clock_nets [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+        set_assigned_delay -cell -from [get_pins -of_objects $gate -filter "lib_pin_name == CLK"] \
+            -to [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"] 0.0
+    }
+    foreach net $clock_nets {
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] == 0} {
+            set driver [get_ports [get_full_name $net]]
+        }
+        foreach load [get_pins -of_objects $net -filter "direction == input"] {
+            set_assigned_delay -net -from $driver -to $load 0.0
+        }
+    }
+}
 report_clock_latency
 
 # ===== Views ==================================================================
