@@ -29,6 +29,21 @@ proc flops_named {patterns} {
     return [lmap entry [lsort -dictionary -index 0 $found] {lindex $entry 1}]
 }
 
+# Fix a flop on the row at y, at x snapped down to the site grid
+proc fix_flop {flop x y} {
+    set block [ord::get_db_block]
+    set core  [$block getCoreArea]
+    set pitch [[[lindex [$block getRows] 0] getSite] getWidth]
+    set x     [expr {[$core xMin] + (($x - [$core xMin]) / $pitch) * $pitch}]
+    foreach block_row [$block getRows] {
+        if {[lindex [$block_row getOrigin] 1] == $y} {
+            $flop setOrient [$block_row getOrient]
+        }
+    }
+    $flop setLocation $x $y
+    $flop setPlacementStatus FIRM
+}
+
 # Fixes the flops in a block of rows from y_low upward, spread evenly across
 # x_low to x_high, so the buffers of their nets find room between them.
 proc place_flop_block {name flops x_low x_high y_low rows} {
@@ -36,7 +51,6 @@ proc place_flop_block {name flops x_low x_high y_low rows} {
     set core   [$block getCoreArea]
     set site   [[lindex [$block getRows] 0] getSite]
     set height [$site getHeight]
-    set pitch  [$site getWidth]
     set width  [[[lindex $flops 0] getMaster] getWidth]
     set count  [llength $flops]
     set across [expr {int(ceil(double($count) / $rows))}]
@@ -50,15 +64,7 @@ proc place_flop_block {name flops x_low x_high y_low rows} {
     foreach flop $flops {
         set row [expr {$first_row + $index / $across}]
         set y   [expr {[$core yMin] + $row * $height}]
-        set x   [expr {$x_low + ($index % $across) * $step}]
-        set x   [expr {[$core xMin] + (($x - [$core xMin]) / $pitch) * $pitch}]
-        foreach block_row [$block getRows] {
-            if {[lindex [$block_row getOrigin] 1] == $y} {
-                $flop setOrient [$block_row getOrient]
-            }
-        }
-        $flop setLocation $x $y
-        $flop setPlacementStatus FIRM
+        fix_flop $flop [expr {$x_low + ($index % $across) * $step}] $y
         incr index
     }
     puts [format "%s: %d flops in %d rows, x %.1f to %.1f um, y from %.1f um" $name $count $rows \
@@ -128,15 +134,7 @@ proc place_flops_at_pins {name flops partition first_row direction rows_availabl
         lassign $entry pin_x flop
         set row [expr {$first_row + $direction * ($index % $rows)}]
         set y   [expr {[$core yMin] + $row * $height}]
-        set x   [expr {$pin_x - [[$flop getMaster] getWidth] / 2}]
-        set x   [expr {[$core xMin] + (($x - [$core xMin]) / $pitch) * $pitch}]
-        foreach block_row [$block getRows] {
-            if {[lindex [$block_row getOrigin] 1] == $y} {
-                $flop setOrient [$block_row getOrient]
-            }
-        }
-        $flop setLocation $x $y
-        $flop setPlacementStatus FIRM
+        fix_flop $flop [expr {$pin_x - [[$flop getMaster] getWidth] / 2}] $y
         incr index
     }
     set dbu [$block getDbUnitsPerMicron]
