@@ -244,3 +244,7 @@ Hold, the shift mode and the fast corner were not timed after placement.
 Keeping ``u_regs`` in the west region was not tried, and neither were
 narrower TopMetal1 straps in the west region, which would free vertical
 tracks there but change the top's IR drop.
+
+The layout picture ``runs/rast_top_place.png`` shows run 7: the lanes, setup
+and crossbar around the FIFO SRAM in the west region, the spine register in
+its groups by partition, and the frame output at the east edge.
