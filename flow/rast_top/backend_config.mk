@@ -10,6 +10,9 @@ PART_VIEWS := $(PROJECT_ROOT)/build/rast_part/views_final
 PART_GDS   := $(PART_VIEWS)/rast_part.gds
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
+# Detailed routing takes most of the run, on ten threads.
+export NUM_CORES             = 10
+
 # ===== Clock tree =============================================================
 
 # The FIFO SRAM's address and data pins lose hold from the estimated to the
@@ -17,10 +20,15 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # 0.15 ns in place of 0.05.
 export HOLD_SLACK_MARGIN     = 0.15
 
-# The spine and east nets run up to 2.5 mm, and extraction at max RC reads
-# their slew some 15% above the estimate.
-export SLEW_MARGIN           = 30
-export CAP_MARGIN            = 20
+# The spine buses run up to 2 mm side by side, and extraction reads their
+# coupling into the load: the crossbar output flops drove 446 fF against
+# their 300 fF limit after a repair at 20% margin on the global-route
+# estimate.
+export SLEW_MARGIN           = 50
+export CAP_MARGIN            = 50
+
+# The top's own tree splits the clock nets over the fanout limit first.
+export POST_CTS_TCL          = $(TOP_FLOW)/post_cts.tcl
 
 # ===== Global route ===========================================================
 
@@ -30,6 +38,10 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/global_connect.tcl
 # ===== Detailed route =========================================================
 
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/global_connect.tcl
+
+# Each antenna round reruns the router's first passes, 7 to 44 minutes at
+# this size. After three rounds the few nets left go to the ECO stage.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # ===== Fill ===================================================================
 

@@ -52,6 +52,7 @@ export CORE_AREA          = 10 10 5750 2870
 
 export POST_FLOORPLAN_TCL   = $(TOP_FLOW)/floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/registers.tcl
+export TAPCELL_TCL          = $(TOP_FLOW)/rows.tcl
 export IO_CONSTRAINTS       = $(TOP_FLOW)/pins.tcl
 export PDN_TCL              = $(TOP_FLOW)/pdn.tcl
 export MACRO_PLACE_HALO     = 20 20

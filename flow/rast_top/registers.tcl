@@ -220,6 +220,25 @@ set x_low  [expr {$x_high - round(120.0 * $dbu)}]
 set rows   [expr {round(360.0 * $dbu) / $row_height}]
 place_flop_block "u_frame output" $flops $x_low $x_high [expr {$spine_middle - round(180.0 * $dbu)}] $rows
 
+# ===== Register file ==========================================================
+
+# Left free, the register file's flops followed its configuration outputs
+# into the spine, and the status counters' carry chains ran from the west
+# region to the spine and back (setup -0.73 ns at u_regs.samples[31]). Its
+# flops are fixed in one block below the FIFO SRAM instead, between the front
+# end that sends the events and the control port.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(SRAM_MASTER)} {
+        set sram_box [$inst getBBox]
+    }
+}
+set flops      [flops_named {u_regs.*}]
+set x_middle   [expr {([$sram_box xMin] + [$sram_box xMax]) / 2}]
+set x_low      [expr {$x_middle - round(175.0 * $dbu)}]
+set rows       30
+set y_low      [expr {[$sram_box yMin] - round(120.0 * $dbu) - $rows * $row_height}]
+place_flop_block "u_regs" $flops $x_low [expr {$x_low + round(350.0 * $dbu)}] $y_low $rows
+
 # ===== Spine keep-out =========================================================
 
 # Metal3 and Metal5 are the only horizontal signal layers across the spine,
