@@ -186,7 +186,8 @@ hash-check:
 # the hand-off views, and the project's own checks on the routed netlists.
 # Every step runs, and the summary names each one that failed.
 SIGNOFF_WORK   = $(PROJECT_ROOT)/build/signoff_all
-SIGNOFF_BUILDS = part-signoff part-signoff-eco part-views-final top-signoff top-views-final
+SIGNOFF_BUILDS = part-signoff part-signoff-eco part-views-final top-signoff top-signoff-eco \
+                 top-views-final
 SIGNOFF_CHECKS = xstate scan-shift-part scan-shift-top flat-timing floorplan-figures \
                  gate-latency power-workloads gated-share ir-drop
 

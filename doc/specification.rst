@@ -535,7 +535,15 @@ the east partitions' flops and the frame start beside the plain channel at
 about x = 3,253 um, so the frame start reaches all four partitions on the
 same edge. No hop exceeds about 2.5 mm. Soft blockages keep other logic out
 of the spine, because cells spread there took about 300 of its tracks
-(``top-place-3``).
+(``top-place-3``). The register file's 255 flops are fixed in a block of 30
+rows, 350 um wide, centred 120 um below the FIFO SRAM, between the front end
+that sends the events and the control port. Left free, they followed their
+configuration outputs into the spine, and the 32-bit status counters missed
+setup by 0.73 ns (``top-route-1``).
+
+Rows end at every macro halo and at the plain channels, so the top's Metal1
+rails stop 10 um short of a partition and 20 um short of the FIFO SRAM. A
+rail that reaches a macro's outline touches the macro's own Metal1 there.
 
 The top routes signals on Metal1 to TopMetal1, only outside the partitions,
 and keeps TopMetal2 for power. TopMetal2 straps cross the whole die, join the

@@ -9,15 +9,25 @@ design  = "design.json"
 # The DRC and LVS decks read the four partitions and 17 SRAMs flat.
 patience = 3
 
-# The views and GDS of the partition after its ECO, from make part-views-final
+# The views and GDS of the partition after its ECO, from make part-views-final.
+# The routed top is the base variant, and its ECO the variant eco
+# (signoff run ... -D variant=eco).
 [vars]
 part_views  = "build/rast_part/views_final"
 part_report = "build/rast_part/signoff_eco/report.json"
+variant     = "base"
 
 [files]
 synth = "build/rast_top/results/ihp-sg13g2/rast_top/base/1_2_yosys.v"
-odb   = "build/rast_top/results/ihp-sg13g2/rast_top/base/6_final.odb"
-gds   = "build/rast_top/results/ihp-sg13g2/rast_top/base/6_final.gds"
+odb   = "build/rast_top/results/ihp-sg13g2/rast_top/$variant/6_final.odb"
+gds   = "build/rast_top/results/ihp-sg13g2/rast_top/$variant/6_final.gds"
+
+# The ECO adds and resizes buffers and delay cells and reroutes their nets,
+# with fill placed again. It adds clock buffers ahead of the early port
+# registers' leaves, so the clock tree is not held.
+[frozen]
+start = "build/rast_top/results/ihp-sg13g2/rast_top/base/6_final.odb"
+keep  = ["ports", "logic", "pins", "outline"]
 
 # ===== Modes ==================================================================
 

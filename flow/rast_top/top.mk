@@ -22,7 +22,8 @@ TOP_SYNTH_HASH     := $(call stage_hash,top-synth $(PART_PLACE_HASH),$(TOP_OWN_R
                           flow/rast_top/config.mk $(COMMON_FLOW) constraints/rast_top_func.sdc \
                           flow/common/views.tcl)
 TOP_FLOORPLAN_HASH := $(call stage_hash,$(TOP_SYNTH_HASH),flow/rast_top/floorplan.tcl \
-                          flow/rast_top/registers.tcl flow/rast_top/pins.tcl flow/rast_top/pdn.tcl flow/common/sram_grid.tcl)
+                          flow/rast_top/registers.tcl flow/rast_top/pins.tcl flow/rast_top/rows.tcl flow/rast_top/pdn.tcl \
+                          flow/common/sram_grid.tcl)
 TOP_GPLACE_HASH    := $(call stage_hash,$(TOP_FLOORPLAN_HASH),flow/rast_top/scan.tcl \
                           flow/common/scan.tcl flow/common/global_connect.tcl)
 TOP_PLACE_HASH     := $(call stage_hash,$(TOP_GPLACE_HASH),flow/rast_top/place_repair.tcl)
@@ -110,7 +111,7 @@ TOP_BACKEND_ORFS   = $(ORFS) DESIGN_CONFIG=$(TOP_BACKEND_CONFIG)
 # The partition's views after its ECO follow from that stage and the view
 # script, so their stage hash stands for their content.
 TOP_CTS_HASH    := $(call stage_hash,$(TOP_PLACE_HASH) $(PART_ECO_HASH),flow/rast_top/backend_config.mk \
-                      flow/common/post_cts.tcl flow/common/views.tcl)
+                      flow/rast_top/post_cts.tcl flow/common/post_cts.tcl flow/common/views.tcl)
 TOP_GROUTE_HASH := $(call stage_hash,$(TOP_CTS_HASH),flow/rast_top/pre_global_route.tcl \
                       flow/rast_top/global_route.tcl)
 TOP_ROUTE_HASH  := $(call stage_hash,$(TOP_GROUTE_HASH),)
@@ -160,10 +161,48 @@ $(TOP_FINAL_STAMP): | $(TOP_ROUTE_STAMP)
 top-signoff: $(TOP_FINAL_STAMP)
 	signoff run signoff/rast_top.toml --out $(TOP_WORK)/signoff_full
 
+# ===== ECO ====================================================================
+
+# Slew, capacitance, hold and antenna repair on the routed top, with the
+# parasitics extracted at the sign-off corners. The corner extraction is the
+# partition's script, which serves any routed database. The ECO writes
+# 6_1_fill of its own variant, from which ORFS writes the final views.
+TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/rast_top/eco
+TOP_ECO_WORK    = $(TOP_WORK)/eco
+TOP_ECO_ORFS    = $(TOP_BACKEND_ORFS) FLOW_VARIANT=eco
+TOP_ECO_HASH   := $(call stage_hash,$(TOP_FINAL_HASH),flow/rast_top/eco.tcl flow/rast_top/eco_shift.tcl \
+                      flow/rast_part/eco_parasitics.tcl constraints/rast_top_shift.sdc)
+TOP_ECO_STAMP   = $(TOP_STAMPS)/9-eco-$(TOP_ECO_HASH)
+TOP_ECO_ODB     = $(TOP_ECO_RESULTS)/6_final.odb
+TOP_ECO_ENV     = ECO_SOURCE_ODB=$(TOP_FINAL_ODB) ECO_SOURCE_SDC=$(TOP_RESULTS)/6_final.sdc \
+                  ECO_SLOW_SPEF=$(TOP_ECO_WORK)/slow.spef ECO_FAST_SPEF=$(TOP_ECO_WORK)/fast.spef \
+                  ECO_SHIFT_ENDPOINTS=$(TOP_ECO_WORK)/shift_endpoints.txt ECO_HOLD_MARGIN=0.05 \
+                  ECO_ANTENNA_ROUNDS=5 SHIFT_SDC=$(PROJECT_ROOT)/constraints/rast_top_shift.sdc
+
+.PHONY: top-eco top-signoff-eco
+top-eco: $(TOP_ECO_STAMP)
+
+$(TOP_ECO_STAMP): | $(TOP_FINAL_STAMP)
+	rm -f $(TOP_STAMPS)/9-*
+	rm -rf $(TOP_ECO_RESULTS) $(TOP_ECO_WORK)
+	mkdir -p $(TOP_ECO_WORK)
+	ECO_SOURCE_ODB=$(TOP_FINAL_ODB) ECO_PARASITICS=$(TOP_ECO_WORK) \
+	    $(TOP_ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/rast_part/eco_parasitics.tcl RUN_LOG_NAME_STEM=6_0_eco_parasitics
+	$(TOP_ECO_ENV) $(TOP_ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/rast_top/eco_shift.tcl RUN_LOG_NAME_STEM=6_0_eco_shift
+	$(TOP_ECO_ENV) $(TOP_ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/rast_top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(TOP_ECO_ORFS) do-6_final.sdc do-6_report
+	$(TOP_ECO_ORFS) do-gds
+	CELLS_ODB=$(TOP_ECO_ODB) openroad -no_init -no_splash -exit flow/common/cell_count.tcl \
+	    2>&1 | tee $(TOP_WORK)/eco_cells.txt
+	touch $@
+
+top-signoff-eco: $(TOP_ECO_STAMP)
+	signoff run signoff/rast_top.toml -D variant=eco --out $(TOP_WORK)/signoff_eco
+
 # ===== Hand-off views =========================================================
 
 # Abstract, timing views one corner a session, netlist, parasitics and
-# constraints of the routed top
+# constraints of the routed top after its ECO
 TOP_FINAL_VIEW_DIR   = $(TOP_WORK)/views_final
 TOP_FINAL_VIEW_FILES = $(addprefix $(TOP_FINAL_VIEW_DIR)/,rast_top.lef rast_top.gds rast_top.v \
                            rast_top.spef rast_top_func.sdc rast_top_shift.sdc rast_top_slow.lib \
@@ -172,18 +211,18 @@ TOP_FINAL_VIEW_FILES = $(addprefix $(TOP_FINAL_VIEW_DIR)/,rast_top.lef rast_top.
 .PHONY: top-views-final
 top-views-final: $(TOP_FINAL_VIEW_FILES)
 
-$(TOP_FINAL_VIEW_FILES) &: $(TOP_FINAL_STAMP)
-	$(call block_views,$(TOP_FINAL_ODB),routed,constraints/rast_top_func.sdc,$(TOP_FINAL_VIEW_DIR),$(TOP_BACKEND_ORFS))
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL_VIEW_DIR)/rast_top.gds
-	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL_VIEW_DIR)/rast_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(TOP_FINAL_VIEW_DIR)/rast_top.spef
+$(TOP_FINAL_VIEW_FILES) &: $(TOP_ECO_STAMP)
+	$(call block_views,$(TOP_ECO_ODB),routed,constraints/rast_top_func.sdc,$(TOP_FINAL_VIEW_DIR),$(TOP_BACKEND_ORFS))
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_FINAL_VIEW_DIR)/rast_top.gds
+	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_FINAL_VIEW_DIR)/rast_top.v
+	cp $(TOP_ECO_RESULTS)/6_final.spef $(TOP_FINAL_VIEW_DIR)/rast_top.spef
 	cp constraints/rast_top_func.sdc $(TOP_FINAL_VIEW_DIR)/rast_top_func.sdc
 	cp constraints/rast_top_shift.sdc $(TOP_FINAL_VIEW_DIR)/rast_top_shift.sdc
 
 # Layout picture of the routed top
 .PHONY: top-image-final
-top-image-final: $(TOP_FINAL_STAMP) top-settings
+top-image-final: $(TOP_ECO_STAMP) top-settings
 	mkdir -p runs
-	LAYOUT_ODB=$(TOP_FINAL_ODB) LAYOUT_SETTINGS=$(TOP_SETTINGS) LAYOUT_WORK=$(TOP_WORK) \
+	LAYOUT_ODB=$(TOP_ECO_ODB) LAYOUT_SETTINGS=$(TOP_SETTINGS) LAYOUT_WORK=$(TOP_WORK) \
 	LAYOUT_PNG=$(PROJECT_ROOT)/runs/rast_top_final.png \
 	    openroad -no_init -no_splash -exit flow/common/layout_image.tcl

@@ -4,8 +4,8 @@
 # -----------------------------------------------------------------------------
 
 FLAT_WORK        = $(PROJECT_ROOT)/build/checks/flat_timing
-FLAT_PART_OUT   ?= $(PROJECT_ROOT)/build/rast_part/signoff_full
-FLAT_TOP_OUT    ?= $(PROJECT_ROOT)/build/rast_top/signoff_full
+FLAT_PART_OUT   ?= $(PROJECT_ROOT)/build/rast_part/signoff_eco
+FLAT_TOP_OUT    ?= $(PROJECT_ROOT)/build/rast_top/signoff_eco
 FLAT_MODES      ?= func shift
 FLAT_JOBS       ?= 2
 

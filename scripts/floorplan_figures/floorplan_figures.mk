@@ -6,7 +6,7 @@
 FIGURES_WORK          = $(PROJECT_ROOT)/build/checks/floorplan_figures
 FIGURES_PART_FINAL   ?= $(PART_ECO_ODB)
 FIGURES_PART_PLACED  ?= $(PART_RESULTS)/3_place.odb
-FIGURES_TOP          ?= $(TOP_RESULTS)/6_final.odb
+FIGURES_TOP          ?= $(TOP_ECO_ODB)
 FIGURES_CHANNEL_LIMIT ?= 40
 
 .PHONY: floorplan-figures

@@ -10,9 +10,9 @@ GATESIM_JOBS        ?= 3
 # The routed netlists and their parasitics. Before routing, the synthesized
 # netlists can be given with POWER_ARGS=--no-parasitics, and then the power
 # run reports estimates and fails.
-GATESIM_TOP_NETLIST  ?= $(PROJECT_ROOT)/build/rast_top/results/ihp-sg13g2/rast_top/base/6_final.v
+GATESIM_TOP_NETLIST  ?= $(TOP_FINAL_VIEW_DIR)/rast_top.v
 GATESIM_PART_NETLIST ?= $(PROJECT_ROOT)/build/rast_part/views_final/rast_part.v
-POWER_TOP_SPEF       ?= $(PROJECT_ROOT)/build/rast_top/results/ihp-sg13g2/rast_top/base/6_final.spef
+POWER_TOP_SPEF       ?= $(TOP_FINAL_VIEW_DIR)/rast_top.spef
 POWER_PART_SPEF      ?= $(PROJECT_ROOT)/build/rast_part/views_final/rast_part.spef
 POWER_ARGS           ?=
 

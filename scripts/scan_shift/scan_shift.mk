@@ -6,7 +6,7 @@
 # Each input is a Verilog netlist or a database. The routed netlists are the
 # default. The placed design is checked with
 # SCAN_TOP_INPUT=$(TOP_RESULTS)/3_place.odb SCAN_PART_INPUT=$(PART_RESULTS)/3_place.odb.
-SCAN_TOP_INPUT  ?= $(TOP_RESULTS)/6_final.v
+SCAN_TOP_INPUT  ?= $(TOP_FINAL_VIEW_DIR)/rast_top.v
 SCAN_PART_INPUT ?= $(PART_FINAL_VIEW_DIR)/rast_part.v
 SCAN_TOP_WORK    = $(PROJECT_ROOT)/build/checks/scan_shift_top
 

@@ -1,0 +1,336 @@
+# -----------------------------------------------------------------------------
+# eco.tcl
+# Electrical, hold and antenna ECO on the routed top
+# -----------------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set_thread_count $::env(NUM_CORES)
+
+# ===== Routed database ========================================================
+
+read_db $::env(ECO_SOURCE_ODB)
+read_spef -corner slow $::env(ECO_SLOW_SPEF)
+read_spef -corner fast $::env(ECO_FAST_SPEF)
+
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set block [ord::get_db_block]
+
+proc async_slack {side} {
+    set path_end [find_timing_paths -path_delay $side -path_group asynchronous -group_path_count 1]
+    if {$path_end eq ""} {
+        return 0.0
+    }
+    return [get_property $path_end slack]
+}
+
+proc report_state {label} {
+    puts [format "ECO %-8s setup %8.4f  hold %8.4f  recovery %8.4f  removal %8.4f ns  slew %d  cap %d" \
+        $label [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+        [async_slack max] [async_slack min] [sta::max_slew_violation_count] \
+        [sta::max_capacitance_violation_count]]
+}
+
+report_state before
+
+# Masters and places before the edits, to find what the edits touched
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+source [file join $::env(PROJECT_ROOT) flow rast_top global_route.tcl]
+global_route -start_incremental
+
+# ===== Shift-mode endpoints ===================================================
+
+# eco_shift.tcl lists the scan data and reset pins that miss hold or removal
+# in shift mode. Each net gets one delay cell in front of its listed pins.
+set shift_pins [dict create]
+set listing [open $::env(ECO_SHIFT_ENDPOINTS)]
+foreach line [split [read $listing] \n] {
+    if {[llength $line] != 2} {
+        continue
+    }
+    lassign $line name slack
+    set pin [get_pins $name]
+    set net [get_full_name [get_nets -of_objects $pin]]
+    dict lappend shift_pins $net $pin
+}
+close $listing
+
+set delay_index 0
+dict for {net pins} $shift_pins {
+    set location [[sta::sta_to_db_inst [get_cells -of_objects [lindex $pins 0]]] getLocation]
+    insert_buffer -load_pins $pins -buffer_cell sg13g2_dlygate4sd3_1 \
+        -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
+        -buffer_name eco_shift_delay_$delay_index -net_name eco_shift_net_$delay_index
+    puts "ECO delay cell on $net for [llength $pins] pins"
+    incr delay_index
+}
+
+# ===== Port register latency ==================================================
+
+# The tree builder balances on estimated wire delays, which read the long
+# branch to the east edge about 1 ns slower than extraction does. The disp_
+# registers then arrive more than the allowed 0.5 ns before the mean of all
+# registers. The leaf net of every port register that is early by more than
+# 0.3 ns gets a chain of clock buffers in front of its loads, about 0.1 ns a
+# stage, to bring it within 0.2 ns. The mean is the one the SDC's port
+# budgets count from, and it moves by far less, since the leaves hold a few
+# hundred of the 5,800 registers.
+proc clock_pin_latency {latencies clock corner} {
+    set found [dict create]
+    dict for {pin corners} [dict get $latencies $clock] {
+        dict set found [sta::get_full_name $pin] [expr {[dict get $corners $corner] * 1e9}]
+    }
+    return $found
+}
+
+proc port_registers {} {
+    set found [dict create]
+    foreach port [get_ports *] {
+        if {[get_full_name $port] in {clk ctrl_clk}} {
+            continue
+        }
+        if {[get_property $port direction] eq "input"} {
+            set paths [find_timing_paths -from $port -group_path_count 100000 -endpoint_path_count 1]
+            set side endpoint
+        } else {
+            set paths [find_timing_paths -to $port -group_path_count 100000 -endpoint_path_count 1000]
+            set side startpoint
+        }
+        foreach path $paths {
+            set pin [get_property $path $side]
+            if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
+                continue
+            }
+            set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+            if {$clock_pin ne ""} {
+                dict set found [get_full_name $clock_pin] 1
+            }
+        }
+    }
+    return $found
+}
+
+set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+set arrivals  [clock_pin_latency $latencies clk slow]
+set mean      [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+set early     [dict create]
+foreach pin [dict keys [port_registers]] {
+    if {![dict exists $arrivals $pin]} {
+        continue
+    }
+    set offset [expr {$mean - [dict get $arrivals $pin]}]
+    set net [get_nets -of_objects [get_pins $pin]]
+    if {$offset > 0.3 && (![dict exists $early $net] || $offset > [dict get $early $net])} {
+        dict set early $net $offset
+    }
+}
+puts [format "ECO clk mean arrival %.3f ns over %d registers, %d port register leaf nets early" \
+    $mean [dict size $arrivals] [dict size $early]]
+
+set chain 0
+dict for {load_net offset} $early {
+    set db_net [sta::sta_to_db_net $load_net]
+    set stages [expr {int(ceil(($offset - 0.2) / 0.1))}]
+    set x 0
+    set y 0
+    set loads 0
+    foreach iterm [$db_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set box [$iterm getBBox]
+            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+            incr loads
+        }
+    }
+    set location [list [ord::dbu_to_microns [expr {$x / $loads}]] [ord::dbu_to_microns [expr {$y / $loads}]]]
+    set net_name [$db_net getName]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set buffer [sta::sta_to_db_inst [insert_buffer -net $load_net -buffer_cell sg13g2_buf_8 \
+            -location $location -buffer_name eco_clk_${chain}_$stage -net_name eco_clk_net_${chain}_$stage]]
+        set new_net [[$buffer findITerm X] getNet]
+        $new_net setSigType CLOCK
+        set load_net [get_nets [$new_net getName]]
+    }
+    puts [format "ECO clock chain of %d on %s, %.3f ns early" $stages $net_name $offset]
+    incr chain
+}
+
+# ===== Repairs ================================================================
+
+# The parasitics are extracted, so the margins only cover the new wires.
+repair_design -slew_margin 10 -cap_margin 10
+report_state design
+
+# ===== Long bus nets ==========================================================
+
+# repair_design leaves spine bus nets whose extracted coupling puts them over
+# their driver's limit, because its own wire estimate reads them under it.
+# Each such net is split by a buffer halfway between its driver and the
+# centre of its loads.
+proc capacitance_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[string match *VIOLATED* $line]} {
+            lappend pins [lindex $line 0]
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+proc pin_location {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set split 0
+foreach name [capacitance_violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "output"} {
+        continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [pin_location $iterm] load_x load_y
+            set x [expr {$x + $load_x}]
+            set y [expr {$y + $load_y}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        continue
+    }
+    lassign [pin_location [sta::sta_to_db_pin $pin]] driver_x driver_y
+    set location [list [ord::dbu_to_microns [expr {($driver_x + $x / $count) / 2}]] \
+                       [ord::dbu_to_microns [expr {($driver_y + $y / $count) / 2}]]]
+    insert_buffer -net [get_nets -of_objects $pin] -buffer_cell sg13g2_buf_4 -location $location \
+        -buffer_name eco_split_$split -net_name eco_split_net_$split
+    incr split
+}
+puts "ECO long nets split: $split"
+repair_design -slew_margin 10 -cap_margin 10
+report_state split
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+report_state setup
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
+report_state hold
+report_check_types -max_slew -max_capacitance -violators
+
+if {[async_slack max] < 0.0} {
+    error "The edits leave a recovery miss"
+}
+
+# ===== Legalization ===========================================================
+
+# Cells that the edits neither added nor changed are locked around the
+# legalization. New buffers can stand on a Steiner point inside a partition,
+# so a cell may move as far as half a partition to the nearest row. A fixed
+# boundary flop that the repair upsized is released, since it now overlaps
+# its neighbour.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        continue
+    }
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "FIRM"} {
+            $inst setPlacementStatus PLACED
+        }
+        continue
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement -max_displacement {2500 200}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ===== Routing ================================================================
+
+# Every net on an added, resized or moved cell loses its wires, so that the
+# router connects it to the new pins.
+set touched [dict create]
+set added   0
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+        lassign [dict get $before $name] master location
+        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+            continue
+        }
+        incr changed
+    } else {
+        incr added
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "ECO cells added $added, changed $changed, nets rerouted [dict size $touched]"
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1 \
+                    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+detailed_route {*}$route_args
+
+# Rerouted nets, and nets that the flow's antenna rounds left, can break the
+# antenna rules.
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < $::env(ECO_ANTENNA_ROUNDS)} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr antenna_rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+
+set report [open $::env(REPORTS_DIR)/6_0_eco_drc.rpt]
+set violations [llength [lsearch -all [split [read $report] \n] "violation type:*"]]
+close $report
+if {$violations} {
+    error "Detailed routing left $violations violations"
+}
+
+# ===== Fill and supplies ======================================================
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# ===== Results ================================================================
+
+# ORFS copies 6_final.sdc from 5_route.sdc. The constraints are unchanged, so
+# both are the routed database's own.
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(ECO_SOURCE_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(ECO_SOURCE_SDC) $::env(RESULTS_DIR)/5_route.sdc

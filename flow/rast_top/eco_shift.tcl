@@ -1,0 +1,46 @@
+# -----------------------------------------------------------------------------
+# eco_shift.tcl
+# Shift-mode hold and removal misses of the routed top
+# -----------------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+read_db $::env(ECO_SOURCE_ODB)
+read_spef -corner slow $::env(ECO_SLOW_SPEF)
+read_spef -corner fast $::env(ECO_FAST_SPEF)
+
+set ::clock_tree_built 1
+read_sdc $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+
+# ===== Endpoints ==============================================================
+
+# Only the scan data inputs and the reset pins are listed. Their shift-mode
+# paths carry no function, and in functional mode the scan inputs are
+# unselected and the reset pins are timed against the synchronized reset, so
+# a delay cell in front of them costs the functional paths nothing. Every
+# other hold miss is left to the functional repair.
+set margin $::env(ECO_HOLD_MARGIN)
+set found  [dict create]
+foreach group {asynchronous clk ctrl_clk} {
+    foreach path_end [find_timing_paths -path_delay min -path_group $group -group_path_count 10000 \
+                          -endpoint_path_count 1 -slack_max $margin] {
+        set pin [get_property $path_end endpoint]
+        if {[get_property $pin lib_pin_name] ni {SCD RESET_B}} {
+            continue
+        }
+        set name  [get_full_name $pin]
+        set slack [get_property $path_end slack]
+        if {![dict exists $found $name] || $slack < [dict get $found $name]} {
+            dict set found $name $slack
+        }
+    }
+}
+
+set listing [open $::env(ECO_SHIFT_ENDPOINTS) w]
+dict for {name slack} $found {
+    puts $listing [format "%s %.4f" $name $slack]
+}
+close $listing
+puts "Shift-mode endpoints under $margin ns: [dict size $found]"
