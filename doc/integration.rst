@@ -32,11 +32,12 @@ LEF         abstract      abstract      supply pins on TopMetal1 (partition),
                                         TopMetal2 taps (top)
 Liberty     per corner    per corner    slow, fast and typical
 Netlist     yes           yes           final, with scan
-SPEF        per corner    per corner    from the routed database
+SPEF        yes           yes           nominal extraction of the routed database
 SDC         per mode      per mode      ``func`` and ``shift``
 =========== ============= ============= ============================================
 
-Each Liberty view is written in its own session with one corner loaded.
+Both levels' views are written from their ECO variants. Each Liberty view
+is written in its own session with one corner loaded.
 With several corners loaded, each view would take the slow clock-to-output,
 which hides hold misses at the next level. The top is timed against the
 partition's Liberty. The project's flat timing script reads both netlists and
@@ -139,16 +140,17 @@ typical corner on the routed netlist.
 =================== ============================ ======================
 Workload            Target                       Power
 =================== ============================ ======================
-Full load           reference                    174.4 mW
-Partial load        at most 45% of full load     111.4 mW (63.9%)
-Idle                standard cells at most 15%,  4.17% and 0.05%
+Full load           reference                    173.8 mW
+Partial load        at most 45% of full load     109.7 mW (63.2%)
+Idle                standard cells at most 15%,  3.88% and 0.05%
                     SRAMs at most 5%
 =================== ============================ ======================
 
 These figures come from ``make power-workloads`` on the routed netlists of
-both levels, with the top built on the partition before its ECO. Partial
-load misses its target, since the lanes stay busy at one sample pair in
-eight cycles and the partitions' root gates stay open.
+both levels after their ECOs. Partial load misses its target. At partial
+load each partition's SRAMs draw 4% of their full-load power, but its
+standard cells draw 71% of theirs, because its root gate stays open while
+updates trickle in.
 
 8. After Reset
 ==============

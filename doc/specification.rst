@@ -570,6 +570,9 @@ built from that RTL. The bench meets 99.8% of lines and 99.7% of branches at
 the top and 100% of both in the partition, and coverage and mutants run in CI
 at both levels. After the freeze an RTL change needs a reason from a report,
 a review or a failing test, and the report lines that call for it go into the
-run record. Two such reasons are open: partial-load power (section 11), and
-the two-word queue written twice, in each lane slot and each crossbar source,
-which a shared module would replace at the next RTL change.
+run record. Three such reasons are open: partial-load power (section 11);
+setup on the 32-bit status counters, whose ripple increment misses the slow
+corner by 0.394 ns on the routed top (``top-route-2``), so their halves need
+a registered carry; and the two-word queue written twice, in each lane slot
+and each crossbar source, which a shared module would replace at the next
+RTL change.

@@ -16,3 +16,17 @@ rast_part-eco,setup_slack_ns,0.272766
 rast_part-eco,synth_cells,14913
 rast_part-eco,timed_endpoints,10794
 rast_part-eco,wire_length_um,1.16018e+06
+rast_top,bench_cycles,45365
+rast_top,bench_frame_latency_cycles,7
+rast_top,bench_lane_step_pct,99.3
+rast_top,bench_window_end_ns,453554
+rast_top,bench_window_start_ns,10634
+rast_top,cell_area_um2,692582
+rast_top,core_area_um2,1.64567e+07
+rast_top,die_area_um2,1.66451e+07
+rast_top,hold_slack_ns,0.020625
+rast_top,period_ns,10
+rast_top,power_mw,171.532
+rast_top,setup_slack_ns,-0.393508
+rast_top,synth_cells,22350
+rast_top,wire_length_um,3.48718e+06
