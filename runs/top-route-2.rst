@@ -166,3 +166,29 @@ Check                      Result
 
 Not done in this run: the base variant's own sign-off run, a second ECO
 pass, and any change to the IR stretch, the partition or the RTL.
+
+6. Second ECO Pass
+==================
+
+To see whether the ECO converges, the same two scripts ran once more by
+hand on the ECO variant's final database, with a fresh extraction, as the
+variant ``eco2`` (not a make target). Before its edits it read setup
+-0.3935 ns and 12 capacitance misses, the sign-off figures exactly. It found
+no early port register and no shift-mode miss, split 11 nets, added 28
+cells and rerouted 61 nets, and its antenna rounds went 4 and 0. A sign-off
+run of the timing, electrical, clock and antenna checks on it gave the
+figures in the table below.
+
+======================= ============================ ============================
+Check                   ECO (one pass)               second pass (by hand)
+======================= ============================ ============================
+Setup (slow)            -0.394 ns, 4 endpoints       -0.040 ns, 1 endpoint
+Capacitance (slow)      12 pins, worst 358.4 fF      4 pins, worst 324 fF
+Clocks                  pass                         pass
+Antenna                 pass                         pass
+======================= ============================ ============================
+
+Each pass judges its edits on the previous extraction, so a second pass
+closes most of what the first left. The next step is an ECO stage that
+repeats the pass on its own result until nothing is left to split or
+repair, with the whole sign-off run on the last one.

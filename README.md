@@ -86,8 +86,10 @@ Open:
   a ripple chain of about 30 gates (6.5 ns) that the repair cannot shorten,
   so the counters need a split carry in the RTL; capacitance over on 12
   crossbar output nets (worst 358 fF against 300 fF) that came over only
-  after the ECO's reroute, which a second ECO pass on fresh parasitics
-  would split; and IR drop of 1.46% (VDD) and 1.49% (VSS) against 1.2% at
+  after the ECO's reroute. A second ECO pass, run by hand on fresh
+  parasitics, took setup to -0.040 ns on 1 endpoint and capacitance to 4
+  pins (`runs/top-route-2.rst`, section 6), so the ECO stage should repeat
+  its pass; and IR drop of 1.46% (VDD) and 1.49% (VSS) against 1.2% at
   the clock tree's delay buffers in the spine's west stretch, which has no
   TopMetal1 straps. Its DRC had not reported when these figures were taken.
 - Partial-load power is 63.2% of full load against 45%. Each partition's
@@ -131,8 +133,8 @@ sign-off tool's lock, design, bench, coverage and mutant checks at both
 levels, the hash check of the model, the four-state reset simulation, the
 partition flow through placement with its CI rules, the early sign-off of
 both levels, the floorplan and scan check, and the scan shift simulation of
-the placed partition. It took 13 min 23 s from a clean clone with an empty
-HOME on this 15-core machine (commit `e77a292`).
+the placed partition. It took 15 min 16 s from a clean clone with an empty
+HOME on this 15-core machine (commit `d828de7`).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, both
 levels' ECOs included, runs the whole sign-off of each, writes the
