@@ -33,7 +33,7 @@ Run                         Level     Stage      WNS (ns)   TNS (ns)   Hold   Ov
 ``part-eco-1``              partition ECO        +0.273     0.00       +0.070 0        0     55.3% of 1,963 x 1,308 f39abe9
 ``top-route-1``             top       GDS        -0.727     -5.781     -0.160 0        n/r   5,756 x 2,892 um die   cdefeb0
 ``top-route-2`` routed      top       GDS        -1.187     n/a        -0.028 0        0     5,756 x 2,892 um die   e77a292
-``top-route-2`` ECO         top       ECO        -0.394     -1.088     +0.021 0        n/r   5,756 x 2,892 um die   e77a292
+``top-route-2`` ECO         top       ECO        -0.394     -1.088     +0.021 0        32    5,756 x 2,892 um die   e77a292
 =========================== ========= ========== ========== ========== ====== ======== ===== ====================== ========
 
 The figures of ``part-route-1``, ``part-route-2`` and ``part-eco-1`` are
@@ -43,7 +43,8 @@ The figures of ``top-route-1`` are those of its whole sign-off run, whose
 DRC had not reported (n/r) when the record was written. Those of the routed
 ``top-route-2`` are the ECO script's own, on the same extraction as
 sign-off before any edit, with the router's DRC count; those of its ECO come
-from the ECO variant's whole sign-off run. Its global route
+from the ECO variant's whole sign-off run, whose DRC count is 32 supply tap
+pin shapes off the drawing grid. Its global route
 failed twice before it passed, and its record gives both failures.
 The top's WNS and TNS in ``top-place-1`` count only its own paths, because
 the partition view it used put the whole partition clock tree into every

@@ -116,7 +116,7 @@ Antenna                        1 net                            none
 Routing                        4 rail shorts                    clean
 LVS                            68,860 faults at macro edges     clean
 IR drop (VDD / VSS)            1.44% / 1.31%                    1.46% / 1.49%
-DRC                            not reported                     not reported
+DRC                            not reported                     32 tap pin shapes off grid
 ============================== ================================ ================================
 
 The setup miss is the 32-bit status counters again. With the register file
@@ -135,6 +135,16 @@ The 12 capacitance misses are crossbar output flops whose spine nets were
 rerouted by the ECO; its split covered the 51 nets that its own extraction
 flagged before the reroute. A second ECO pass on fresh parasitics would
 reach them.
+
+DRC took 1 h 57 min and passed every rule but one. The ten supply taps are
+centred at a fifth of the die width, which lies off the 5 nm drawing grid::
+
+    fail rule/topmetal2_pin_Offgrid: 32 of '3.1 topmetal2_pin_Offgrid:
+    topmetal2_pin layer is Offgrid' at (565.62, 31.34) in rast_top, ...
+
+``pdn.tcl`` must snap each tap to the grid. The run's verdict was SIGNOFF
+FAIL, also because ``signoff/pending`` still held the rows of the misses
+that this run cleared, which are removed now.
 
 The IR hot spot moved with the clock tree's delay buffers, which the tree
 builder again put in the spine's west stretch (``delaybuf_65_clk`` at

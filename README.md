@@ -18,10 +18,11 @@ routed database, passed a whole sign-off run (SIGNOFF PASS,
 `runs/part-eco-1.rst`, commit `f39abe9`). The top was rebuilt on the
 partition's ECO views and taken through its own scripted ECO
 (`runs/top-route-2.rst`, commit `e77a292`). Its whole sign-off run clears
-hold, removal, slew, fanout, port skew, clock slew, antenna and routing, and
+hold, removal, slew, fanout, port skew, clock slew, antenna, routing and LVS, and
 still misses setup on the status counters (-0.394 ns), capacitance on 12
 crossbar output nets and IR drop in the spine's west stretch, each listed in
-`signoff/pending`.
+`signoff/pending`, with one DRC rule (supply tap pins off the drawing
+grid).
 
 ## Targets and results
 
@@ -48,7 +49,7 @@ commit it comes from.
 | Full-load power | reference for the ratios below | 173.8 mW at typical (152.4 standard cells, 21.4 SRAM), routed netlists | `make power-workloads` | e77a292 |
 | Idle power | standard cells 15%, SRAM 5% of full load | 3.88% and 0.05% | `make power-workloads` | e77a292 |
 | Partial-load power | 45% of full load | 63.2% (miss) | `make power-workloads` | e77a292 |
-| Top routing | no overflow, no violation | 0 overflow; detailed route clean, no antenna net, no short, LVS clean; capacitance over on 12 crossbar output nets (miss) | `top-route-2` | e77a292 |
+| Top routing | no overflow, no violation | 0 overflow; detailed route clean, no antenna net, no short, LVS clean; capacitance over on 12 crossbar output nets and 32 supply tap pin shapes off the 5 nm grid at DRC (misses) | `top-route-2` | e77a292 |
 
 ## Status
 
@@ -91,7 +92,11 @@ Open:
   pins (`runs/top-route-2.rst`, section 6), so the ECO stage should repeat
   its pass; and IR drop of 1.46% (VDD) and 1.49% (VSS) against 1.2% at
   the clock tree's delay buffers in the spine's west stretch, which has no
-  TopMetal1 straps. Its DRC had not reported when these figures were taken.
+  TopMetal1 straps. Its DRC passes every rule but one: 32 TopMetal2 pin shapes
+  of the supply taps lie off the 5 nm grid, because `pdn.tcl` places each
+  tap at a fifth of the die width without snapping it. The run's verdict was
+  SIGNOFF FAIL, because `signoff/pending` still held the rows that it
+  cleared; they are removed now.
 - Partial-load power is 63.2% of full load against 45%. Each partition's
   SRAMs draw 4% of their full-load power at partial load, but its standard
   cells draw 71%, because its root gate stays open while updates trickle
