@@ -40,12 +40,12 @@ The figures of ``part-route-1``, ``part-route-2`` and ``part-eco-1`` are
 those of the whole sign-off run on each database (extracted, every mode and
 corner, worst of each).
 The figures of ``top-route-1`` are those of its whole sign-off run, whose
-DRC had not reported (n/r) when the record was written. Those of the routed
-``top-route-2`` are the ECO script's own, on the same extraction as
-sign-off before any edit, with the router's DRC count; those of its ECO come
-from the ECO variant's whole sign-off run, whose DRC count is 32 supply tap
-pin shapes off the drawing grid. Its global route
+DRC had not reported (n/r) when the record was written. Its global route
 failed twice before it passed, and its record gives both failures.
+The figures of the routed ``top-route-2`` are the ECO script's own, on the
+same extraction as sign-off before any edit, with the router's DRC count.
+Those of its ECO come from the ECO variant's whole sign-off run, whose DRC
+count is 32 supply tap pin shapes off the drawing grid.
 The top's WNS and TNS in ``top-place-1`` count only its own paths, because
 the partition view it used put the whole partition clock tree into every
 boundary arc.

@@ -3,19 +3,11 @@
 # Electrical, hold and antenna ECO on the routed top
 # -----------------------------------------------------------------------------
 
-source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-set_thread_count $::env(NUM_CORES)
-
 # ===== Routed database ========================================================
 
-read_db $::env(ECO_SOURCE_ODB)
-read_spef -corner slow $::env(ECO_SLOW_SPEF)
-read_spef -corner fast $::env(ECO_FAST_SPEF)
-
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
+set ::eco_sdc $::env(FUNC_SDC)
+source [file join $::env(PROJECT_ROOT) flow rast_top eco_load.tcl]
+set_thread_count $::env(NUM_CORES)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set block [ord::get_db_block]
@@ -26,6 +18,25 @@ proc async_slack {side} {
         return 0.0
     }
     return [get_property $path_end slack]
+}
+
+# Centre of a net's load pins in database units, empty for a net without loads
+proc load_centre {net} {
+    set x 0
+    set y 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set box [$iterm getBBox]
+            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+            incr loads
+        }
+    }
+    if {$loads == 0} {
+        return {}
+    }
+    return [list [expr {$x / $loads}] [expr {$y / $loads}]]
 }
 
 proc report_state {label} {
@@ -141,18 +152,8 @@ set chain 0
 dict for {load_net offset} $early {
     set db_net [sta::sta_to_db_net $load_net]
     set stages [expr {int(ceil(($offset - 0.2) / 0.1))}]
-    set x 0
-    set y 0
-    set loads 0
-    foreach iterm [$db_net getITerms] {
-        if {[$iterm isInputSignal]} {
-            set box [$iterm getBBox]
-            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
-            set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
-            incr loads
-        }
-    }
-    set location [list [ord::dbu_to_microns [expr {$x / $loads}]] [ord::dbu_to_microns [expr {$y / $loads}]]]
+    lassign [load_centre $db_net] x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     set net_name [$db_net getName]
     for {set stage 0} {$stage < $stages} {incr stage} {
         set buffer [sta::sta_to_db_inst [insert_buffer -net $load_net -buffer_cell sg13g2_buf_8 \
@@ -202,23 +203,14 @@ foreach name [capacitance_violators] {
         continue
     }
     set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    set x 0
-    set y 0
-    set count 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lassign [pin_location $iterm] load_x load_y
-            set x [expr {$x + $load_x}]
-            set y [expr {$y + $load_y}]
-            incr count
-        }
-    }
-    if {$count == 0} {
+    set centre [load_centre $net]
+    if {$centre eq ""} {
         continue
     }
+    lassign $centre x y
     lassign [pin_location [sta::sta_to_db_pin $pin]] driver_x driver_y
-    set location [list [ord::dbu_to_microns [expr {($driver_x + $x / $count) / 2}]] \
-                       [ord::dbu_to_microns [expr {($driver_y + $y / $count) / 2}]]]
+    set location [list [ord::dbu_to_microns [expr {($driver_x + $x) / 2}]] \
+                       [ord::dbu_to_microns [expr {($driver_y + $y) / 2}]]]
     insert_buffer -net [get_nets -of_objects $pin] -buffer_cell sg13g2_buf_4 -location $location \
         -buffer_name eco_split_$split -net_name eco_split_net_$split
     incr split

@@ -3,16 +3,8 @@
 # Shift-mode hold and removal misses of the routed top
 # -----------------------------------------------------------------------------
 
-source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-
-read_db $::env(ECO_SOURCE_ODB)
-read_spef -corner slow $::env(ECO_SLOW_SPEF)
-read_spef -corner fast $::env(ECO_FAST_SPEF)
-
-set ::clock_tree_built 1
-read_sdc $::env(SHIFT_SDC)
-set_propagated_clock [all_clocks]
+set ::eco_sdc $::env(SHIFT_SDC)
+source [file join $::env(PROJECT_ROOT) flow rast_top eco_load.tcl]
 
 # ===== Endpoints ==============================================================
 

@@ -171,6 +171,7 @@ TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/rast_top/eco
 TOP_ECO_WORK    = $(TOP_WORK)/eco
 TOP_ECO_ORFS    = $(TOP_BACKEND_ORFS) FLOW_VARIANT=eco
 TOP_ECO_HASH   := $(call stage_hash,$(TOP_FINAL_HASH),flow/rast_top/eco.tcl flow/rast_top/eco_shift.tcl \
+                      flow/rast_top/eco_load.tcl \
                       flow/rast_part/eco_parasitics.tcl constraints/rast_top_shift.sdc)
 TOP_ECO_STAMP   = $(TOP_STAMPS)/9-eco-$(TOP_ECO_HASH)
 TOP_ECO_ODB     = $(TOP_ECO_RESULTS)/6_final.odb

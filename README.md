@@ -17,7 +17,9 @@ The design is **not signed off**. The partition, after a timing ECO on its
 routed database, passed a whole sign-off run (SIGNOFF PASS,
 `runs/part-eco-1.rst`, commit `f39abe9`). The top was rebuilt on the
 partition's ECO views and taken through its own scripted ECO
-(`runs/top-route-2.rst`, commit `e77a292`). Its whole sign-off run clears
+(`runs/top-route-2.rst`, commit `e77a292`; the ECO scripts were then
+reorganized into a shared loader, and their shift list and every edit up to
+the net split came out the same on the routed base). Its whole sign-off run clears
 hold, removal, slew, fanout, port skew, clock slew, antenna, routing and LVS, and
 still misses setup on the status counters (-0.394 ns), capacitance on 12
 crossbar output nets and IR drop in the spine's west stretch, each listed in
@@ -119,7 +121,8 @@ Open:
 - The two-word queue is written twice, in each lane slot and each crossbar
   source.
 - The reroute, antenna, fill and write steps at the end of the two ECO
-  scripts are the same lines. Moving them into one shared script changes the
+  scripts are the same lines, and the corner extraction that both ECOs use
+  lies under `flow/rast_part/`. Moving them into `flow/common/` changes the
   partition's ECO stage and every stage after it, so it waits for the
   partition's next rebuild.
 - Mutants that survive: the crossbar's round-robin mask (fairness only, since
