@@ -233,15 +233,16 @@ dict for {net pins} $slow_clock_pins {
 
 # ===== Reset into the partitions ==============================================
 
-# The partition's timing view has no recovery arc for rst_n, so the top reads
-# its reset into the partitions as met, while the flat netlist misses
-# recovery by 0.517 ns behind a chain of sg13g2_buf_1. The partition budgets
-# rst_n at 5.0 ns from the mean register arrival. This session holds the
-# path from the reset synchronizer to each partition pin to that budget, less
-# the synchronizer's own lateness against the mean, so that the setup repair
-# below rebuffers it. The view's setup value for rst_n (-0.197 ns) adds 0.2 ns
-# to the required time, which the budget gives back. The constraint lives
-# only in this session.
+# The partition budgets rst_n at 5.0 ns from the mean register arrival. This
+# session holds the path from the reset synchronizer to each partition pin to
+# that budget, less the synchronizer's own lateness against the mean and
+# 0.2 ns, so that the setup repair below rebuffers it. The constraint was
+# added when the partition's view had no wire delay and flat timing found
+# recovery 0.517 ns short behind a chain of sg13g2_buf_1. The corrected view
+# carries the registers' recovery as a setup arc on rst_n (0.78 ns at the slow
+# corner), which the timer takes off this budget too, so the hold is now
+# stricter than the flat path needs. The constraint lives only in this
+# session.
 set reset_flop [get_cells u_core_reset_sync.held*]
 set reset_late [expr {[dict get $arrivals [get_full_name $reset_flop]/CLK] - $mean}]
 set reset_budget [expr {5.0 - $reset_late - 0.2}]
@@ -387,6 +388,64 @@ if {$capture_chain} {
 report_checks -path_delay max -to [get_pins u_part_*/rst_n] -format end
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
 report_state hold
+
+# ===== Capacitance headroom ===================================================
+
+# The violator list and count leave out a pin less than about 1 fF over its
+# limit. The last pass of top-route-5 counted none, and sign-off found
+# wire8633/X, a sg13g2_buf_1, at 300.7 fF against 300 fF. So the worst pin's
+# driver is sized up one drive strength until every pin keeps 2% of its
+# limit. Sizing leaves each net's connections as they were.
+proc worst_capacitance_pin {} {
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -digits 5
+    set text [sta::redirect_string_end]
+    if {[regexp -line {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)} $text -> name limit cap slack]} {
+        return [list $name $limit $slack]
+    }
+    return {}
+}
+
+proc next_drive_strength {master} {
+    if {![regexp {^(.*)_(\d+)$} $master -> stem strength]} {
+        return ""
+    }
+    set best ""
+    set best_strength 0
+    foreach cell [get_lib_cells */${stem}_*] {
+        if {[regexp "^${stem}_(\\d+)\$" [get_name $cell] -> size] && $size > $strength &&
+            ($best eq "" || $size < $best_strength)} {
+            set best [get_name $cell]
+            set best_strength $size
+        }
+    }
+    return $best
+}
+
+set upsized 0
+while {$upsized < 100} {
+    set worst [worst_capacitance_pin]
+    if {$worst eq ""} {
+        break
+    }
+    lassign $worst name limit slack
+    if {$slack >= 0.02 * $limit} {
+        break
+    }
+    set instance [get_cells -of_objects [get_pins $name]]
+    set master   [get_property $instance ref_name]
+    set stronger [next_drive_strength $master]
+    if {$stronger eq ""} {
+        puts [format "ECO no stronger cell than %s for %s, %.5f pF short" $master $name $slack]
+        break
+    }
+    replace_cell $instance $stronger
+    puts [format "ECO %s sized from %s to %s, capacitance slack %.5f of %.3f pF" \
+        [get_full_name $instance] $master $stronger $slack $limit]
+    incr upsized
+}
+puts "ECO drivers sized for capacitance headroom: $upsized"
+report_state headroom
 report_check_types -max_slew -max_capacitance -violators
 
 if {[async_slack max] < 0.0} {
