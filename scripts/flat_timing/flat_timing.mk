@@ -25,16 +25,16 @@ FLAT_FAST_LIBERTY ?= $(FLAT_CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 # ===== Netlists and parasitics ================================================
 
 # By default each level's whole sign-off run gives its final netlist and one
-# SPEF a corner. FLAT_INPUTS=flow takes the flow's final netlists and its
-# single SPEF for both corners instead. An empty SPEF variable runs the
-# sessions without parasitics, which can only fail.
+# SPEF a corner. FLAT_INPUTS=flow takes the hand-off views' netlists and
+# their single nominal SPEF for both corners instead. An empty SPEF variable
+# runs the sessions without parasitics, which can only fail.
 ifeq ($(FLAT_INPUTS),flow)
-FLAT_PART_NETLIST   ?= $(PART_RESULTS)/6_final.v
-FLAT_TOP_NETLIST    ?= $(TOP_RESULTS)/6_final.v
-FLAT_PART_SPEF_SLOW ?= $(PART_RESULTS)/6_final.spef
-FLAT_PART_SPEF_FAST ?= $(PART_RESULTS)/6_final.spef
-FLAT_TOP_SPEF_SLOW  ?= $(TOP_RESULTS)/6_final.spef
-FLAT_TOP_SPEF_FAST  ?= $(TOP_RESULTS)/6_final.spef
+FLAT_PART_NETLIST   ?= $(PART_FINAL_VIEW_DIR)/rast_part.v
+FLAT_TOP_NETLIST    ?= $(TOP_FINAL_VIEW_DIR)/rast_top.v
+FLAT_PART_SPEF_SLOW ?= $(PART_FINAL_VIEW_DIR)/rast_part.spef
+FLAT_PART_SPEF_FAST ?= $(PART_FINAL_VIEW_DIR)/rast_part.spef
+FLAT_TOP_SPEF_SLOW  ?= $(TOP_FINAL_VIEW_DIR)/rast_top.spef
+FLAT_TOP_SPEF_FAST  ?= $(TOP_FINAL_VIEW_DIR)/rast_top.spef
 endif
 FLAT_PART_NETLIST   ?= $(FLAT_PART_OUT)/layout/final.v
 FLAT_TOP_NETLIST    ?= $(FLAT_TOP_OUT)/layout/final.v

@@ -116,7 +116,14 @@ if {!$spef_read} {
     set unannotated $listed
     set annotation  ""
 }
-foreach line [split $annotation \n] {
+# The listing of drivers without parasitics ends where that of partly
+# annotated drivers and their missing loads begins.
+set listing $annotation
+set cut [string first "partially unannotated" $annotation]
+if {$cut >= 0} {
+    set listing [string range $annotation 0 [expr {$cut - 1}]]
+}
+foreach line [split $listing \n] {
     set name [string trim $line]
     if {$name eq "" || [string match Found* $name] || ![string match " *" $line]} {
         continue
