@@ -393,9 +393,10 @@ report_state hold
 
 # The violator list and count leave out a pin less than about 1 fF over its
 # limit. The last pass of top-route-5 counted none, and sign-off found
-# wire8633/X, a sg13g2_buf_1, at 300.7 fF against 300 fF. So the worst pin's
-# driver is sized up one drive strength until every pin keeps 2% of its
-# limit. Sizing leaves each net's connections as they were.
+# wire8633/X, a sg13g2_buf_1, at 300.7 fF against 300 fF. So the passes that
+# only resize size the worst pin's driver up one drive strength until every
+# pin keeps 2% of its limit. Sizing leaves each net's connections as they
+# were. The other passes split the nets that are over.
 proc worst_capacitance_pin {} {
     sta::redirect_string_begin
     report_check_types -max_capacitance -digits 5
@@ -423,7 +424,7 @@ proc next_drive_strength {master} {
 }
 
 set upsized 0
-while {$upsized < 100} {
+while {$::env(ECO_SIZING_ONLY) && $upsized < 100} {
     set worst [worst_capacitance_pin]
     if {$worst eq ""} {
         break
