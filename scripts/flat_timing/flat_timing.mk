@@ -15,7 +15,12 @@ FLAT_JOBS       ?= 2
 # fast SRAM view at -55 C; the flow pairs the two in the same way.
 FLAT_SLOW_CORNER ?= slow_1p08V_125C
 FLAT_FAST_CORNER ?= fast_1p32V_m40C
-FLAT_CELL_LIBS    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+
+# The standard cells are timed with the flow platform's Liberty, as sign-off
+# times them. The kit's newer files have other pin capacitances, and with
+# them the top's worst setup path of top-route-5 read -0.090 ns flat against
+# +0.213 ns in sign-off, where the platform's give +0.213 ns flat too.
+FLAT_CELL_LIBS    = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 FLAT_SRAM_LIBS    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 FLAT_SLOW_LIBERTY ?= $(FLAT_CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
                      $(FLAT_SRAM_LIBS)/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
