@@ -44,12 +44,13 @@ carry no wire delay (``top-route-4``) and must not be used. The top is timed aga
 partition's Liberty. The project's flat timing script reads both netlists and
 their SPEF and covers the paths that cross the partition boundary.
 
-The partition's Liberty view has no recovery arc for ``rst_n``, because the
-timing model writer leaves the asynchronous checks out, and its setup value
-for that pin is 1.76 ns more lenient than the partition's own recovery
-paths. The partition budgets ``rst_n`` at 5.0 ns from the mean register
-arrival. The top's ECO holds the path from its reset synchronizer to each
-partition pin to that budget, and flat timing checks the whole path.
+The partition's Liberty view carries the recovery of its registers on
+``rst_n`` as a setup arc against ``clk`` (0.78 ns at the slow corner). Flat
+timing gives the worst recovery path into the partition 0.44 ns less slack than
+the view gives (``top-route-5``). The partition budgets ``rst_n`` at 5.0 ns
+from the mean register arrival, and the top's ECO holds the path from its
+reset synchronizer to each partition pin to that budget, less the view's
+arc, so the flat path keeps its margin.
 
 3. Partitions in the Top
 ========================
@@ -148,15 +149,16 @@ typical corner on the routed netlist.
 =================== ============================ ======================
 Workload            Target                       Power
 =================== ============================ ======================
-Full load           reference                    93.8 mW
-Partial load        at most 45% of full load     35.7 mW (38.12%)
-Idle                standard cells at most 15%,  6.75% and 0.05%
+Full load           reference                    95.9 mW
+Partial load        at most 45% of full load     37.6 mW (39.16%)
+Idle                standard cells at most 15%,  8.46% and 0.05%
                     SRAMs at most 5%
 =================== ============================ ======================
 
 These figures come from ``make power-workloads`` on the routed netlists of
-both levels after their ECOs (``top-route-4``). Every target is met. Idle
-power is the top's ungated clock trunk, 4.9 mW.
+both levels after their ECOs (``top-route-5``). Every target is met. Idle
+power is the top's ungated clock trunk, 6.3 mW, which now holds the delay
+buffers that balance the partitions' 3.4 ns of insertion delay.
 
 8. After Reset
 ==============

@@ -44,6 +44,9 @@ Run                         Level     Stage      WNS (ns)   TNS (ns)   Hold   Ov
 ``top-route-4`` eco_4       top       ECO        -0.138     -0.222     n/r    0        n/r   5,738 x 2,884 um die   6f31170
 ``top-route-4`` ECO         top       ECO        +0.190     0.00       +0.051 0        0     5,738 x 2,884 um die   6f31170
 ``top-route-4`` rebuild     top       GDS        +0.001     n/a        -0.208 0        0     5,738 x 2,884 um die   9dacab4
+``top-route-5`` A, ECO 1    top       ECO        +0.213     0.00       +0.050 0        0     5,738 x 2,884 um die   0efdd0e
+``top-route-5`` A, ECO      top       ECO        +0.213     0.00       +0.050 0        0     5,738 x 2,884 um die   77ef06d
+``top-route-5`` B routed    top       GDS        -0.340     n/a        -0.221 0        0     5,738 x 2,884 um die   0efdd0e
 =========================== ========= ========== ========== ========== ====== ======== ===== ====================== ========
 
 The figures of ``part-route-1``, ``part-route-2`` and ``part-eco-1`` are
@@ -78,3 +81,10 @@ ECO pass, stopped after its timing checks (n/r), which called for the fifth
 pass. The rebuild row is the top built again on the corrected views, with
 the ECO script's figures on the extraction of its first pass; its ECO had
 not finished (record, section 7).
+The ``top-route-5`` rows are two builds of the same scripts. Build A is the
+rebuild above, taken over from its second build folder up to the routed
+GDS; its first ECO row is the sign-off run that failed on one pin's
+capacitance (300.7 fF against 300), and its second the sign-off run of the
+ECO with the capacitance headroom. Build B was made by ``make signoff``
+from an empty build folder, with the ECO script's figures on the extraction
+of its first pass; its ECO stopped on routing congestion.

@@ -11,21 +11,22 @@ pipelines), placed four times, and the top `rast_top` (sample FIFO, segment
 setup, 6 stepper lanes, update crossbar, frame output and control port). It
 holds 17 two-port SRAMs.
 
-![Routed top after its ECO (top-route-4) with fill: the west region with the FIFO SRAM, the spine between the four partitions (outlines), and the east frame output](runs/rast_top_final.png)
+![Routed top after its ECO (top-route-5) with fill: the west region with the FIFO SRAM, the spine between the four partitions (outlines), and the east frame output](runs/rast_top_final.png)
 
-The design is **not signed off**. Both levels were rebuilt under make from an
-empty build folder on the scripts of commit `6f31170`
-(`runs/top-route-4.rst`). The partition's ECO variant gives SIGNOFF PASS. The
-top's ECO variant passes every timing, electrical, clock, IR, routing, LVS and
-simulation check of its whole sign-off run, DRC included, and gives SIGNOFF
-PASS. That sign-off times the partition through the partition's Liberty views,
-and those views were written without wire parasitics: the view script
-extracted the partition but never passed the result to the timer, so the
-partition's clock latency read 2.37 ns where its tree has 3.41 ns. Flat timing
-across both levels therefore misses on boundary paths (setup -1.060 ns out of
-a partition, hold -0.496 ns into one). The view script is corrected at commit
-`c44aa26`, and the top must be built again from its clock tree on the
-corrected views.
+The design is **not signed off**. The top was built again on the partition
+views with wire parasitics (`runs/top-route-5.rst`). In that build (build A
+of the record) the partition's and the top's ECO variants both give SIGNOFF
+PASS in one `make signoff` run (commit `77ef06d`), DRC and LVS included,
+and every project script passes. Flat timing across both levels passes too,
+with setup at +0.213 ns and hold at +0.139 ns (slow corner) and +0.004 ns
+(fast corner), and the boundary paths at +0.645 ns and +0.126 ns. Build A's
+stages up to the routed GDS were made in a second build folder and taken
+over with their stamps renamed, so it is not a build from a clean checkout.
+`make signoff` from an empty build folder (build B) built both levels to
+GDS and passed the partition's sign-off, but the top's ECO stopped in its
+first pass on routing congestion (GRT-0232). Global placement does not
+repeat between runs, so build B is another placement of the same design,
+and no run from a clean checkout has passed yet.
 
 ## Targets and results
 
@@ -35,34 +36,33 @@ commit it comes from.
 
 | Target | Requirement | Measured | Source | Commit |
 |---|---|---|---|---|
-| Core clock, setup at the slow corner | 10.0 ns | partition +0.355 ns; top +0.190 ns (sign-off on the partition's views); flat -1.060 ns on a boundary path (miss) | `part-route-4`, `top-route-4`, `make flat-timing` | f8549b4, 6f31170 |
-| Hold, slow and fast corners | no violation | partition +0.046 ns; top +0.051 ns (sign-off); flat -0.496 ns slow, -0.182 ns fast into the partitions (miss) | `part-route-4`, `top-route-4`, `make flat-timing` | f8549b4, 6f31170 |
-| Control clock | 40.0 ns, asynchronous | crossings pass at the top's sign-off | `top-route-4` | 6f31170 |
-| Uncertainty, OCV, port budgets and drivers | 0.3 / 0.05 ns, 5%, 4.0 / 5.0 / 16 ns | sdc, constrained and exceptions pass at both levels; port skew passes at both levels | `part-route-4`, `top-route-4` | f8549b4, 6f31170 |
-| Clock-pin slew at typical | 150 ps | clocks check passes at the top (16 of 16) | `top-route-4` | 6f31170 |
-| First pixel word after the strobe | at most 9 cycles | 7 cycles on RTL and on the routed netlists (gate-level bench) | bench, `make gate-latency` | 6f31170 |
-| Lane step rate, random trace | at least 75% | 99.3% (RTL) | bench `random_trace` | 6f31170 |
+| Core clock, setup at the slow corner | 10.0 ns | partition +0.355 ns; top +0.213 ns (sign-off on the partition's views); flat +0.213 ns, boundary paths +0.645 ns | `part-route-4`, `top-route-5`, `make flat-timing` | f8549b4, 77ef06d, 78d0f1f |
+| Hold, slow and fast corners | no violation | partition +0.046 ns; top +0.050 ns (sign-off); flat +0.139 ns slow, +0.004 ns fast (shift mode), boundary paths +0.366 and +0.126 ns | `part-route-4`, `top-route-5`, `make flat-timing` | f8549b4, 77ef06d, 78d0f1f |
+| Control clock | 40.0 ns, asynchronous | crossings pass at the top's sign-off | `top-route-5` | 77ef06d |
+| Uncertainty, OCV, port budgets and drivers | 0.3 / 0.05 ns, 5%, 4.0 / 5.0 / 16 ns | sdc, constrained and exceptions pass at both levels; port skew passes at both levels | `part-route-4`, `top-route-5` | f8549b4, 77ef06d |
+| Clock-pin slew at typical | 150 ps | clocks check passes at the top (16 of 16) | `top-route-5` | 77ef06d |
+| First pixel word after the strobe | at most 9 cycles | 7 cycles on RTL and on the routed netlists (gate-level bench) | bench, `make gate-latency` | 77ef06d |
+| Lane step rate, random trace | at least 75% | 99.3% (RTL) | bench `random_trace` | 77ef06d |
 | Lane count | 6 to 10, top own cells near 15,000 | 6 lanes, 20,655 logic cells placed | `top-route-3` | 6f6da4f |
 | Partition size | about 15,000 cells | 12,884 synthesized | `part-route-4` | f8549b4 |
 | Partition utilization | 52% | 52.44% placed, 53.27% routed | `make floorplan-figures` | f8549b4 |
-| Plain channel between partitions | at most 40 um | 39.84 um, both rows | `make floorplan-figures` | 6f31170 |
-| Flops behind clock gates | at least 92% | 99.73% of 15,769 (routed netlists) | `make gated-share` | 6f31170 |
+| Plain channel between partitions | at most 40 um | 39.84 um, both rows | `make floorplan-figures` | 77ef06d |
+| Flops behind clock gates | at least 92% | 99.73% of 15,769 (routed netlists) | `make gated-share` | 77ef06d |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 28 and 20, partition 29 and 19 | `make test` | 74daa8c |
 | RTL coverage | 90% of lines and branches | top 99.8% and 99.7%, partition 100% and 100% | `make test` | 74daa8c |
-| Static IR drop | 2% at 1.25 x full load (top 1.2%, partition 0.4%, at full load) | with the partitions' TopMetal1 as wire: top 0.867% (VDD) and 1.158% (VSS), partition 0.044% and 0.021%, sum at 1.25 x 1.138% and 1.475%; sign-off IR check passes at both levels | `make ir-drop`, `top-route-4` | c44aa26 on 6f31170 |
-| Full-load power | reference for the ratios below | 93.76 mW at typical (72.50 standard cells, 21.27 SRAM), routed netlists | `make power-workloads` | 6f31170 |
-| Idle power | standard cells 15%, SRAM 5% of full load | 6.75% and 0.05% | `make power-workloads` | 6f31170 |
-| Partial-load power | 45% of full load | 38.12% | `make power-workloads` | 6f31170 |
-| Top routing | no overflow, no violation | 0 overflow, 0 detailed-route violations, antenna, DRC and LVS pass | `top-route-4` | 6f31170 |
+| Static IR drop | 2% at 1.25 x full load (top 1.2%, partition 0.4%, at full load) | with the partitions' TopMetal1 as wire: top 1.117% (VDD) and 1.058% (VSS), partition 0.044% and 0.021%, sum at 1.25 x 1.450% and 1.350%; sign-off IR check passes at both levels | `make ir-drop`, `top-route-5` | 77ef06d |
+| Full-load power | reference for the ratios below | 95.91 mW at typical (74.64 standard cells, 21.27 SRAM), routed netlists | `make power-workloads` | 77ef06d |
+| Idle power | standard cells 15%, SRAM 5% of full load | 8.46% and 0.05% | `make power-workloads` | 77ef06d |
+| Partial-load power | 45% of full load | 39.16% | `make power-workloads` | 77ef06d |
+| Top routing | no overflow, no violation | 0 overflow, 0 detailed-route violations, antenna, DRC and LVS pass | `top-route-5` | 77ef06d |
 
-Every figure of the top comes from its ECO variant of `top-route-4`, built
-on the partition of `part-route-4` under make, with the ECO's last two
-passes run by hand from the commands of `make top-eco`. Power, latency,
-scan and IR figures come from that variant's final netlist and flow SPEF
-with the partition's ECO netlist, and flat timing from both levels'
-sign-off netlists and SPEF. The IR figures were made by the script of
-commit `c44aa26`, which reads the power run's Liberty files, on the
-databases of `6f31170`.
+Every figure of the top comes from its ECO variant of `top-route-5`
+(build A), built on the partition of `part-route-4`. Its sign-off run and
+the project's scripts ran under one `make signoff` at commit `77ef06d`,
+flat timing at `78d0f1f`, whose only change reads the flow platform's
+standard-cell Liberty as sign-off does. Power, latency, scan and IR figures
+come from that variant's final netlist and flow SPEF with the partition's
+ECO netlist, and flat timing from both levels' sign-off netlists and SPEF.
 
 ## Status
 
@@ -78,15 +78,23 @@ Closed:
   (Design Plan, section 14).
 - The self-checking testbench (11 runs, all passing), with coverage and
   mutants in CI at both levels.
-- Both levels built under make from an empty build folder to GDS, with
-  their ECOs and hand-off views (`runs/top-route-4.rst`), and a whole
-  sign-off run of each level's ECO variant recorded in `runs/signoff.csv`:
-  both give SIGNOFF PASS, the top's on partition views that the flat check
-  shows to be wrong (Open, below).
+- The top built again on the partition views with wire parasitics, with
+  its ECO, hand-off views and a whole sign-off run of each level's ECO
+  variant recorded in `runs/signoff.csv`: both give SIGNOFF PASS in one
+  `make signoff` run (build A of `runs/top-route-5.rst`). The ECO now
+  sizes up drivers within 2% of their capacitance limit, which the timer's
+  violator list leaves out under about 1 fF.
+- Flat timing across both levels, every mode and corner, boundary paths
+  included, on build A (FLAT PASS), with the flat sessions now timing the
+  standard cells on the same Liberty files as sign-off.
+- Both levels built to GDS under make from an empty build folder (build B
+  of `runs/top-route-5.rst`), the partition's sign-off included.
 - Partition utilization, 53.27% routed, with the 0.2 ns hold margin held
   at the SRAM clock pins only (`runs/part-route-4.rst`).
-- Power: partial load 38.12% of full load, idle 6.75% and 0.05%, 99.73% of
-  flops behind clock gates, on the routed netlists.
+- Power: partial load 39.16% of full load, idle 8.46% and 0.05%, 99.73% of
+  flops behind clock gates, on the routed netlists. The 1,206 drivers
+  without parasitics in the power run drive no load (dummy clock loads,
+  unused SRAM outputs and unused write-data bits), so they add no power.
 - Static IR drop of both levels with the partitions' TopMetal1 as wire,
   within each level's share and within 2% at 1.25 times full load, with
   the solver's currents within 0.15% of the power run's.
@@ -100,37 +108,34 @@ Closed:
 
 Open:
 
-- The top was built and signed off against partition views without wire
-  parasitics (section 6 of `runs/top-route-4.rst`). Its clock tree was
-  balanced on a partition insertion delay about 1 ns short, and flat timing
-  misses on boundary paths in 5 setup endpoints (-1.060 ns) and 210 hold
-  endpoints (-0.496 ns at the slow corner, -0.182 ns at the fast). The
-  views are corrected at `c44aa26`; the top is to be rebuilt from its clock
-  tree on them, and its ECO and sign-off run again. A rebuild on the
-  corrected views reached its ECO in this session, with the tree balanced
-  on the partition's real insertion delay (section 7 of the record).
-- The top's hand-off views of this build carry the same fault, and the
-  partition's were written again only for the check of the fix.
-- The top's ECO needs five passes, because each rebuffering is judged on
-  estimated parasitics and the extraction after the reroute read the
-  crossbar's grant count up to 1.3 ns slower. Its last two passes were run
-  by hand from the commands of `make top-eco`, and `make top-eco` was not
-  run again from the routed base. Commit `693789c` gathers the ECO's three
-  clock-buffer insertions into one procedure with the same commands; it has
-  not been run on the top.
-- The ECO places eight clock buffers for slew by the crossbar's credit
-  registers in the spine's stretch without TopMetal1 straps, where the
-  top's worst VSS drop lies (1.158% against its 1.2% share).
-- The flat timing script stops on the flow's own netlists and SPEF
-  (`FLAT_INPUTS=flow`) at its count of drivers without parasitics; only
-  the sign-off runs' netlists and SPEF have been timed flat.
-- The partition's Liberty view has no recovery arc for `rst_n`; the top's
-  ECO holds the reset path to the partition's budget in its own session.
-- `make signoff` was run from an empty build folder but stopped at the
-  top's ECO, which was changed while it ran; the remaining steps ran from
-  their own make targets.
-- The power run's flow SPEF leaves 1,206 drivers without parasitics, which
-  it counts with pin loads only.
+- `make signoff` from an empty build folder stops in the top ECO's first
+  pass on congestion in its incremental global route (GRT-0232). With
+  `-allow_congestion` the same pass routed clean but stopped on congested
+  guides after its antenna repair (DRT-0352), so the option is not in the
+  scripts. Where the overflow lies was not found. No run from a clean
+  checkout has passed yet.
+- Global placement does not repeat between runs from identical inputs, so
+  two builds of one commit are two placements that close differently.
+  Build A's stages up to the routed GDS were taken over from a second
+  build folder with their stamps renamed by hand.
+- The top's ECO needs five passes, because a net that a pass creates has no
+  parasitics in its session (EST-0027), so each new buffer is judged
+  without its wire and the extraction after the reroute reads the
+  crossbar's grant count about 1 ns slower. The passes that only resize
+  close it.
+- The ECO's clock buffers for slew stand by the crossbar's credit registers
+  in the spine's stretch without TopMetal1 straps, where the top's worst
+  drop lies (VDD 1.117% against its 1.2% share).
+- The flat script on the hand-off views' netlists and single SPEF
+  (`FLAT_INPUTS=flow`) now runs and meets timing in every session, but fails
+  on 69 drivers partly without parasitics: nets across the partition
+  boundary, and 54 loads at the top that the flow's SPEF leaves out of
+  their net, which were not traced.
+- The partition's view is 0.44 ns optimistic on the recovery of `rst_n`;
+  the top's ECO holds the reset path to the partition's budget less the
+  view's arc, and flat timing checks the whole path.
+- The flat sessions count the top's port budgets from a mean arrival over
+  both levels' registers, where sign-off counts the top's registers alone.
 - The partition's root gate sees the clock about 3 ns before the registers,
   so `upd_valid` and `frm_start` keep 6.5 ns of the boundary in the
   partition and 3.5 ns at the top (Design Plan, section 10). A wake signal
@@ -162,10 +167,10 @@ levels' ECOs included, runs the whole sign-off of each level's ECO variant
 (the partition's while the top is built), writes the hand-off views, and
 runs the project's own checks on the routed netlists, flat timing last.
 `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`. From an empty build
-folder the partition took 30 minutes to its final views and the top 1 h 30
-min from its clock tree to its routed GDS on this 15-core machine
-(`runs/top-route-4.rst`); the top's ECO, sign-off and checks take about 2 h
-more. Other targets are listed in the table below.
+folder the partition took 28 minutes to its final views and the top 62
+minutes from its synthesis to its routed GDS on this 15-core machine
+(`runs/top-route-5.rst`); the top's ECO took about 50 minutes and its
+sign-off, views and checks about 80 more. Other targets are listed in the table below.
 
 | Target | What it does |
 |---|---|
