@@ -73,11 +73,28 @@ route after their repair stopped on the congested guides:
     [INFO GRT-0012] Found 30 antenna violations.
     [ERROR DRT-0352] Input route guides are congested.
 
-The option alone is therefore no fix, and it is not in the scripts. Where
-the overflow lies was not found: the incremental global route writes no
-congestion report. Build A's first pass added 303 cells and split 49 nets
-and routed without overflow; build B's added 289 and split 65. Build B
-has no ECO database, sign-off run or checks.
+The option alone is therefore no fix, and it is not in the scripts. The
+incremental global route writes no congestion report, so the pass was run
+once more to its legalized database, and a full global route of the 1,406
+nets that the pass had stripped, with the flow's layer adjustments, wrote
+its congestion report:
+
+::
+
+    violation type: Vertical congestion
+        comment: capacity:3 usage:4 overflow:1
+        bbox = (273.6000, 936.0000) - (280.8000, 943.2000)
+    34 gcells, each one vertical track short (29 of them with 3 tracks),
+        x 79 to 749 um, y 900 to 1,706 um
+
+The full route cleared them in its later iterations and ended without
+overflow; the incremental route, which counts the detailed wires of every
+other net, did not. Every short gcell lies in the west region, among the
+lanes, the segment setup's divider and their clock nets. Build A's first
+pass added 303 cells and split 49 nets and routed without overflow; build
+B's added 289 and split 65. Build B has no ECO database, sign-off run or
+checks. The next step is vertical room for the reroute in the west region,
+where Metal2 keeps half its tracks for pin escapes.
 
 3. ECO of Build A
 =================
@@ -294,8 +311,8 @@ inputs are the hand-off views' netlists and SPEF.
 
 Build B, the run from an empty build folder, stopped in the ECO's first
 pass (section 2), so no run from a clean checkout has given SIGNOFF PASS.
-Where the incremental global route overflows was not found, and the next
-step is a congestion map of that pass's edits. Build A passed, but its
+Its incremental global route lacks one vertical track in 34 gcells of the
+west region, which the next build must make room for. Build A passed, but its
 stages up to the routed GDS came from a second build folder. Global
 placement does not repeat between runs, so a passing build cannot be
 reproduced by commit alone.

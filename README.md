@@ -112,8 +112,9 @@ Open:
   pass on congestion in its incremental global route (GRT-0232). With
   `-allow_congestion` the same pass routed clean but stopped on congested
   guides after its antenna repair (DRT-0352), so the option is not in the
-  scripts. Where the overflow lies was not found. No run from a clean
-  checkout has passed yet.
+  scripts. The short gcells lie in the west region among the lanes and the
+  segment setup, each one vertical track over. No run from a clean checkout
+  has passed yet.
 - Global placement does not repeat between runs from identical inputs, so
   two builds of one commit are two placements that close differently.
   Build A's stages up to the routed GDS were taken over from a second
@@ -159,8 +160,8 @@ sign-off tool's lock, design, bench, coverage and mutant checks at both
 levels, the hash check of the model, the four-state reset simulation, the
 partition flow through placement with its CI rules, the early sign-off of
 both levels, the floorplan and scan check, and the scan shift simulation of
-the placed partition. It took 7 min 52 s from a clean clone with an empty
-HOME on this 15-core machine, beside a top build (commit `693789c`).
+the placed partition. It took 4 min 4 s from a clean clone with an empty
+HOME on this 15-core machine (commit `01d1522`).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, both
 levels' ECOs included, runs the whole sign-off of each level's ECO variant
