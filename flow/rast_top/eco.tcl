@@ -62,6 +62,14 @@ source [file join $::env(PROJECT_ROOT) flow common eco_record.tcl]
 remove_fillers
 source $::env(FASTROUTE_TCL)
 source [file join $::env(PROJECT_ROOT) flow rast_top global_route.tcl]
+
+# The reroute may use more of Metal2 and Metal4 than the flow's global route,
+# which keeps half of Metal2 for pin escapes. After the first pass of
+# top-route-5's build from an empty folder, 34 gcells of the west region were
+# one vertical track short (GRT-0232), and with these values the same pass
+# routed clean.
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal4 0.1
 global_route -start_incremental
 
 # ===== Shift-mode endpoints ===================================================
