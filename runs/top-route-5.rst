@@ -93,8 +93,25 @@ other net, did not. Every short gcell lies in the west region, among the
 lanes, the segment setup's divider and their clock nets. Build A's first
 pass added 303 cells and split 49 nets and routed without overflow; build
 B's added 289 and split 65. Build B has no ECO database, sign-off run or
-checks. The next step is vertical room for the reroute in the west region,
-where Metal2 keeps half its tracks for pin escapes.
+checks.
+
+A third run of the pass gave the reroute more of the vertical layers
+(layer adjustment Metal2 0.3 and Metal4 0.1, where the flow keeps 0.5 and
+0.15). Its incremental global route ended without error, its detailed
+route with 0 violations after seven iterations, and its two antenna rounds
+(27 and 2 violations) with none left:
+
+::
+
+    ECO cells added 289, changed 272, nets rerouted 1406
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO GRT-0012] Found 27 antenna violations.
+    [INFO GRT-0012] Found 2 antenna violations.
+    [INFO ANT-0002] Found 0 net violations.
+
+The ECO takes these values from commit ``e8e708e`` on. Build A's ECO,
+signed off below, ran without them, and neither build has been through
+the whole ECO and sign-off with them.
 
 3. ECO of Build A
 =================
@@ -311,8 +328,9 @@ inputs are the hand-off views' netlists and SPEF.
 
 Build B, the run from an empty build folder, stopped in the ECO's first
 pass (section 2), so no run from a clean checkout has given SIGNOFF PASS.
-Its incremental global route lacks one vertical track in 34 gcells of the
-west region, which the next build must make room for. Build A passed, but its
+With more of the vertical layers for the reroute (commit ``e8e708e``) that
+pass routed clean, and ``make signoff`` from an empty build folder is the
+next run. Build A passed, but its
 stages up to the routed GDS came from a second build folder. Global
 placement does not repeat between runs, so a passing build cannot be
 reproduced by commit alone.

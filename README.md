@@ -24,9 +24,11 @@ stages up to the routed GDS were made in a second build folder and taken
 over with their stamps renamed, so it is not a build from a clean checkout.
 `make signoff` from an empty build folder (build B) built both levels to
 GDS and passed the partition's sign-off, but the top's ECO stopped in its
-first pass on routing congestion (GRT-0232). Global placement does not
-repeat between runs, so build B is another placement of the same design,
-and no run from a clean checkout has passed yet.
+first pass on routing congestion (GRT-0232). With more vertical room for
+the ECO's reroute (commit `e8e708e`) that pass routed clean, and the whole
+run from an empty folder is the next one. Global placement does not repeat
+between runs, so build B is another placement of the same design, and no
+run from a clean checkout has passed yet.
 
 ## Targets and results
 
@@ -113,8 +115,11 @@ Open:
   `-allow_congestion` the same pass routed clean but stopped on congested
   guides after its antenna repair (DRT-0352), so the option is not in the
   scripts. The short gcells lie in the west region among the lanes and the
-  segment setup, each one vertical track over. No run from a clean checkout
-  has passed yet.
+  segment setup, each one vertical track over. Since commit `e8e708e` the
+  reroute may use more of Metal2 and Metal4, and with that the same pass
+  routed clean; the whole `make signoff` from an empty build folder has not
+  been run with it, and build A's ECO, which passed, ran without it. No run
+  from a clean checkout has passed yet.
 - Global placement does not repeat between runs from identical inputs, so
   two builds of one commit are two placements that close differently.
   Build A's stages up to the routed GDS were taken over from a second
