@@ -248,7 +248,7 @@ dict for {net pins} $slow_clock_pins {
 # added when the partition's view had no wire delay and flat timing found
 # recovery 0.517 ns short behind a chain of sg13g2_buf_1. The corrected view
 # carries the registers' recovery as a setup arc on rst_n (0.78 ns at the slow
-# corner), which the timer takes off this budget too, so the hold is now
+# corner), which the timer takes off this budget too, so the budget is now
 # stricter than the flat path needs. The constraint lives only in this
 # session.
 set reset_flop [get_cells u_core_reset_sync.held*]

@@ -16,16 +16,13 @@ FLAT_JOBS       ?= 2
 FLAT_SLOW_CORNER ?= slow_1p08V_125C
 FLAT_FAST_CORNER ?= fast_1p32V_m40C
 
-# The standard cells are timed with the flow platform's Liberty, as sign-off
-# times them. The kit's newer files have other pin capacitances, and with
-# them the top's worst setup path of top-route-5 read -0.090 ns flat against
-# +0.213 ns in sign-off, where the platform's give +0.213 ns flat too.
-FLAT_CELL_LIBS    = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
-FLAT_SRAM_LIBS    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-FLAT_SLOW_LIBERTY ?= $(FLAT_CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
-                     $(FLAT_SRAM_LIBS)/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
-FLAT_FAST_LIBERTY ?= $(FLAT_CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                     $(FLAT_SRAM_LIBS)/RM_IHPSG13_2P_1024x32_c2_bm_bist_fast_1p32V_m55C.lib
+# The partition's corner libraries as the flow lists them, which sign-off
+# reads too: the platform's standard cells and the kit's SRAM. The kit's
+# newer standard-cell files have other pin capacitances, and with them the
+# top's worst setup path of top-route-5 read -0.090 ns flat against +0.213 ns
+# in sign-off, where the flow's give +0.213 ns flat too.
+FLAT_SLOW_LIBERTY ?= $$(sed -n 's/^SLOW_LIB_FILES: //p' $(PART_SETTINGS))
+FLAT_FAST_LIBERTY ?= $$(sed -n 's/^FAST_LIB_FILES: //p' $(PART_SETTINGS))
 
 # ===== Netlists and parasitics ================================================
 
@@ -59,14 +56,14 @@ FLAT_PART_VIEWS ?= $(shell cd $(PROJECT_ROOT) && python3 -c \
 # ===== Run ====================================================================
 
 .PHONY: flat-timing
-flat-timing:
+flat-timing: part-settings
 	mkdir -p $(FLAT_WORK)
 	python3 scripts/flat_timing/run.py --out $(FLAT_WORK) --jobs $(FLAT_JOBS) \
 	    --modes '$(FLAT_MODES)' --corners 'slow fast' \
 	    --top-netlist $(FLAT_TOP_NETLIST) --part-netlist $(FLAT_PART_NETLIST) \
 	    --top-spef slow=$(FLAT_TOP_SPEF_SLOW) --top-spef fast=$(FLAT_TOP_SPEF_FAST) \
 	    --part-spef slow=$(FLAT_PART_SPEF_SLOW) --part-spef fast=$(FLAT_PART_SPEF_FAST) \
-	    --liberty 'slow=$(strip $(FLAT_SLOW_LIBERTY))' --liberty 'fast=$(strip $(FLAT_FAST_LIBERTY))' \
+	    --liberty "slow=$(strip $(FLAT_SLOW_LIBERTY))" --liberty "fast=$(strip $(FLAT_FAST_LIBERTY))" \
 	    --part-view slow=$(FLAT_PART_VIEWS)/rast_part_slow.lib \
 	    --part-view fast=$(FLAT_PART_VIEWS)/rast_part_fast.lib \
 	    --top-sdc '$(FLAT_TOP_SDC)' --part-sdc '$(FLAT_PART_SDC)' \
