@@ -213,7 +213,8 @@ standard-cell Liberty, and the flat script read the kit's newer files,
 whose pin capacitances differ. With the platform's files the same session
 gave +0.213 ns and hold +0.139 ns at the slow corner, the figures of
 sign-off. The flat script now reads the platform's files (commit
-``78d0f1f``).
+``78d0f1f``), and from commit ``f5ee04e`` it takes them from the partition's
+flow settings, the lists that sign-off reads, with the same figures.
 
 The view is still optimistic by 0.47 ns on the recovery of ``rst_n`` into
 the partition. It now carries that recovery as a setup arc of 0.78 ns at the
