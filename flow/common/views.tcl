@@ -93,3 +93,28 @@ write_timing_model -library_name ${name}_$corner [file join $views ${name}_$corn
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers [file join $views $name.lef]
 }
+
+# The netlist of a routed block leaves out only the masters without a signal
+# pin (fill). The flow's 6_final.v also leaves out the antenna diodes, but
+# the extracted SPEF runs each repaired net through its diode's pin, and a
+# reader of that netlist drops the resistors at the missing pin and with
+# them the wire beyond it: flat timing on the hand-off views of top-route-5
+# found 69 drivers partly without parasitics, and none with the diodes kept.
+if {$routed && $corner eq "slow"} {
+    set no_signal {}
+    foreach library [[ord::get_db] getLibs] {
+        foreach master [$library getMasters] {
+            set signal 0
+            foreach mterm [$master getMTerms] {
+                if {[$mterm getSigType] ni {POWER GROUND}} {
+                    set signal 1
+                    break
+                }
+            }
+            if {!$signal} {
+                lappend no_signal [$master getName]
+            }
+        }
+    }
+    write_verilog -remove_cells $no_signal [file join $views $name.v]
+}

@@ -59,7 +59,6 @@ part-views-final: $(PART_FINAL_VIEW_FILES)
 $(PART_FINAL_VIEW_FILES) &: $(PART_ECO_STAMP) $(VIEW_SCRIPT_STAMP)
 	$(call block_views,$(PART_ECO_ODB),routed,constraints/rast_part_func.sdc,$(PART_FINAL_VIEW_DIR),$(PART_BACKEND_ORFS))
 	cp $(PART_ECO_RESULTS)/6_final.gds $(PART_FINAL_VIEW_DIR)/rast_part.gds
-	cp $(PART_ECO_RESULTS)/6_final.v $(PART_FINAL_VIEW_DIR)/rast_part.v
 	cp $(PART_ECO_RESULTS)/6_final.spef $(PART_FINAL_VIEW_DIR)/rast_part.spef
 	cp constraints/rast_part_func.sdc $(PART_FINAL_VIEW_DIR)/rast_part.sdc
 

@@ -252,7 +252,6 @@ top-views-final: $(TOP_FINAL_VIEW_FILES)
 $(TOP_FINAL_VIEW_FILES) &: $(TOP_ECO_STAMP) $(VIEW_SCRIPT_STAMP)
 	$(call block_views,$(TOP_ECO_ODB),routed,constraints/rast_top_func.sdc,$(TOP_FINAL_VIEW_DIR),$(TOP_BACKEND_ORFS))
 	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_FINAL_VIEW_DIR)/rast_top.gds
-	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_FINAL_VIEW_DIR)/rast_top.v
 	cp $(TOP_ECO_RESULTS)/6_final.spef $(TOP_FINAL_VIEW_DIR)/rast_top.spef
 	cp constraints/rast_top_func.sdc $(TOP_FINAL_VIEW_DIR)/rast_top_func.sdc
 	cp constraints/rast_top_shift.sdc $(TOP_FINAL_VIEW_DIR)/rast_top_shift.sdc

@@ -45,7 +45,6 @@ NOT_CHECKED = [
     "SRAM power comes from the kit's typical Liberty tables alone, so it is an estimate",
     "other corners: power is at the typical corner only",
     "static IR drop, which reads power.json and activity.saif separately",
-    "cells that the routed netlists leave out (antenna diodes): read_spef drops their pins with a warning",
 ]
 
 
