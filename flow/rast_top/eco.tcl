@@ -270,9 +270,9 @@ report_state design
 # their driver's limit, because its own wire estimate reads them under it.
 # Each such net is split by a buffer halfway between its driver and the
 # centre of its loads.
-proc capacitance_violators {} {
+proc violators {check} {
     sta::redirect_string_begin
-    report_check_types -max_capacitance -violators
+    report_check_types $check -violators
     set text [sta::redirect_string_end]
     set pins {}
     foreach line [split $text \n] {
@@ -284,7 +284,7 @@ proc capacitance_violators {} {
 }
 
 set split 0
-foreach name [capacitance_violators] {
+foreach name [violators -max_capacitance] {
     set pin [get_pins -quiet $name]
     if {$pin eq "" || [get_property $pin direction] ne "output"} {
         continue
@@ -303,6 +303,44 @@ foreach name [capacitance_violators] {
     incr split
 }
 puts "ECO long nets split: $split"
+
+# ===== Partition output nets ==================================================
+
+# A partition's outputs come straight from its flip-flops, and the top
+# cannot size them. The flow's own buffer on such a net can stand far from
+# the pin: in both builds of top-route-6 u_part_sw drove frm_data[7] and
+# frm_data[24] over 1,054 um of the spine to their first buffer, the loads
+# there saw 2.59 to 2.66 ns of slew against 2.51 ns, and repair_design left
+# them so in every pass. Each net that a partition pin drives
+# and that has a load over its slew limit gets a sg13g2_buf_8 at the pin,
+# which the legalizer moves just outside the partition's halo, so the pin
+# drives a short stub and the buffer the rest of the net.
+set part_buffer 0
+set buffered [dict create]
+foreach name [violators -max_slew] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        continue
+    }
+    set net [get_nets -of_objects $pin]
+    set db_net [sta::sta_to_db_net $net]
+    if {[dict exists $buffered [$db_net getName]]} {
+        continue
+    }
+    foreach iterm [$db_net getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+            lassign [pin_centre $iterm] x y
+            set location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]]
+            insert_buffer -net $net -buffer_cell sg13g2_buf_8 -location $location \
+                -buffer_name eco_part_out_$part_buffer -net_name eco_part_out_net_$part_buffer
+            puts "ECO buffer at partition pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] for $name"
+            dict set buffered [$db_net getName] 1
+            incr part_buffer
+            break
+        }
+    }
+}
+puts "ECO partition output nets buffered: $part_buffer"
 repair_design -slew_margin 10 -cap_margin 10
 report_state split
 # A move that changes a net's connections is judged on that net's old
