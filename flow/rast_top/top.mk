@@ -187,7 +187,7 @@ TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/rast_top/eco
 TOP_ECO_WORK    = $(TOP_WORK)/eco
 TOP_ECO_ORFS    = $(TOP_BACKEND_ORFS)
 TOP_ECO_HASH   := $(call stage_hash,$(TOP_FINAL_HASH),flow/rast_top/eco.tcl flow/rast_top/eco_shift.tcl \
-                      flow/rast_top/eco_load.tcl \
+                      flow/rast_top/eco_load.tcl flow/rast_top/eco_diodes.tcl \
                       flow/common/eco_parasitics.tcl flow/common/eco_record.tcl flow/common/eco_finish.tcl \
                       constraints/rast_top_shift.sdc)
 TOP_ECO_STAMP   = $(TOP_STAMPS)/9-eco-$(TOP_ECO_HASH)
@@ -205,14 +205,19 @@ top_eco_env = ECO_SOURCE_ODB=$(2) ECO_SOURCE_SDC=$(TOP_RESULTS)/6_final.sdc ECO_
               ECO_SHIFT_ENDPOINTS=$(TOP_ECO_WORK)/$(1)/shift_endpoints.txt ECO_HOLD_MARGIN=0.05 \
               ECO_ANTENNA_ROUNDS=5 SHIFT_SDC=$(PROJECT_ROOT)/constraints/rast_top_shift.sdc
 
-# One ECO pass, with the settings above
+# One ECO pass, with the settings above. Its first session takes the diodes
+# off the nets over the fanout limit of the SDC and writes the pass's source.
 define top_eco_pass
 	mkdir -p $(TOP_ECO_WORK)/$(1)
-	ECO_SOURCE_ODB=$(2) ECO_PARASITICS=$(TOP_ECO_WORK)/$(1) $(TOP_ECO_ORFS) FLOW_VARIANT=$(1) \
+	ECO_SOURCE_ODB=$(2) ECO_STRIPPED_ODB=$(TOP_ECO_WORK)/$(1)/source.odb ECO_MAX_FANOUT=8 \
+	    $(TOP_ECO_ORFS) FLOW_VARIANT=$(1) \
+	    run RUN_SCRIPT=$(PROJECT_ROOT)/flow/rast_top/eco_diodes.tcl RUN_LOG_NAME_STEM=6_0_eco_diodes
+	ECO_SOURCE_ODB=$(TOP_ECO_WORK)/$(1)/source.odb ECO_PARASITICS=$(TOP_ECO_WORK)/$(1) \
+	    $(TOP_ECO_ORFS) FLOW_VARIANT=$(1) \
 	    run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco_parasitics.tcl RUN_LOG_NAME_STEM=6_0_eco_parasitics
-	$(call top_eco_env,$(1),$(2),$(3),$(4),$(5)) $(TOP_ECO_ORFS) FLOW_VARIANT=$(1) \
+	$(call top_eco_env,$(1),$(TOP_ECO_WORK)/$(1)/source.odb,$(3),$(4),$(5)) $(TOP_ECO_ORFS) FLOW_VARIANT=$(1) \
 	    run RUN_SCRIPT=$(PROJECT_ROOT)/flow/rast_top/eco_shift.tcl RUN_LOG_NAME_STEM=6_0_eco_shift
-	$(call top_eco_env,$(1),$(2),$(3),$(4),$(5)) $(TOP_ECO_ORFS) FLOW_VARIANT=$(1) \
+	$(call top_eco_env,$(1),$(TOP_ECO_WORK)/$(1)/source.odb,$(3),$(4),$(5)) $(TOP_ECO_ORFS) FLOW_VARIANT=$(1) \
 	    run RUN_SCRIPT=$(PROJECT_ROOT)/flow/rast_top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 endef
 
