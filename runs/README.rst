@@ -47,6 +47,12 @@ Run                         Level     Stage      WNS (ns)   TNS (ns)   Hold   Ov
 ``top-route-5`` A, ECO 1    top       ECO        +0.213     0.00       +0.050 0        0     5,738 x 2,884 um die   0efdd0e
 ``top-route-5`` A, ECO      top       ECO        +0.213     0.00       +0.050 0        0     5,738 x 2,884 um die   77ef06d
 ``top-route-5`` B routed    top       GDS        -0.340     n/a        -0.221 0        0     5,738 x 2,884 um die   0efdd0e
+``top-route-6`` C routed    top       GDS        -1.012     n/a        -0.224 0        0     5,738 x 2,884 um die   9244bb2
+``top-route-6`` C ECO       top       ECO        +0.081     n/a        +0.055 0        n/r   5,738 x 2,884 um die   9244bb2
+``top-route-6`` D routed    top       GDS        -0.299     n/a        -0.196 0        0     5,738 x 2,884 um die   8aadcf0
+``top-route-6`` D ECO 1     top       ECO        +0.119     n/a        +0.051 0        0     5,738 x 2,884 um die   8aadcf0
+``top-route-6`` D ECO 2     top       ECO        +0.119     n/a        +0.053 0        0     5,738 x 2,884 um die   e92399e
+``top-route-6`` D ECO 3     top       ECO        +0.056     n/a        +0.052 0        0     5,738 x 2,884 um die   626ce09
 =========================== ========= ========== ========== ========== ====== ======== ===== ====================== ========
 
 The figures of ``part-route-1``, ``part-route-2`` and ``part-eco-1`` are
@@ -88,3 +94,12 @@ capacitance (300.7 fF against 300), and its second the sign-off run of the
 ECO with the capacitance headroom. Build B was made by ``make signoff``
 from an empty build folder, with the ECO script's figures on the extraction
 of its first pass; its ECO stopped on routing congestion.
+The ``top-route-6`` rows are builds C and D, both made by ``make signoff``
+from empty build folders. Their routed rows give the ECO script's figures on
+the extraction of its first pass, with the router's DRC count. Their ECO
+rows give the ECO script's figures on the extraction before its last pass
+(the last pass only resizes), with the DRC count of its detailed route;
+build C was stopped in that route (n/r).
+Build C's ECO and build D's first ended with loads over their slew limit,
+and build D's second with a clock net over its fanout limit; build D's
+third ECO ran in the same folder (record, section 3).

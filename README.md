@@ -22,13 +22,21 @@ with setup at +0.213 ns and hold at +0.139 ns (slow corner) and +0.004 ns
 (fast corner), and the boundary paths at +0.645 ns and +0.126 ns. Build A's
 stages up to the routed GDS were made in a second build folder and taken
 over with their stamps renamed, so it is not a build from a clean checkout.
-`make signoff` from an empty build folder (build B) built both levels to
-GDS and passed the partition's sign-off, but the top's ECO stopped in its
-first pass on routing congestion (GRT-0232). With more vertical room for
-the ECO's reroute (commit `e8e708e`) that pass routed clean, and the whole
-run from an empty folder is the next one. Global placement does not repeat
-between runs, so build B is another placement of the same design, and no
-run from a clean checkout has passed yet.
+
+`make signoff` from empty build folders (builds C and D of
+`runs/top-route-6.rst`) built both levels to GDS, gave the partition
+SIGNOFF PASS and ran the top's ECO into its last pass, which the
+reroute room of commit `e8e708e` let route clean. Each build's ECO left
+loads of a partition's frame data over their slew limit, and the ECO now
+buffers such a net at the partition pin (`e92399e`). Build D's ECO then
+ran again in its folder and left a clock net over its fanout limit with
+nine antenna diodes; each ECO pass now first takes the diodes off such
+nets (`626ce09`). With that, build D's third ECO ended clean, and sign-off's timing
+reports of it meet setup (+0.208 ns) and hold (+0.051 ns) with no slew,
+capacitance or fanout pin over in any mode or corner; the rest of that
+sign-off run had not reported when this was written. Global placement does not repeat between
+runs, so every build is another placement of the same design, and no run
+from an empty build folder at one commit has passed yet.
 
 ## Targets and results
 
@@ -90,7 +98,16 @@ Closed:
   included, on build A (FLAT PASS), with the flat sessions now timing the
   standard cells on the same Liberty files as sign-off.
 - Both levels built to GDS under make from an empty build folder (build B
-  of `runs/top-route-5.rst`), the partition's sign-off included.
+  of `runs/top-route-5.rst`, builds C and D of `runs/top-route-6.rst`), the
+  partition's sign-off included, and the top's ECO through its five passes.
+- Hand-off netlists that keep the antenna diodes (commit `8aadcf0`). The
+  flow's `6_final.v` leaves them out, while the SPEF runs each repaired net
+  through its diode's pin, so a reader lost the wire beyond it: the flat
+  script on the hand-off views failed on 65 to 69 drivers partly without
+  parasitics. With netlists written the new way from build A's ECO
+  databases, that run passed with none, and power, latency, gated share and
+  scan shift gave the recorded figures again (`runs/top-route-6.rst`,
+  section 4).
 - Partition utilization, 53.27% routed, with the 0.2 ns hold margin held
   at the SRAM clock pins only (`runs/part-route-4.rst`).
 - Power: partial load 39.16% of full load, idle 8.46% and 0.05%, 99.73% of
@@ -110,16 +127,32 @@ Closed:
 
 Open:
 
-- `make signoff` from an empty build folder stops in the top ECO's first
-  pass on congestion in its incremental global route (GRT-0232). With
-  `-allow_congestion` the same pass routed clean but stopped on congested
-  guides after its antenna repair (DRT-0352), so the option is not in the
-  scripts. The short gcells lie in the west region among the lanes and the
-  segment setup, each one vertical track over. Since commit `e8e708e` the
-  reroute may use more of Metal2 and Metal4, and with that the same pass
-  routed clean; the whole `make signoff` from an empty build folder has not
-  been run with it, and build A's ECO, which passed, ran without it. No run
-  from a clean checkout has passed yet.
+- `make signoff` has not passed from an empty build folder at one commit.
+  Builds C and D of `runs/top-route-6.rst` ran it from empty folders at
+  commits `9244bb2` and `8aadcf0`: both levels reached GDS, the partition
+  gave SIGNOFF PASS, and both top ECOs ran through their passes (the reroute
+  room of `e8e708e` held) but ended with two or four loads of `u_part_sw`'s
+  frame data over their slew limit. Build D's ECO then ran again in the same
+  folder at `e92399e`, which buffers such a net at the partition pin, and
+  ended clean of slew and capacitance, but sign-off's timing reports found
+  a crossbar clock net at a fanout of 12 against 8, nine of them antenna
+  diodes. At `626ce09` each ECO pass first takes the diodes off nets over
+  the fanout limit. Build D's third ECO, at that commit, ended with
+  no slew, capacitance or fanout pin over in sign-off's timing reports,
+  setup +0.208 ns and hold +0.051 ns; its DRC, LVS and verdict had not
+  reported when this was written, and its stages before the ECO were made
+  at `8aadcf0`.
+- The partition's outputs come straight from flip-flops, and its port
+  budget gives each a load of 20 fF, where the top's wire from a pin on the
+  spine to the first buffer was 1,054 um in builds C and D. The top's ECO
+  now buffers such a net at the pin when a load is over its slew limit. A
+  budget that counts the spine wire would let the partition size its output
+  drivers, but it changes the partition and rebuilds both levels.
+- The flow's antenna rounds can put many diodes on one net (32 on
+  `u_xbar.g_destination[2].valid_q` in build D), and sign-off counts each
+  as fanout. The top's ECO takes them off nets over the limit and lets its
+  own antenna rounds add what the new wires need; the routed base before
+  the ECO is not checked for it.
 - Global placement does not repeat between runs from identical inputs, so
   two builds of one commit are two placements that close differently.
   Build A's stages up to the routed GDS were taken over from a second
@@ -132,14 +165,11 @@ Open:
 - The ECO's clock buffers for slew stand by the crossbar's credit registers
   in the spine's stretch without TopMetal1 straps, where the top's worst
   drop lies (VDD 1.117% against its 1.2% share).
-- The flat script on the hand-off views' netlists and single SPEF
-  (`FLAT_INPUTS=flow`) now runs and meets timing in every session, but fails
-  on 69 drivers partly without parasitics: nets across the partition
-  boundary, and 54 loads at the top that the flow's SPEF leaves out of
-  their net, which were not traced.
 - The partition's view is 0.44 ns optimistic on the recovery of `rst_n`;
   the top's ECO holds the reset path to the partition's budget less the
-  view's arc, and flat timing checks the whole path.
+  view's arc, and flat timing checks the whole path. The view gives that
+  arc as one scalar value (0.78 ns at the slow corner), with no dependence
+  on the slew that the top drives into `rst_n`.
 - The flat sessions count the top's port budgets from a mean arrival over
   both levels' registers, where sign-off counts the top's registers alone.
 - The partition's root gate sees the clock about 3 ns before the registers,
@@ -173,10 +203,11 @@ levels' ECOs included, runs the whole sign-off of each level's ECO variant
 (the partition's while the top is built), writes the hand-off views, and
 runs the project's own checks on the routed netlists, flat timing last.
 `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`. From an empty build
-folder the partition took 28 minutes to its final views and the top 62
+folder the partition took 15 minutes to its final views and the top 47
 minutes from its synthesis to its routed GDS on this 15-core machine
-(`runs/top-route-5.rst`); the top's ECO took about 50 minutes and its
-sign-off, views and checks about 80 more. Other targets are listed in the table below.
+(build C of `runs/top-route-6.rst`, with build D beside it); the top's ECO
+took 45 minutes alone (build D's third) and about 60 beside another run,
+and its sign-off, views and checks about 80 more. Other targets are listed in the table below.
 
 | Target | What it does |
 |---|---|
