@@ -102,4 +102,6 @@ rows give the ECO script's figures on the extraction before its last pass
 build C was stopped in that route (n/r).
 Build C's ECO and build D's first ended with loads over their slew limit,
 and build D's second with a clock net over its fanout limit; build D's
-third ECO ran in the same folder (record, section 3).
+third ECO ran in the same folder (record, section 3). Its whole
+sign-off run gave SIGNOFF FAIL on the top's VDD drop alone (1.345% against
+1.2%), with setup +0.208 ns and hold +0.051 ns.

@@ -205,8 +205,8 @@ have no parasitics in both runs drive no load (``top-route-5``, section 8).
 ==================================
 
 ``make signoff`` went on to the views and the whole sign-off run of the ECO
-variant. Its timing group had reported when this record was written, on
-sign-off's own extraction at each corner:
+variant. Its timing group gave, on sign-off's own extraction at each
+corner:
 
 ::
 
@@ -218,10 +218,47 @@ sign-off's own extraction at each corner:
     slew, capacitance and fanout: no pin over in any mode or corner
     max fanout: _20785_/Y 8 (at most 8)
 
-The run's DRC, LVS, IR and the rest, and its verdict, had not reported,
-and the project's checks and flat timing on this build had not run. The
-partition's sign-off in the same folder gave SIGNOFF PASS in build C and in
-build D's earlier runs.
+The whole run then ended with SIGNOFF FAIL on one check, static IR drop on
+VDD, with DRC, LVS and every other check passing:
+
+::
+
+    PASS  slack, electrical, clocks, drc, lvs, antenna, routing (30 passed)
+    fail  ir  drop/VDD 1.3447 % (at most 1.2), 16.1 mV at clkbuf_3_5_0_clk
+              (1598.36, 1527.57)
+    pass      drop/VSS 1.0433 % (at most 1.2), 12.5 mV at wire2884
+    setup_slack_ns=0.207542 hold_slack_ns=0.051386 power_mw=94.385
+    SIGNOFF FAIL rast_top (not signed off): 30 passed; failed: ir
+
+The worst node lies in the spine's stretch without TopMetal1 straps, about
+100 um west of build A's worst node (1703.0, 1527.1), which read 1.117%
+there. The partition's ECO variant gave SIGNOFF PASS (29 checks) in the
+same ``make signoff``, whose summary read ``10 passed, 3 failed``. The
+project's checks on build D:
+
+================================== =====================================
+Check                              Build D, third ECO (``626ce09``)
+================================== =====================================
+Full load                          95.94 mW (74.67 standard cells)
+Partial load, idle std / SRAM      39.25%, 8.69% / 0.05% (PASS)
+Flops behind clock gates           99.73% (PASS)
+Frame latency, scan shift          7 cycles, SCAN PASS top and partition
+Floorplan figures, reset xstate    PASS
+IR, with the partitions' straps    FAIL: VDD top 1.442% over 1.2%; sum
+                                   at 1.25 times 1.857% / 1.506% within 2%
+Flat timing                        FAIL: shift fast hold -0.032 ns, TNS
+                                   -0.063 ns on 2 endpoints; every other
+                                   session passes (setup +0.208 ns)
+================================== =====================================
+
+The flat miss is the top's own path from the port ``rst_n`` to the first
+stage of ``u_core_reset_sync`` in shift mode, where ``dft_test_mode`` passes
+the reset straight through. Sign-off reads hold +0.051 ns at the fast corner
+on the same netlist. The flat sessions count the top's port budgets from
+the mean clock arrival over both levels' registers, and sign-off over the
+top's alone; the difference on this path was not traced further. The flat
+run read no driver partly without parasitics. ``runs/signoff.csv`` keeps
+build A's recorded figures, since this run failed.
 
 6. Open
 =======
@@ -229,9 +266,12 @@ build D's earlier runs.
 No build from an empty folder at one commit has passed ``make signoff``.
 Build D's stages before its ECO were made at ``8aadcf0``, and its third ECO
 and sign-off at ``626ce09``; the files between the two commits are read
-only from the ECO on. Its whole sign-off run had not finished when this
-record was written. A new build from an empty folder would be another
-placement (``top-route-5``, section 1).
+only from the ECO on. Its sign-off failed only on the top's VDD drop in the
+spine's stretch without TopMetal1 straps, which build A passed with 1.117%,
+so that stretch needs straps or another fix of the grid, and flat timing
+failed on one hold path at the top's reset port in shift mode. A new build
+from an empty folder would be another placement (``top-route-5``,
+section 1).
 
 The partition's port budget gives each output a load of 20 fF, where the
 spine wire to the top's first buffer can be 1 mm; the top's ECO buffers

@@ -31,10 +31,10 @@ loads of a partition's frame data over their slew limit, and the ECO now
 buffers such a net at the partition pin (`e92399e`). Build D's ECO then
 ran again in its folder and left a clock net over its fanout limit with
 nine antenna diodes; each ECO pass now first takes the diodes off such
-nets (`626ce09`). With that, build D's third ECO ended clean, and sign-off's timing
-reports of it meet setup (+0.208 ns) and hold (+0.051 ns) with no slew,
-capacitance or fanout pin over in any mode or corner; the rest of that
-sign-off run had not reported when this was written. Global placement does not repeat between
+nets (`626ce09`). With that, build D's third ECO ended clean, and its
+whole sign-off gave SIGNOFF FAIL on one check: the top's VDD drop, 1.345%
+against 1.2%, in the spine's stretch without TopMetal1 straps, with setup
++0.208 ns, hold +0.051 ns, DRC and LVS passing. Global placement does not repeat between
 runs, so every build is another placement of the same design, and no run
 from an empty build folder at one commit has passed yet.
 
@@ -138,10 +138,13 @@ Open:
   a crossbar clock net at a fanout of 12 against 8, nine of them antenna
   diodes. At `626ce09` each ECO pass first takes the diodes off nets over
   the fanout limit. Build D's third ECO, at that commit, ended with
-  no slew, capacitance or fanout pin over in sign-off's timing reports,
-  setup +0.208 ns and hold +0.051 ns; its DRC, LVS and verdict had not
-  reported when this was written, and its stages before the ECO were made
-  at `8aadcf0`.
+  no slew, capacitance or fanout pin over. Its whole sign-off gave SIGNOFF
+  FAIL on static IR drop alone (VDD 1.345% against 1.2% at
+  clkbuf_3_5_0_clk, in the spine's stretch without TopMetal1 straps), and
+  the project's IR check (1.442%) and flat timing (shift-mode hold -0.032
+  ns from the port `rst_n` to the reset synchronizer, where sign-off reads
+  +0.051 ns) failed with it; its stages before the ECO were made at
+  `8aadcf0`.
 - The partition's outputs come straight from flip-flops, and its port
   budget gives each a load of 20 fF, where the top's wire from a pin on the
   spine to the first buffer was 1,054 um in builds C and D. The top's ECO
@@ -162,9 +165,10 @@ Open:
   without its wire and the extraction after the reroute reads the
   crossbar's grant count about 1 ns slower. The passes that only resize
   close it.
-- The ECO's clock buffers for slew stand by the crossbar's credit registers
-  in the spine's stretch without TopMetal1 straps, where the top's worst
-  drop lies (VDD 1.117% against its 1.2% share).
+- The spine's stretch without TopMetal1 straps holds the top's worst
+  drop: VDD 1.117% in build A, within its 1.2% share, and 1.345% in build
+  D, over it. The grid there needs straps or another fix, which rebuilds
+  the top.
 - The partition's view is 0.44 ns optimistic on the recovery of `rst_n`;
   the top's ECO holds the reset path to the partition's budget less the
   view's arc, and flat timing checks the whole path. The view gives that
