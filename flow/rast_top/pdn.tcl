@@ -13,16 +13,20 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# ===== Spine stretch without straps ===========================================
+# ===== Spine stretch with one strap pair ======================================
 
 # The spine's west stretch, from the west partitions' outer edge to just past
 # their pin row, carries about 600 bus wires east on Metal3 and Metal5, the
-# only horizontal signal layers. A TopMetal1 strap there joined every Metal1
-# rail through a via stack across Metal2 to Metal5, so no strap is built over
-# that stretch. Its rails are fed from the west region and from the straps
-# east of the pin row, at most about 1 mm away, and it holds only the west
-# partitions' spine register and buffers. The obstruction keeps signals off
-# TopMetal1 there too, which the spine does not need.
+# only horizontal signal layers. A TopMetal1 strap joins every Metal1 rail
+# below it through a via stack across Metal2 to Metal5, and each stack takes
+# two to three tracks of a row's nine on Metal3 and Metal5 at the strap. So
+# the stretch gets one VDD and VSS pair of straps at its middle, where only
+# the buses pass, and none elsewhere. Without that pair its rails were fed
+# only from its ends, up to about 600 um of Metal1 away, and its worst node
+# dropped 1.34% of VDD at full load (build D of top-route-6) against the
+# top's 1.2% share; with it no rail there is more than about 300 um from a
+# strap. Obstructions on TopMetal1 west and east of the pair keep pdngen's
+# other straps, and signals, off the rest of the stretch.
 set tech        [ord::get_db_tech]
 set dbu         [$block getDbUnitsPerMicron]
 set south_west  [$block findInst u_part_sw]
@@ -33,22 +37,44 @@ foreach iterm [$south_west getITerms] {
         set pin_east [expr {max($pin_east, [[$iterm getBBox] xMax])}]
     }
 }
+set stretch_west [[$south_west getBBox] xMin]
 set stretch_east [expr {$pin_east + round(40.0 * $dbu)}]
+set stretch_ly   [[$south_west getBBox] yMax]
+set stretch_uy   [[$north_west getBBox] yMin]
+
+# The TopMetal1 pattern below puts a VDD strap every 50 um from 20 um east of
+# the core's west edge, and its VSS strap 25 um east of it. The gap is that
+# pair's 35 um, widened by 7.5 um to either side, which stays clear of the
+# neighbouring pairs whichever way pdngen measures the offset.
+set strap_pitch  50.0
+set strap_offset 20.0
+set core_lx      [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set stretch_mid  [expr {(double($stretch_west) + $stretch_east) / 2 / $dbu}]
+set pair_index   [expr {round(($stretch_mid - $core_lx - $strap_offset - 12.5) / $strap_pitch)}]
+set pair_x       [expr {$core_lx + $strap_offset + $pair_index * $strap_pitch}]
+set gap_west     [expr {round(($pair_x - 12.5) * $dbu)}]
+set gap_east     [expr {round(($pair_x + 37.5) * $dbu)}]
 odb::dbObstruction_create $block [$tech findLayer TopMetal1] \
-    [[$south_west getBBox] xMin] [[$south_west getBBox] yMax] $stretch_east [[$north_west getBBox] yMin]
-puts [format "No TopMetal1 straps over the spine from x %.1f to %.1f um" \
-    [expr {double([[$south_west getBBox] xMin]) / $dbu}] [expr {double($stretch_east) / $dbu}]]
+    $stretch_west $stretch_ly $gap_west $stretch_uy
+odb::dbObstruction_create $block [$tech findLayer TopMetal1] \
+    $gap_east $stretch_ly $stretch_east $stretch_uy
+puts [format "No TopMetal1 straps over the spine from x %.1f to %.1f um and from %.1f to %.1f um" \
+    [expr {double($stretch_west) / $dbu}] [expr {double($gap_west) / $dbu}] \
+    [expr {double($gap_east) / $dbu}] [expr {double($stretch_east) / $dbu}]]
+puts [format "One TopMetal1 strap pair over the spine from x %.1f to %.1f um" \
+    [expr {double($gap_west) / $dbu}] [expr {double($gap_east) / $dbu}]]
 
 # ===== Core grid ==============================================================
 
 # TopMetal1 runs south to north in the west and east regions, the spine
-# and the channels, except over the stretch above. pdngen cuts it around the
-# partitions, whose own TopMetal1 straps carry the current there. TopMetal2
-# runs west to east over the whole die and joins them all.
+# and the channels, except over the stretch above outside its one pair.
+# pdngen cuts it around the partitions, whose own TopMetal1 straps carry the
+# current there. TopMetal2 runs west to east over the whole die and joins
+# them all.
 define_pdn_grid -name top -voltage_domains CORE
 
 add_pdn_stripe  -grid top -layer Metal1    -width 0.44 -followpins
-add_pdn_stripe  -grid top -layer TopMetal1 -width 10.0 -spacing 15.0 -pitch 50.0 -offset 20.0
+add_pdn_stripe  -grid top -layer TopMetal1 -width 10.0 -spacing 15.0 -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
