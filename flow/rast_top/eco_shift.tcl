@@ -13,7 +13,12 @@ source [file join $::env(PROJECT_ROOT) flow rast_top eco_load.tcl]
 # unselected and the reset pins are timed against the synchronized reset, so
 # a delay cell in front of them costs the functional paths nothing. Every
 # other hold miss is left to the functional repair.
-set margin $::env(ECO_HOLD_MARGIN)
+#
+# Their margin is wider than the functional repair's. Flat timing counts the
+# top's port budgets from the mean clock arrival over both levels' registers
+# and read the shift-mode path from rst_n to the reset synchronizer 0.08 ns
+# worse than sign-off did, at -0.03 ns where sign-off read +0.05 ns.
+set margin $::env(ECO_SHIFT_MARGIN)
 set found  [dict create]
 foreach group {asynchronous clk ctrl_clk} {
     foreach path_end [find_timing_paths -path_delay min -path_group $group -group_path_count 10000 \

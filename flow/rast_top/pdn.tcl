@@ -42,10 +42,9 @@ set stretch_east [expr {$pin_east + round(40.0 * $dbu)}]
 set stretch_ly   [[$south_west getBBox] yMax]
 set stretch_uy   [[$north_west getBBox] yMin]
 
-# The TopMetal1 pattern below puts a VDD strap every 50 um from 20 um east of
-# the core's west edge, and its VSS strap 25 um east of it. The gap is that
-# pair's 35 um, widened by 7.5 um to either side, which stays clear of the
-# neighbouring pairs whichever way pdngen measures the offset.
+# The TopMetal1 pattern below centres a VSS strap every 50 um from 20 um east
+# of the core's west edge, and its VDD strap 25 um east of that. The gap is
+# the pair's 35 um, widened by 7.5 um to either side.
 set strap_pitch  50.0
 set strap_offset 20.0
 set core_lx      [ord::dbu_to_microns [[$block getCoreArea] xMin]]

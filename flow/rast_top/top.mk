@@ -202,7 +202,7 @@ TOP_ECO_FOURTH  = $(TOP_WORK)/results/ihp-sg13g2/rast_top/eco_4
 top_eco_env = ECO_SOURCE_ODB=$(2) ECO_SOURCE_SDC=$(TOP_RESULTS)/6_final.sdc ECO_SIZING_ONLY=$(3) \
               ECO_SETUP_MARGIN=$(4) ECO_CAPTURE_SLACK=$(5) \
               ECO_SLOW_SPEF=$(TOP_ECO_WORK)/$(1)/slow.spef ECO_FAST_SPEF=$(TOP_ECO_WORK)/$(1)/fast.spef \
-              ECO_SHIFT_ENDPOINTS=$(TOP_ECO_WORK)/$(1)/shift_endpoints.txt ECO_HOLD_MARGIN=0.05 \
+              ECO_SHIFT_ENDPOINTS=$(TOP_ECO_WORK)/$(1)/shift_endpoints.txt ECO_HOLD_MARGIN=0.05 ECO_SHIFT_MARGIN=0.15 \
               ECO_ANTENNA_ROUNDS=5 SHIFT_SDC=$(PROJECT_ROOT)/constraints/rast_top_shift.sdc
 
 # One ECO pass, with the settings above. Its first session takes the diodes
