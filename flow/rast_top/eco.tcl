@@ -469,22 +469,38 @@ proc next_drive_strength {master} {
     return $best
 }
 
+# A delay cell has no stronger size. In build G of top-route-7 hold8060, a
+# sg13g2_dlygate4sd3_1 on a spine address bit, drove 300 fF against 300 fF,
+# so such a driver gets a sg13g2_buf_4 at its pin, which then drives only
+# the stub to the buffer. The net keeps its old parasitics in this session,
+# so each driver is buffered once, and the loop ends if it is still worst.
 set upsized 0
+set headroom_buffer 0
+set buffered_drivers [dict create]
 while {$::env(ECO_SIZING_ONLY) && $upsized < 100} {
     set worst [worst_capacitance_pin]
     if {$worst eq ""} {
         break
     }
     lassign $worst name limit slack
-    if {$slack >= 0.02 * $limit} {
+    if {$slack >= 0.02 * $limit || [dict exists $buffered_drivers $name]} {
         break
     }
     set instance [get_cells -of_objects [get_pins $name]]
     set master   [get_property $instance ref_name]
     set stronger [next_drive_strength $master]
     if {$stronger eq ""} {
-        puts [format "ECO no stronger cell than %s for %s, %.5f pF short" $master $name $slack]
-        break
+        set pin [get_pins $name]
+        lassign [pin_centre [sta::sta_to_db_pin $pin]] x y
+        set location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]]
+        insert_buffer -net [get_nets -of_objects $pin] -buffer_cell sg13g2_buf_4 -location $location \
+            -buffer_name eco_headroom_$headroom_buffer -net_name eco_headroom_net_$headroom_buffer
+        puts [format "ECO no stronger cell than %s for %s, %.5f pF short: buffered at the pin" \
+            $master $name $slack]
+        dict set buffered_drivers $name 1
+        incr headroom_buffer
+        incr upsized
+        continue
     }
     replace_cell $instance $stronger
     puts [format "ECO %s sized from %s to %s, capacitance slack %.5f of %.3f pF" \
