@@ -53,6 +53,10 @@ Run                         Level     Stage      WNS (ns)   TNS (ns)   Hold   Ov
 ``top-route-6`` D ECO 1     top       ECO        +0.119     n/a        +0.051 0        0     5,738 x 2,884 um die   8aadcf0
 ``top-route-6`` D ECO 2     top       ECO        +0.119     n/a        +0.053 0        0     5,738 x 2,884 um die   e92399e
 ``top-route-6`` D ECO 3     top       ECO        +0.056     n/a        +0.052 0        0     5,738 x 2,884 um die   626ce09
+``top-route-7`` F groute    top       groute     n/r        n/r        n/r    0        n/r   5,738 x 2,884 um die   5bcf778
+``top-route-7`` G routed    top       GDS        -0.035     n/a        -0.264 0        0     5,738 x 2,884 um die   18ff3b1
+``top-route-7`` G ECO       top       ECO        +0.272     0.00       +0.049 0        0     5,738 x 2,884 um die   18ff3b1
+``top-route-7`` H ECO       top       ECO        +0.262     0.00       +0.049 0        0     5,738 x 2,884 um die   220f531
 =========================== ========= ========== ========== ========== ====== ======== ===== ====================== ========
 
 The figures of ``part-route-1``, ``part-route-2`` and ``part-eco-1`` are
@@ -105,3 +109,12 @@ and build D's second with a clock net over its fanout limit; build D's
 third ECO ran in the same folder (record, section 3). Its whole
 sign-off run gave SIGNOFF FAIL on the top's VDD drop alone (1.345% against
 1.2%), with setup +0.208 ns and hold +0.051 ns.
+The ``top-route-7`` rows are builds F, G and H. Build F was stopped after
+its global route, which its row gives as overflow only. Build G was made
+by ``make signoff`` from an empty build folder; its routed row gives the
+ECO script's figures on the extraction of its first pass with the router's
+DRC count, and its ECO row the whole sign-off run, which failed on one
+pin's capacitance (300.03 fF against 300) and a stale pending row. Build H
+is build G's folder copied and taken on by ``make signoff`` at a later
+commit, which redid the ECO and everything after it; its row is its whole
+sign-off run.

@@ -21,17 +21,17 @@ rast_top,bench_frame_latency_cycles,7
 rast_top,bench_lane_step_pct,99.3
 rast_top,bench_window_end_ns,453554
 rast_top,bench_window_start_ns,10634
-rast_top,cell_area_um2,687658
+rast_top,cell_area_um2,692097
 rast_top,core_area_um2,1.63611e+07
 rast_top,die_area_um2,1.6549e+07
-rast_top,excepted_endpoints,1214
+rast_top,excepted_endpoints,1212
 rast_top,exceptions,18
-rast_top,hold_slack_ns,0.050295
+rast_top,hold_slack_ns,0.049418
 rast_top,max_delays_ns,15
 rast_top,multicycles,7
 rast_top,period_ns,10
-rast_top,power_mw,94.3757
-rast_top,setup_slack_ns,0.213452
+rast_top,power_mw,94.6351
+rast_top,setup_slack_ns,0.262105
 rast_top,synth_cells,22603
-rast_top,timed_endpoints,36715
-rast_top,wire_length_um,3.54192e+06
+rast_top,timed_endpoints,36714
+rast_top,wire_length_um,3.56712e+06
