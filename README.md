@@ -11,32 +11,27 @@ pipelines), placed four times, and the top `rast_top` (sample FIFO, segment
 setup, 6 stepper lanes, update crossbar, frame output and control port). It
 holds 17 two-port SRAMs.
 
-![Routed top after its ECO (top-route-5) with fill: the west region with the FIFO SRAM, the spine between the four partitions (outlines), and the east frame output](runs/rast_top_final.png)
+![Routed top after its ECO (build H of top-route-7) with fill: the west region with the FIFO SRAM, the spine between the four partitions (outlines), and the east frame output](runs/rast_top_final.png)
 
-The design is **not signed off**. The top was built again on the partition
-views with wire parasitics (`runs/top-route-5.rst`). In that build (build A
-of the record) the partition's and the top's ECO variants both give SIGNOFF
-PASS in one `make signoff` run (commit `77ef06d`), DRC and LVS included,
-and every project script passes. Flat timing across both levels passes too,
-with setup at +0.213 ns and hold at +0.139 ns (slow corner) and +0.004 ns
-(fast corner), and the boundary paths at +0.645 ns and +0.126 ns. Build A's
-stages up to the routed GDS were made in a second build folder and taken
-over with their stamps renamed, so it is not a build from a clean checkout.
+Both levels give SIGNOFF PASS in one `make signoff` run at commit
+`220f531` (build H of `runs/top-route-7.rst`), DRC and LVS included, and
+every project check passes with it, flat timing across both levels
+included. Build H's stages from synthesis to the top's routed GDS were made
+by `make signoff` from an empty build folder in a clean clone at commit
+`18ff3b1` (build G). Its ECO, views, sign-off and checks were then made by
+`make signoff` at `220f531` in a copy of that folder, where make reused
+the earlier stages, whose inputs are the same at both commits. The two
+commits differ in the top's ECO script and in `signoff/pending` only.
+No build has yet run the whole command from an empty folder at one commit
+and passed. `signoff/pending` is empty, since no check of either level
+is open.
 
-`make signoff` from empty build folders (builds C and D of
-`runs/top-route-6.rst`) built both levels to GDS, gave the partition
-SIGNOFF PASS and ran the top's ECO into its last pass, which the
-reroute room of commit `e8e708e` let route clean. Each build's ECO left
-loads of a partition's frame data over their slew limit, and the ECO now
-buffers such a net at the partition pin (`e92399e`). Build D's ECO then
-ran again in its folder and left a clock net over its fanout limit with
-nine antenna diodes; each ECO pass now first takes the diodes off such
-nets (`626ce09`). With that, build D's third ECO ended clean, and its
-whole sign-off gave SIGNOFF FAIL on one check: the top's VDD drop, 1.345%
-against 1.2%, in the spine's stretch without TopMetal1 straps, with setup
-+0.208 ns, hold +0.051 ns, DRC and LVS passing. Global placement does not repeat between
-runs, so every build is another placement of the same design, and no run
-from an empty build folder at one commit has passed yet.
+Build G's own run ended with the top's SIGNOFF FAIL on two checks: one
+delay cell driving 0.03 fF over its 300 fF limit, which the ECO could not
+size up, and a pending row for the VDD drop of the build before, which its
+grid no longer had. The spine's west stretch, which had no TopMetal1
+straps, now has one strap pair at its middle, and the top's worst VDD drop
+fell from 1.345% in build D of `runs/top-route-6.rst` to 0.65%.
 
 ## Targets and results
 
@@ -46,33 +41,33 @@ commit it comes from.
 
 | Target | Requirement | Measured | Source | Commit |
 |---|---|---|---|---|
-| Core clock, setup at the slow corner | 10.0 ns | partition +0.355 ns; top +0.213 ns (sign-off on the partition's views); flat +0.213 ns, boundary paths +0.645 ns | `part-route-4`, `top-route-5`, `make flat-timing` | f8549b4, 77ef06d, 78d0f1f |
-| Hold, slow and fast corners | no violation | partition +0.046 ns; top +0.050 ns (sign-off); flat +0.139 ns slow, +0.004 ns fast (shift mode), boundary paths +0.366 and +0.126 ns | `part-route-4`, `top-route-5`, `make flat-timing` | f8549b4, 77ef06d, 78d0f1f |
-| Control clock | 40.0 ns, asynchronous | crossings pass at the top's sign-off | `top-route-5` | 77ef06d |
-| Uncertainty, OCV, port budgets and drivers | 0.3 / 0.05 ns, 5%, 4.0 / 5.0 / 16 ns | sdc, constrained and exceptions pass at both levels; port skew passes at both levels | `part-route-4`, `top-route-5` | f8549b4, 77ef06d |
-| Clock-pin slew at typical | 150 ps | clocks check passes at the top (16 of 16) | `top-route-5` | 77ef06d |
-| First pixel word after the strobe | at most 9 cycles | 7 cycles on RTL and on the routed netlists (gate-level bench) | bench, `make gate-latency` | 77ef06d |
-| Lane step rate, random trace | at least 75% | 99.3% (RTL) | bench `random_trace` | 77ef06d |
+| Core clock, setup at the slow corner | 10.0 ns | partition +0.355 ns; top +0.262 ns (sign-off on the partition's views); flat +0.262 ns, boundary paths +0.584 ns | `part-route-4`, `top-route-7` H, `make flat-timing` | f8549b4, 220f531, 220f531 |
+| Hold, slow and fast corners | no violation | partition +0.046 ns; top +0.049 ns (sign-off); flat +0.139 ns slow, +0.046 ns fast, boundary paths +0.473 and +0.120 ns | `part-route-4`, `top-route-7` H, `make flat-timing` | f8549b4, 220f531, 220f531 |
+| Control clock | 40.0 ns, asynchronous | crossings pass at the top's sign-off | `top-route-7` H | 220f531 |
+| Uncertainty, OCV, port budgets and drivers | 0.3 / 0.05 ns, 5%, 4.0 / 5.0 / 16 ns | sdc, constrained and exceptions pass at both levels; port skew passes at both levels | `top-route-7` H | 220f531 |
+| Clock-pin slew at typical | 150 ps | clocks check passes at the top (16 of 16) | `top-route-7` H | 220f531 |
+| First pixel word after the strobe | at most 9 cycles | 7 cycles on RTL and on the routed netlists (gate-level bench) | bench, `make gate-latency` | 220f531 |
+| Lane step rate, random trace | at least 75% | 99.3% (RTL) | bench `random_trace` | 220f531 |
 | Lane count | 6 to 10, top own cells near 15,000 | 6 lanes, 20,655 logic cells placed | `top-route-3` | 6f6da4f |
 | Partition size | about 15,000 cells | 12,884 synthesized | `part-route-4` | f8549b4 |
 | Partition utilization | 52% | 52.44% placed, 53.27% routed | `make floorplan-figures` | f8549b4 |
-| Plain channel between partitions | at most 40 um | 39.84 um, both rows | `make floorplan-figures` | 77ef06d |
-| Flops behind clock gates | at least 92% | 99.73% of 15,769 (routed netlists) | `make gated-share` | 77ef06d |
+| Plain channel between partitions | at most 40 um | 39.84 um, both rows | `make floorplan-figures` | 220f531 |
+| Flops behind clock gates | at least 92% | 99.73% of 15,769 (routed netlists) | `make gated-share` | 220f531 |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 28 and 20, partition 29 and 19 | `make test` | 74daa8c |
 | RTL coverage | 90% of lines and branches | top 99.8% and 99.7%, partition 100% and 100% | `make test` | 74daa8c |
-| Static IR drop | 2% at 1.25 x full load (top 1.2%, partition 0.4%, at full load) | with the partitions' TopMetal1 as wire: top 1.117% (VDD) and 1.058% (VSS), partition 0.044% and 0.021%, sum at 1.25 x 1.450% and 1.350%; sign-off IR check passes at both levels | `make ir-drop`, `top-route-5` | 77ef06d |
-| Full-load power | reference for the ratios below | 95.91 mW at typical (74.64 standard cells, 21.27 SRAM), routed netlists | `make power-workloads` | 77ef06d |
-| Idle power | standard cells 15%, SRAM 5% of full load | 8.46% and 0.05% | `make power-workloads` | 77ef06d |
-| Partial-load power | 45% of full load | 39.16% | `make power-workloads` | 77ef06d |
-| Top routing | no overflow, no violation | 0 overflow, 0 detailed-route violations, antenna, DRC and LVS pass | `top-route-5` | 77ef06d |
+| Static IR drop | 2% at 1.25 x full load (top 1.2%, partition 0.4%, at full load) | with the partitions' TopMetal1 as wire: top 0.734% (VDD) and 0.759% (VSS), partition 0.044% and 0.021%, sum at 1.25 x 0.972% and 0.976%; sign-off IR check passes at both levels (top 0.65% and 0.63%) | `make ir-drop`, `top-route-7` H | 220f531 |
+| Full-load power | reference for the ratios below | 96.21 mW at typical (74.94 standard cells, 21.27 SRAM), routed netlists | `make power-workloads` | 220f531 |
+| Idle power | standard cells 15%, SRAM 5% of full load | 8.55% and 0.05% | `make power-workloads` | 220f531 |
+| Partial-load power | 45% of full load | 39.13% | `make power-workloads` | 220f531 |
+| Top routing | no overflow, no violation | 0 overflow, 0 detailed-route violations, antenna, DRC and LVS pass | `top-route-7` G and H | 18ff3b1, 220f531 |
 
-Every figure of the top comes from its ECO variant of `top-route-5`
-(build A), built on the partition of `part-route-4`. Its sign-off run and
-the project's scripts ran under one `make signoff` at commit `77ef06d`,
-flat timing at `78d0f1f`, whose only change reads the flow platform's
-standard-cell Liberty as sign-off does. Power, latency, scan and IR figures
-come from that variant's final netlist and flow SPEF with the partition's
-ECO netlist, and flat timing from both levels' sign-off netlists and SPEF.
+Every figure of the top comes from its ECO variant of build H of
+`top-route-7`, built on the partition of `part-route-4`, whose flow made
+the same partition again in builds G and H. The sign-off runs, the views
+and the project's scripts ran under one `make signoff` at commit `220f531`.
+Power, latency, scan and IR figures come from the ECO variants' hand-off
+netlists and flow SPEF, and flat timing from both levels' sign-off
+netlists and SPEF.
 
 ## Status
 
@@ -88,18 +83,30 @@ Closed:
   (Design Plan, section 14).
 - The self-checking testbench (11 runs, all passing), with coverage and
   mutants in CI at both levels.
-- The top built again on the partition views with wire parasitics, with
-  its ECO, hand-off views and a whole sign-off run of each level's ECO
-  variant recorded in `runs/signoff.csv`: both give SIGNOFF PASS in one
-  `make signoff` run (build A of `runs/top-route-5.rst`). The ECO now
-  sizes up drivers within 2% of their capacitance limit, which the timer's
-  violator list leaves out under about 1 fF.
+- Both levels' ECO variants, with their hand-off views, give SIGNOFF PASS
+  in one `make signoff` run with every project check passing (build H of
+  `runs/top-route-7.rst`, commit `220f531`), recorded in
+  `runs/signoff.csv`. The top's ECO sizes up drivers within 2% of their
+  capacitance limit, which the timer's violator list leaves out under about
+  1 fF, and puts a buffer at the pin of such a driver where no stronger
+  cell exists (the kit's delay cells).
+- One TopMetal1 strap pair at the middle of the spine's west stretch, which
+  had none because each strap's via stacks block Metal3 and Metal5 tracks
+  of the buses (commit `5bcf778`). The top's worst VDD drop at sign-off
+  fell from 1.345% (build D of `runs/top-route-6.rst`) to 0.65%, and both
+  later builds routed with no overflow and no violation.
+- The top's ECO keeps 0.15 ns of shift-mode hold margin at reset and scan
+  data pins (commit `18ff3b1`), which covers flat timing's port reference
+  over both levels. The shift-mode hold miss at `rst_n` of build D is gone,
+  and flat timing passes in builds G and H.
 - Flat timing across both levels, every mode and corner, boundary paths
-  included, on build A (FLAT PASS), with the flat sessions now timing the
-  standard cells on the same Liberty files as sign-off.
+  included (FLAT PASS in builds A, G and H), with the flat sessions timing
+  the standard cells on the same Liberty files as sign-off.
 - Both levels built to GDS under make from an empty build folder (build B
-  of `runs/top-route-5.rst`, builds C and D of `runs/top-route-6.rst`), the
-  partition's sign-off included, and the top's ECO through its five passes.
+  of `runs/top-route-5.rst`, builds C and D of `runs/top-route-6.rst`,
+  build G of `runs/top-route-7.rst`), the partition's sign-off included,
+  and the top's ECO through its five passes. Build G took 167 minutes
+  from an empty folder to its summary.
 - Hand-off netlists that keep the antenna diodes (commit `8aadcf0`). The
   flow's `6_final.v` leaves them out, while the SPEF runs each repaired net
   through its diode's pin, so a reader lost the wire beyond it: the flat
@@ -128,23 +135,12 @@ Closed:
 Open:
 
 - `make signoff` has not passed from an empty build folder at one commit.
-  Builds C and D of `runs/top-route-6.rst` ran it from empty folders at
-  commits `9244bb2` and `8aadcf0`: both levels reached GDS, the partition
-  gave SIGNOFF PASS, and both top ECOs ran through their passes (the reroute
-  room of `e8e708e` held) but ended with two or four loads of `u_part_sw`'s
-  frame data over their slew limit. Build D's ECO then ran again in the same
-  folder at `e92399e`, which buffers such a net at the partition pin, and
-  ended clean of slew and capacitance, but sign-off's timing reports found
-  a crossbar clock net at a fanout of 12 against 8, nine of them antenna
-  diodes. At `626ce09` each ECO pass first takes the diodes off nets over
-  the fanout limit. Build D's third ECO, at that commit, ended with
-  no slew, capacitance or fanout pin over. Its whole sign-off gave SIGNOFF
-  FAIL on static IR drop alone (VDD 1.345% against 1.2% at
-  clkbuf_3_5_0_clk, in the spine's stretch without TopMetal1 straps), and
-  the project's IR check (1.442%) and flat timing (shift-mode hold -0.032
-  ns from the port `rst_n` to the reset synchronizer, where sign-off reads
-  +0.051 ns) failed with it; its stages before the ECO were made at
-  `8aadcf0`.
+  Build G ran it from an empty folder at `18ff3b1` and failed on the top
+  alone (a delay cell 0.03 fF over its capacitance limit, and a stale
+  pending row). Build H, which passed at `220f531`, reused build G's
+  stages up to the routed GDS, whose inputs the later commit does not
+  change. A run of the whole command from an empty folder at one commit
+  takes about 170 minutes on this machine.
 - The partition's outputs come straight from flip-flops, and its port
   budget gives each a load of 20 fF, where the top's wire from a pin on the
   spine to the first buffer was 1,054 um in builds C and D. The top's ECO
@@ -165,10 +161,17 @@ Open:
   without its wire and the extraction after the reroute reads the
   crossbar's grant count about 1 ns slower. The passes that only resize
   close it.
-- The spine's stretch without TopMetal1 straps holds the top's worst
-  drop: VDD 1.117% in build A, within its 1.2% share, and 1.345% in build
-  D, over it. The grid there needs straps or another fix, which rebuilds
-  the top.
+- The top's worst VDD drop, 0.65% at sign-off, still lies in the spine's
+  west stretch (at `delaybuf_116_clk`, west of the strap pair), where the
+  clock root's delay buffers stand on rails fed from the pair and the west
+  region.
+- The ECO's headroom loop buffers a driver once and stops when that driver
+  still reads worst in its session, whose parasitics are those of the
+  pass's start, so a second near-limit pin behind it waits for the next
+  pass. Build H's last pass sized one flop after the buffer of its fourth.
+- The shift-mode margin put 157 delay cells in front of scan data and
+  reset pins over build G's ECO passes, about 2,600 um2 of cells that
+  serve only shift-mode hold.
 - The partition's view is 0.44 ns optimistic on the recovery of `rst_n`;
   the top's ECO holds the reset path to the partition's budget less the
   view's arc, and flat timing checks the whole path. The view gives that
@@ -176,6 +179,8 @@ Open:
   on the slew that the top drives into `rst_n`.
 - The flat sessions count the top's port budgets from a mean arrival over
   both levels' registers, where sign-off counts the top's registers alone.
+  The ECO's shift-mode margin covers the 0.08 ns that this moved the path
+  from `rst_n` in build D, but the two references still differ.
 - The partition's root gate sees the clock about 3 ns before the registers,
   so `upd_valid` and `frm_start` keep 6.5 ns of the boundary in the
   partition and 3.5 ns at the top (Design Plan, section 10). A wake signal
@@ -199,19 +204,19 @@ sign-off tool's lock, design, bench, coverage and mutant checks at both
 levels, the hash check of the model, the four-state reset simulation, the
 partition flow through placement with its CI rules, the early sign-off of
 both levels, the floorplan and scan check, and the scan shift simulation of
-the placed partition. It took 4 min 4 s from a clean clone with an empty
-HOME on this 15-core machine (commit `01d1522`).
+the placed partition. It took 5 min 15 s from a clean clone with an empty
+HOME on this 15-core machine (commit `18ff3b1`).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, both
 levels' ECOs included, runs the whole sign-off of each level's ECO variant
 (the partition's while the top is built), writes the hand-off views, and
 runs the project's own checks on the routed netlists, flat timing last.
 `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`. From an empty build
-folder the partition took 15 minutes to its final views and the top 47
-minutes from its synthesis to its routed GDS on this 15-core machine
-(build C of `runs/top-route-6.rst`, with build D beside it); the top's ECO
-took 45 minutes alone (build D's third) and about 60 beside another run,
-and its sign-off, views and checks about 80 more. Other targets are listed in the table below.
+folder it took 167 minutes on this 15-core machine (build G of
+`runs/top-route-7.rst`): the partition about 10 minutes to its final views,
+the top 60 minutes from its synthesis to its routed GDS, its ECO about 60,
+and its sign-off, in which DRC took 48 minutes, with the checks and flat
+timing about 40 more. Other targets are listed in the table below.
 
 | Target | What it does |
 |---|---|
