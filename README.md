@@ -117,10 +117,13 @@ Closed:
   section 4).
 - Partition utilization, 53.27% routed, with the 0.2 ns hold margin held
   at the SRAM clock pins only (`runs/part-route-4.rst`).
-- Power: partial load 39.16% of full load, idle 8.46% and 0.05%, 99.73% of
-  flops behind clock gates, on the routed netlists. The 1,206 drivers
-  without parasitics in the power run drive no load (dummy clock loads,
-  unused SRAM outputs and unused write-data bits), so they add no power.
+- Power: partial load 39.13% of full load, idle 8.55% and 0.05%, 99.73% of
+  flops behind clock gates, on build H's routed netlists. The power run
+  found 1,202 drivers without parasitics there and none partly without.
+  In build A the 1,206 such drivers were each found to drive no load
+  (dummy clock loads, unused SRAM outputs and unused write-data bits);
+  build H's were counted against the script's bound but not classified
+  again.
 - Static IR drop of both levels with the partitions' TopMetal1 as wire,
   within each level's share and within 2% at 1.25 times full load, with
   the solver's currents within 0.15% of the power run's.
@@ -169,6 +172,12 @@ Open:
   still reads worst in its session, whose parasitics are those of the
   pass's start, so a second near-limit pin behind it waits for the next
   pass. Build H's last pass sized one flop after the buffer of its fourth.
+- The ECO places a buffer at a driver's pin in two places, for partition
+  outputs over their slew limit and for drivers without a stronger size,
+  each with its own lines, and its log counts those buffers among the
+  drivers sized for headroom. Folding both into one procedure changes the
+  ECO script and so reruns the signed-off ECO, which was left for a later
+  build.
 - The shift-mode margin put 157 delay cells in front of scan data and
   reset pins over build G's ECO passes, about 2,600 um2 of cells that
   serve only shift-mode hold.
