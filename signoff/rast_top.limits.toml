@@ -75,3 +75,10 @@ min = 75.0
 [[goal]]
 figure = "bench_max_frame_latency_cycles"
 max = 9
+
+# Outline of the planned floorplan around partitions at that utilization:
+# 1,250 um west, two partitions and a 40 um channel across, 500 um east;
+# two partition rows, a 200 um spine and the edge margins upward
+[[goal]]
+figure = "die_area_um2"
+max = 16650000
