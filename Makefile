@@ -18,6 +18,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
 # never count. Running a stage removes its own and every later stamp.
 stage_hash = $(shell { echo $(1); $(if $(2),cd $(PROJECT_ROOT) && sha256sum $(2);) } | sha256sum | cut -c1-16)
 
+# A stamp holds the digest of the databases its stage wrote, without their
+# folder, so two builds compare stage by stage with diff -r of their stamps.
+# GDS and SPEF carry their date, so only databases and netlists count.
+stage_digest = sha256sum $(1) | sed 's|  .*/|  |' > $@
+
 # ===== Partition rast_part ====================================================
 
 PART_CONFIG   = $(PROJECT_ROOT)/flow/rast_part/config.mk
@@ -60,22 +65,23 @@ $(PART_SYNTH_STAMP):
 	$(PART_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	CELLS_ODB=$(PART_RESULTS)/1_synth.odb openroad -no_init -no_splash -exit flow/common/cell_count.tcl \
 	    2>&1 | tee $(PART_WORK)/synth_cells.txt
-	mkdir -p $(PART_STAMPS) && touch $@
+	mkdir -p $(PART_STAMPS)
+	$(call stage_digest,$(PART_RESULTS)/1_2_yosys.v $(PART_RESULTS)/1_synth.odb)
 
 $(PART_FLOORPLAN_STAMP): | $(PART_SYNTH_STAMP)
 	rm -f $(PART_STAMPS)/[2-4]-*
 	$(PART_ORFS) do-floorplan
-	touch $@
+	$(call stage_digest,$(PART_RESULTS)/2_floorplan.odb)
 
 $(PART_GPLACE_STAMP): | $(PART_FLOORPLAN_STAMP)
 	rm -f $(PART_STAMPS)/[3-4]-*
 	$(PART_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-	touch $@
+	$(call stage_digest,$(PART_RESULTS)/3_1_place_gp_skip_io.odb $(PART_GPLACE_ODB))
 
 $(PART_PLACE_STAMP): | $(PART_GPLACE_STAMP)
 	rm -f $(PART_STAMPS)/4-*
 	$(PART_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
-	touch $@
+	$(call stage_digest,$(PART_PLACE_ODB))
 
 # Constraints and taps of the placed partition against its limits
 part-early: $(PART_PLACE_STAMP)

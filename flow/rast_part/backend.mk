@@ -34,7 +34,7 @@ $(PART_CTS_STAMP): | $(PART_PLACE_STAMP)
 	rm -f $(PART_STAMPS)/[5-8]-*
 	$(PART_BACKEND_ORFS) clean_cts
 	$(PART_BACKEND_ORFS) do-4_1_cts do-4_cts
-	touch $@
+	$(call stage_digest,$(PART_RESULTS)/4_cts.odb)
 
 # ===== Routing ================================================================
 
@@ -42,13 +42,13 @@ $(PART_GROUTE_STAMP): | $(PART_CTS_STAMP)
 	rm -f $(PART_STAMPS)/[6-8]-*
 	$(PART_BACKEND_ORFS) clean_route
 	$(PART_BACKEND_ORFS) do-5_1_grt
-	touch $@
+	$(call stage_digest,$(PART_RESULTS)/5_1_grt.odb)
 
 # Detailed routing with the antenna repair after it
 $(PART_ROUTE_STAMP): | $(PART_GROUTE_STAMP)
 	rm -f $(PART_STAMPS)/[7-8]-*
 	$(PART_BACKEND_ORFS) do-5_2_route
-	touch $@
+	$(call stage_digest,$(PART_RESULTS)/5_2_route.odb)
 
 # ===== Fill, final report and GDS =============================================
 
@@ -59,7 +59,7 @@ $(PART_FINAL_STAMP): | $(PART_ROUTE_STAMP)
 	$(PART_BACKEND_ORFS) do-gds
 	CELLS_ODB=$(PART_FINAL_ODB) openroad -no_init -no_splash -exit flow/common/cell_count.tcl \
 	    2>&1 | tee $(PART_WORK)/final_cells.txt
-	touch $@
+	$(call stage_digest,$(PART_FINAL_ODB))
 
 # ===== Sign-off ===============================================================
 

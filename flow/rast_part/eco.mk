@@ -35,7 +35,7 @@ $(PART_ECO_STAMP): | $(PART_FINAL_STAMP)
 	$(PART_ECO_ORFS) do-gds
 	CELLS_ODB=$(PART_ECO_ODB) openroad -no_init -no_splash -exit flow/common/cell_count.tcl \
 	    2>&1 | tee $(PART_WORK)/eco_cells.txt
-	touch $@
+	$(call stage_digest,$(PART_ECO_ODB))
 
 # ===== Sign-off ===============================================================
 

@@ -49,7 +49,13 @@ proc scan_flops_of {port} {
             }
         }
     }
-    return [lsort -unique $flops]
+    # Sorted by name: the handles' text holds their addresses, which differ
+    # from run to run, and the chains follow this order where locations tie.
+    set named [dict create]
+    foreach flop $flops {
+        dict set named [$flop getName] $flop
+    }
+    return [lmap name [lsort [dict keys $named]] {dict get $named $name}]
 }
 
 set core_flops    [scan_flops_of clk]
