@@ -90,6 +90,13 @@ source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
+# A placement estimate of every net under the extraction, so that a net
+# that an edit makes or changes is estimated again in this session. It must
+# follow the start of the incremental route (EST-0104 otherwise).
+estimate_parasitics -placement
+read_spef -corner slow $::env(ECO_SLOW_SPEF)
+read_spef -corner fast $::env(ECO_FAST_SPEF)
+
 dict for {name master} $resized {
     puts "ECO resize $name [get_property [get_cells $name] ref_name] -> $master"
     replace_cell [get_cells $name] $master

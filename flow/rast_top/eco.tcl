@@ -47,6 +47,14 @@ proc insert_clock_buffer {args} {
     return $buffer
 }
 
+# A buffer at a driver's pin, so that the driver sees only the stub to it
+proc buffer_at_pin {pin cell name} {
+    lassign [pin_centre [sta::sta_to_db_pin $pin]] x y
+    set location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]]
+    insert_buffer -net [get_nets -of_objects $pin] -buffer_cell $cell -location $location \
+        -buffer_name $name -net_name ${name}_net
+}
+
 proc report_state {label} {
     puts [format "ECO %-8s setup %8.4f  hold %8.4f  recovery %8.4f  removal %8.4f ns  slew %d  cap %d" \
         $label [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
@@ -71,6 +79,15 @@ source [file join $::env(PROJECT_ROOT) flow rast_top global_route.tcl]
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal4 0.1
 global_route -start_incremental
+
+# Every net gets a placement estimate, and the extraction then replaces it
+# on the nets that exist, so a net that an edit makes or changes is estimated
+# again in this session. With the extraction alone, a buffer's new net had no
+# wire and its driver kept the whole old wire. The estimate must follow the
+# start of the incremental route (EST-0104 otherwise).
+estimate_parasitics -placement
+read_spef -corner slow $::env(ECO_SLOW_SPEF)
+read_spef -corner fast $::env(ECO_FAST_SPEF)
 
 # ===== Shift-mode endpoints ===================================================
 
@@ -329,11 +346,9 @@ foreach name [violators -max_slew] {
     }
     foreach iterm [$db_net getITerms] {
         if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
-            lassign [pin_centre $iterm] x y
-            set location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]]
-            insert_buffer -net $net -buffer_cell sg13g2_buf_8 -location $location \
-                -buffer_name eco_part_out_$part_buffer -net_name eco_part_out_net_$part_buffer
-            puts "ECO buffer at partition pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] for $name"
+            set part_pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            buffer_at_pin $part_pin sg13g2_buf_8 eco_part_out_$part_buffer
+            puts "ECO buffer at partition pin [get_full_name $part_pin] for $name"
             dict set buffered [$db_net getName] 1
             incr part_buffer
             break
@@ -440,17 +455,22 @@ report_state hold
 # The violator list and count leave out a pin less than about 1 fF over its
 # limit. The last pass of top-route-5 counted none, and sign-off found
 # wire8633/X, a sg13g2_buf_1, at 300.7 fF against 300 fF. So the passes that
-# only resize size the worst pin's driver up one drive strength until every
-# pin keeps 2% of its limit. Sizing leaves each net's connections as they
-# were. The other passes split the nets that are over.
-proc worst_capacitance_pin {} {
+# only resize take every pin that keeps less than 2% of its limit and size
+# its driver up one drive strength, round by round, until none is left.
+# Sizing leaves each net's connections as they were. The other passes split
+# the nets that are over.
+proc near_limit_pins {share} {
     sta::redirect_string_begin
-    report_check_types -max_capacitance -digits 5
+    report_check_types -max_capacitance -max_count 1000 -digits 5
     set text [sta::redirect_string_end]
-    if {[regexp -line {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)} $text -> name limit cap slack]} {
-        return [list $name $limit $slack]
+    set found {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)} $line -> name limit cap slack]
+            && $slack < $share * $limit} {
+            lappend found [list $name $limit $slack]
+        }
     }
-    return {}
+    return $found
 }
 
 proc next_drive_strength {master} {
@@ -471,43 +491,36 @@ proc next_drive_strength {master} {
 
 # A delay cell has no stronger size. In build G of top-route-7 hold8060, a
 # sg13g2_dlygate4sd3_1 on a spine address bit, drove 300 fF against 300 fF,
-# so such a driver gets a sg13g2_buf_4 at its pin, which then drives only
-# the stub to the buffer. The net keeps its old parasitics in this session,
-# so each driver is buffered once, and the loop ends if it is still worst.
-set upsized 0
-set headroom_buffer 0
-set buffered_drivers [dict create]
-while {$::env(ECO_SIZING_ONLY) && $upsized < 100} {
-    set worst [worst_capacitance_pin]
-    if {$worst eq ""} {
+# so such a driver gets a sg13g2_buf_4 at its pin. The buffer's net is
+# estimated in the session, so the next round sees the driver relieved.
+set upsized  0
+set buffered 0
+for {set round 0} {$::env(ECO_SIZING_ONLY) && $round < 5} {incr round} {
+    set pins [near_limit_pins 0.02]
+    if {[llength $pins] == 0} {
         break
     }
-    lassign $worst name limit slack
-    if {$slack >= 0.02 * $limit || [dict exists $buffered_drivers $name]} {
-        break
-    }
-    set instance [get_cells -of_objects [get_pins $name]]
-    set master   [get_property $instance ref_name]
-    set stronger [next_drive_strength $master]
-    if {$stronger eq ""} {
-        set pin [get_pins $name]
-        lassign [pin_centre [sta::sta_to_db_pin $pin]] x y
-        set location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]]
-        insert_buffer -net [get_nets -of_objects $pin] -buffer_cell sg13g2_buf_4 -location $location \
-            -buffer_name eco_headroom_$headroom_buffer -net_name eco_headroom_net_$headroom_buffer
-        puts [format "ECO no stronger cell than %s for %s, %.5f pF short: buffered at the pin" \
-            $master $name $slack]
-        dict set buffered_drivers $name 1
-        incr headroom_buffer
+    foreach entry $pins {
+        lassign $entry name limit slack
+        set pin      [get_pins $name]
+        set instance [get_cells -of_objects $pin]
+        set master   [get_property $instance ref_name]
+        set stronger [next_drive_strength $master]
+        if {$stronger eq ""} {
+            buffer_at_pin $pin sg13g2_buf_4 eco_headroom_$buffered
+            puts [format "ECO no stronger cell than %s for %s, capacitance slack %.5f of %.3f pF: buffered at the pin" \
+                $master $name $slack $limit]
+            incr buffered
+            continue
+        }
+        replace_cell $instance $stronger
+        puts [format "ECO %s sized from %s to %s, capacitance slack %.5f of %.3f pF" \
+            [get_full_name $instance] $master $stronger $slack $limit]
         incr upsized
-        continue
     }
-    replace_cell $instance $stronger
-    puts [format "ECO %s sized from %s to %s, capacitance slack %.5f of %.3f pF" \
-        [get_full_name $instance] $master $stronger $slack $limit]
-    incr upsized
 }
-puts "ECO drivers sized for capacitance headroom: $upsized"
+set left [llength [near_limit_pins 0.02]]
+puts "ECO capacitance headroom: $upsized drivers sized, $buffered buffered at the pin, $left pins left under 2%"
 report_state headroom
 report_check_types -max_slew -max_capacitance -violators
 

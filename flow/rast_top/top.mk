@@ -48,24 +48,25 @@ $(TOP_SYNTH_STAMP): | $(PART_VIEW_FILES)
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	CELLS_ODB=$(TOP_RESULTS)/1_synth.odb openroad -no_init -no_splash -exit flow/common/cell_count.tcl \
 	    2>&1 | tee $(TOP_WORK)/synth_cells.txt
-	mkdir -p $(TOP_STAMPS) && touch $@
+	mkdir -p $(TOP_STAMPS)
+	$(call stage_digest,$(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.odb)
 
 $(TOP_FLOORPLAN_STAMP): | $(TOP_SYNTH_STAMP)
 	rm -f $(TOP_STAMPS)/[2-4]-*
 	$(TOP_ORFS) do-floorplan
-	touch $@
+	$(call stage_digest,$(TOP_RESULTS)/2_floorplan.odb)
 
 $(TOP_GPLACE_STAMP): | $(TOP_FLOORPLAN_STAMP)
 	rm -f $(TOP_STAMPS)/[3-4]-*
 	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-	touch $@
+	$(call stage_digest,$(TOP_RESULTS)/3_1_place_gp_skip_io.odb $(TOP_RESULTS)/3_3_place_gp.odb)
 
 $(TOP_PLACE_STAMP): | $(TOP_GPLACE_STAMP)
 	rm -f $(TOP_STAMPS)/4-*
 	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	CELLS_ODB=$(TOP_PLACE_ODB) openroad -no_init -no_splash -exit flow/common/cell_count.tcl \
 	    2>&1 | tee $(TOP_WORK)/place_cells.txt
-	touch $@
+	$(call stage_digest,$(TOP_PLACE_ODB))
 
 # ===== Trial global route =====================================================
 
@@ -144,19 +145,19 @@ $(TOP_CTS_STAMP): | $(TOP_PLACE_STAMP) $(PART_FINAL_VIEW_FILES)
 	rm -f $(TOP_STAMPS)/[5-8]-*
 	$(TOP_BACKEND_ORFS) clean_cts
 	$(TOP_BACKEND_ORFS) do-4_1_cts do-4_cts
-	touch $@
+	$(call stage_digest,$(TOP_RESULTS)/4_cts.odb)
 
 $(TOP_GROUTE_STAMP): | $(TOP_CTS_STAMP)
 	rm -f $(TOP_STAMPS)/[6-8]-*
 	$(TOP_BACKEND_ORFS) clean_route
 	$(TOP_BACKEND_ORFS) do-5_1_grt
-	touch $@
+	$(call stage_digest,$(TOP_RESULTS)/5_1_grt.odb)
 
 # Detailed routing with the antenna repair after it
 $(TOP_ROUTE_STAMP): | $(TOP_GROUTE_STAMP)
 	rm -f $(TOP_STAMPS)/[7-8]-*
 	$(TOP_BACKEND_ORFS) do-5_2_route
-	touch $@
+	$(call stage_digest,$(TOP_RESULTS)/5_2_route.odb)
 
 $(TOP_FINAL_STAMP): | $(TOP_ROUTE_STAMP)
 	rm -f $(TOP_STAMPS)/8-*
@@ -165,7 +166,7 @@ $(TOP_FINAL_STAMP): | $(TOP_ROUTE_STAMP)
 	$(TOP_BACKEND_ORFS) do-gds
 	CELLS_ODB=$(TOP_FINAL_ODB) openroad -no_init -no_splash -exit flow/common/cell_count.tcl \
 	    2>&1 | tee $(TOP_WORK)/final_cells.txt
-	touch $@
+	$(call stage_digest,$(TOP_FINAL_ODB))
 
 top-signoff: $(TOP_FINAL_STAMP)
 	signoff run signoff/rast_top.toml --out $(TOP_WORK)/signoff_full
@@ -173,16 +174,13 @@ top-signoff: $(TOP_FINAL_STAMP)
 # ===== ECO ====================================================================
 
 # Slew, capacitance, hold and antenna repair on the routed top, with the
-# parasitics extracted at the sign-off corners. The ECO judges its edits on
-# the parasitics it starts from, so a net that it changes keeps its old
-# parasitics until the reroute. It therefore runs in passes, each from a fresh
-# extraction of the one before: eco_1 to eco_3 with every repair, eco_4 with
-# setup repaired by resizing only, and the last, which writes 6_1_fill of
-# variant eco for the final views, by resizing only with a 0.2 ns margin.
-# The two resizing passes delay the clock of a register that still misses,
-# where its other paths allow. In the rebuilt top each pass that rebuffered
-# the crossbar's grant count read it met and the next extraction read it up
-# to 1.3 ns slower, and the resizing of eco_4 moved its paths by 0.19 ns.
+# parasitics extracted at the sign-off corners. Each pass starts from a fresh
+# extraction of the one before and estimates the nets that its own edits make.
+# eco_1 makes every repair. The next two only resize, which leaves every
+# net's connections as they were: eco_2 at the repair's own margin, and the
+# last, which writes 6_1_fill of variant eco for the final views, at a 0.2 ns
+# setup margin. The two resizing passes delay the clock of a register that
+# still misses, where its other paths allow.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/rast_top/eco
 TOP_ECO_WORK    = $(TOP_WORK)/eco
 TOP_ECO_ORFS    = $(TOP_BACKEND_ORFS)
@@ -194,8 +192,6 @@ TOP_ECO_STAMP   = $(TOP_STAMPS)/9-eco-$(TOP_ECO_HASH)
 TOP_ECO_ODB     = $(TOP_ECO_RESULTS)/6_final.odb
 TOP_ECO_FIRST   = $(TOP_WORK)/results/ihp-sg13g2/rast_top/eco_1
 TOP_ECO_SECOND  = $(TOP_WORK)/results/ihp-sg13g2/rast_top/eco_2
-TOP_ECO_THIRD   = $(TOP_WORK)/results/ihp-sg13g2/rast_top/eco_3
-TOP_ECO_FOURTH  = $(TOP_WORK)/results/ihp-sg13g2/rast_top/eco_4
 
 # Settings of one ECO pass: variant, source database, resizing only, setup
 # margin and the slack under which a register's clock is delayed
@@ -226,18 +222,15 @@ top-eco: $(TOP_ECO_STAMP)
 
 $(TOP_ECO_STAMP): | $(TOP_FINAL_STAMP)
 	rm -f $(TOP_STAMPS)/9-*
-	rm -rf $(TOP_ECO_FIRST) $(TOP_ECO_SECOND) $(TOP_ECO_THIRD) $(TOP_ECO_FOURTH) $(TOP_ECO_RESULTS) \
-	    $(TOP_ECO_WORK)
+	rm -rf $(TOP_ECO_FIRST) $(TOP_ECO_SECOND) $(TOP_ECO_RESULTS) $(TOP_ECO_WORK)
 	$(call top_eco_pass,eco_1,$(TOP_FINAL_ODB),0,0.05,0.0)
-	$(call top_eco_pass,eco_2,$(TOP_ECO_FIRST)/6_1_fill.odb,0,0.05,0.0)
-	$(call top_eco_pass,eco_3,$(TOP_ECO_SECOND)/6_1_fill.odb,0,0.05,0.0)
-	$(call top_eco_pass,eco_4,$(TOP_ECO_THIRD)/6_1_fill.odb,1,0.05,0.0)
-	$(call top_eco_pass,eco,$(TOP_ECO_FOURTH)/6_1_fill.odb,1,0.2,0.2)
+	$(call top_eco_pass,eco_2,$(TOP_ECO_FIRST)/6_1_fill.odb,1,0.05,0.0)
+	$(call top_eco_pass,eco,$(TOP_ECO_SECOND)/6_1_fill.odb,1,0.2,0.2)
 	$(TOP_ECO_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
 	$(TOP_ECO_ORFS) FLOW_VARIANT=eco do-gds
 	CELLS_ODB=$(TOP_ECO_ODB) openroad -no_init -no_splash -exit flow/common/cell_count.tcl \
 	    2>&1 | tee $(TOP_WORK)/eco_cells.txt
-	touch $@
+	$(call stage_digest,$(TOP_ECO_ODB))
 
 top-signoff-eco: $(TOP_ECO_STAMP)
 	signoff run signoff/rast_top.toml -D variant=eco $(SIGNOFF_RECORD) --out $(TOP_WORK)/signoff_eco
