@@ -103,15 +103,3 @@ set_input_delay  {*}$control_outside -max 4.0 [get_ports dft_scan_in[19]]
 set_input_delay  {*}$control_outside -min 0.0 [get_ports dft_scan_in[19]]
 set_output_delay {*}$control_outside -max 4.0 [get_ports dft_scan_out[19]]
 set_output_delay {*}$control_outside -min 0.0 [get_ports dft_scan_out[19]]
-
-# Chain data is used only while dft_scan_en is high, in shift mode at 25 MHz,
-# whose own SDC times it. In this mode a scan input reaches only SI pins,
-# which the flops ignore while dft_scan_en is 0, and dft_scan_out carries no
-# function (Interface Specification, section 2). The partitions' chains run
-# up to 4.5 mm between the south pins and the spine, so the clk chain ports
-# get the four core cycles of a shift period, with hold kept on the launch
-# edge.
-set_multicycle_path 4 -setup -from $scan_inputs
-set_multicycle_path 3 -hold  -from $scan_inputs
-set_multicycle_path 4 -setup -to   $scan_outputs
-set_multicycle_path 3 -hold  -to   $scan_outputs
