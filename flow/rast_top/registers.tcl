@@ -268,3 +268,105 @@ foreach {x_low x_high} $spine_spans {
     $blockage setSoft
     puts [format "Spine keep-out x %.1f to %.1f um" [expr {double($x_low) / $dbu}] [expr {double($x_high) / $dbu}]]
 }
+
+# ===== Partition output buffers ===============================================
+
+# A partition's outputs come straight from its flip-flops, whose budget is
+# 20 fF, and the spine wire to the first repeater was up to 1,054 um in
+# top-route-6. Each output net therefore gets a sg13g2_buf_8 in the first
+# free place beside its pin, on the spine side, fixed and kept from repair,
+# so the flip-flop drives a short stub and the buffer the spine.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set buffer_width  [$buffer_master getWidth]
+set pitch         [$site getWidth]
+
+# Row segments and the cells already fixed on them, by row origin y
+set segments [dict create]
+foreach block_row [$block getRows] {
+    set box [$block_row getBBox]
+    dict lappend segments [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set taken [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} {
+        continue
+    }
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+proc place_is_free {segments taken x y width} {
+    set inside 0
+    foreach segment [expr {[dict exists $segments $y] ? [dict get $segments $y] : {}}] {
+        lassign $segment low high
+        if {$x >= $low && $x + $width <= $high} {
+            set inside 1
+        }
+    }
+    if {!$inside} {
+        return 0
+    }
+    foreach span [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}] {
+        lassign $span low high
+        if {$x < $high && $x + $width > $low} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set reach [expr {round(60.0 * $dbu) / $pitch}]
+set part_buffers 0
+foreach partition {u_part_sw u_part_se u_part_nw u_part_ne} {
+    set box [dict get $boxes $partition]
+    if {[$box yMax] < $spine_middle} {
+        set first_row $bottom_row
+        set direction 1
+    } else {
+        set first_row $top_row
+        set direction -1
+    }
+
+    set outputs {}
+    foreach iterm [[$block findInst $partition] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$iterm getIoType] ne "OUTPUT"} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            continue
+        }
+        set pin_box [$iterm getBBox]
+        lappend outputs [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $iterm]
+    }
+
+    foreach entry [lsort -integer -index 0 $outputs] {
+        lassign $entry pin_x iterm
+        set centre [expr {[$core xMin] + (($pin_x - $buffer_width / 2 - [$core xMin]) / $pitch) * $pitch}]
+        set found {}
+        for {set row 0} {$row < $half_rows - 1 && $found eq ""} {incr row} {
+            set y [expr {[$core yMin] + ($first_row + $direction * $row) * $row_height}]
+            for {set step 0} {$step <= $reach && $found eq ""} {incr step} {
+                foreach x [list [expr {$centre + $step * $pitch}] [expr {$centre - $step * $pitch}]] {
+                    if {[place_is_free $segments $taken $x $y $buffer_width]} {
+                        set found [list $x $y]
+                        break
+                    }
+                }
+            }
+        }
+        set pin_name "$partition/[[$iterm getMTerm] getName]"
+        if {$found eq ""} {
+            error "No free place beside $pin_name for its output buffer"
+        }
+        lassign $found x y
+        set buffer [sta::sta_to_db_inst [insert_buffer -net [get_nets -of_objects [get_pins $pin_name]] \
+            -buffer_cell sg13g2_buf_8 -buffer_name part_out_buffer_$part_buffers \
+            -net_name part_out_net_$part_buffers]]
+        fix_flop $buffer $x $y
+        $buffer setDoNotTouch 1
+        dict lappend taken $y [list $x [expr {$x + $buffer_width}]]
+        incr part_buffers
+    }
+}
+puts "Partition output buffers: $part_buffers"
