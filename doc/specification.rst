@@ -24,14 +24,28 @@ timing views.
 ========= ============= ================================ =============
 Level     Module        Instances                        Planned cells
 ========= ============= ================================ =============
-Partition ``rast_part`` ``u_part_sw``, ``u_part_se``,    15,000 each
+Partition ``rast_part`` ``u_part_sw``, ``u_part_se``,    12,884 each
                         ``u_part_nw``, ``u_part_ne``
-Top       ``rast_top``  one                              15,000 own
+Top       ``rast_top``  one                              22,603 own
 ========= ============= ================================ =============
 
+The requirements estimate about 15,000 cells for each level, about 75,000 in
+all. The planned sizes above are the standard cells that the frozen RTL
+synthesizes to with 6 lanes (``make part-synth`` and ``make top-synth``,
+``synth_cells.txt`` of build H in ``runs/top-route-7.rst``, whose synthesis
+was made in build G at commit ``18ff3b1``), SRAMs and partitions not
+counted. The partition is smaller than the estimate and the top larger.
+Since its first synthesis (16,529 cells) the top has gained the crossbar's
+two-word ingress buffers (section 3) and the changes of the RTL freeze
+(section 14).
+Together they give 4 x 12,884 + 22,603 = 74,139 cells, 861 under the
+requirements' total. Placement adds repair buffers to both counts.
+
 The top has one parameter, ``LANES`` (planned 8, accepted 6 to 10). It is set
-to 6, because the first synthesis gave the top 20,011 cells of its own with 8
-lanes and 16,529 with 6, and 6 is the count nearest the 15,000 planned. The
+to 6, the count that brings the total nearest the requirements' 75,000. The
+first synthesis gave the top 20,011 cells of its own with 8 lanes and 16,529
+with 6, about 1,740 a lane, so 7 lanes would give about 75,880 cells in all
+(880 over) and 8 about 77,620. The
 model's throughput run gives 95.0% of a step per lane per cycle with 6 lanes,
 well above the 75% required. ``QUEUE_DEPTH`` is the depth of each partition
 input queue. It is 8, set by the same run (section 8), and the top repeats it
@@ -480,13 +494,15 @@ Utilization is standard-cell and macro area over core area. The partition
 core is sized from the SRAMs and the estimated standard-cell area at 52%:
 
 * SRAMs: 4 x 264,167 um2 = 1.057 mm2.
-* Standard cells: about 0.30 mm2, or about 20 um2 for each of 15,000 cells.
+* Standard cells: about 0.30 mm2, or about 20 um2 for each of the 15,000
+  cells that the requirements estimate.
 * Core: (1.057 + 0.30) / 0.52 = 2.61 mm2, about 2.6 mm2.
 * At 1.5:1: sqrt(2.6 x 1.5) = 1.975 mm wide and 1,975 / 1.5 = 1,317 um high,
   taken as 1,975 x 1,315 um.
 
-The core is set again from the first synthesis. The outline adds 5 um on each
-side, about 1,985 x 1,325 um. The partition is drawn with its spine edge on
+The core is set again from the first synthesis, and the frozen RTL's
+12,884 cells (section 1) are within the estimate. The outline adds 5 um on
+each side, about 1,985 x 1,325 um. The partition is drawn with its spine edge on
 the north side. The north pair of SRAMs is placed R0 against the north core
 edge, at y = 1,315 - 385.37 = 929.6 um, with pins facing south. The south pair
 is placed MX against the south core edge, with pins facing north. Each pair
