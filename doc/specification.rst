@@ -85,9 +85,10 @@ through the wrappers ``rast_sram_2p``, ``rast_clock_gate``, ``rast_sync`` and
 ============
 
 Samples enter the FIFO on the west edge. Setup reads one pair of successive
-samples a cycle, and the dispatcher gives the segment to a free lane. Each
-lane retires one step a cycle and merges the pixels of successive steps that
-fall in one word. It offers at most two word updates a cycle, one from each of
+samples a cycle, and the dispatcher gives the segment to the lowest idle
+lane, or with none idle to the lowest lane whose next-segment register is
+free. Each lane retires one step a cycle and merges the pixels of successive
+steps that fall in one word. It offers at most two word updates a cycle, one from each of
 its two slots, and computes their partition, bank and address by the hash of
 section 5.
 
@@ -101,10 +102,23 @@ ready path ran from a lane through arbitration and back into about 100 lane
 register enables, and missed 10 ns by 6.45 ns after the top's first placement.
 
 Source ``s = 2 * lane + slot`` always goes to port ``s % 4`` of its target
-partition. Each destination (partition, port) takes at most one update a
-cycle, chosen round-robin among the buffer heads that offer one, and only
-while it holds a credit. An update passes the crossbar output register and
-the spine register before it reaches the partition's input flops.
+partition. A step whose two pixels lie in two words puts the lower word in
+slot 0 and the upper word in slot 1. Each destination (partition, port)
+takes at most one update a cycle, chosen round-robin among the buffer heads
+that offer one, and only while it holds a credit. An update passes the
+crossbar output register and the spine register before it reaches the
+partition's input flops.
+
+Each destination serves ``ceil(2 x LANES / 4)`` sources, 3 with 6 lanes, and
+its mask holds the sources above the one granted last. A buffer head that
+requests a destination is therefore passed over at most twice, so it is
+granted no later than the third cycle in which its destination holds a
+credit. Cycles without a credit add to the wait, for example the 4,096
+cycles of a frame. The bound is not visible at the ports. The raster does
+not depend on the order of hits (Interface Specification, section 5.4), and
+no port event that the Interface Specification bounds depends on how long
+one head waits. The testbench does not reach inside the design, as
+sign-off requires, so nothing checks this bound.
 
 The frame path runs the other way. The strobe is sampled in the east region,
 the frame start is registered in the spine and reaches all four partitions on
@@ -209,6 +223,15 @@ gives at most one, chosen by a 4 x 4 wavefront allocator with rotating
 priority. A credit is returned when its entry leaves the queue, as one
 ``upd_credit`` pulse.
 
+The allocator takes the four diagonals (port ``p``, bank ``p + d``) in turn,
+starting at the diagonal that the rotating priority names. A port or bank
+that one diagonal leaves free stays free for the next, so every bank with a
+request is granted in every cycle unless each port that requests it has
+already been granted another bank. A bank whose updates all arrive on one
+port is therefore granted every cycle, not only in the cycles whose first
+diagonals pair that port with it. Section 8.1 gives the rate that the
+testbench requires of this.
+
 The grant and the slot it names are registered, and the entry is read out of
 its slot on the way to the bank's issue register in the next cycle. Both the
 allocation and the long wires to the corner banks then have a cycle each. The
@@ -259,6 +282,22 @@ Lanes Queue depth Lane steps (%) Bank load (%) Peak queue fill
 ===== =========== ============== ============= ===============
 
 ``random_trace`` measures ``lane_step_pct`` on the RTL.
+
+One port alone must also keep a bank busy every cycle. In a stationary
+input every sample repeats the one before, so each sample draws a one-step
+segment. At (252.5, 198.0) the step hits word (63, 197) on bank 2 of
+``u_part_sw`` and word (63, 198) on bank 2 of ``u_part_nw``. In the
+testbench's case, segments of 250 steps first hold lanes 0, 2 and 4, so the
+input is drawn by lanes 1, 3 and 5, and the lower word reaches ``u_part_sw``
+on port 2 alone. A frame taken 20 cycles after the first sample fills the
+sample FIFO. From then on the design must take one sample a cycle, because
+setup gives one segment a cycle and each bank retires one update a cycle.
+The testbench requires at least 90 samples accepted in the 100 cycles that
+start 20 cycles after ``disp_last``, and the ``backpressure`` run prints the
+count as ``FIGURE single_port_samples`` (95 on the RTL). The ten spare cycles
+cover the restart after the frame, in which credits return through the
+six-cycle loop of section 7. An allocator that left port 2 off the bank in
+one of the four priority orders would take about 75.
 
 8.2 Frame latency
 -----------------

@@ -87,6 +87,9 @@ module rast_tb;
   localparam int          LATENCY       = 7;
   localparam int          LATENCY_LIMIT = 9;
   localparam int          ACK_LIMIT     = 10;
+  localparam int          PORT_SAMPLES  = 1500;
+  localparam int          PORT_WINDOW   = 100;
+  localparam int          PORT_MINIMUM  = 90;
 
   localparam int SOURCE_NONE   = 0;
   localparam int SOURCE_RANDOM = 1;
@@ -1726,6 +1729,43 @@ module rast_tb;
     check_counters();
     take_frame(1'b1);
     write_register(REG_CONTROL, 32'h7);
+
+    // One bank fed by one port. Long segments hold lanes 0, 2 and 4, so the
+    // stationary input at (252.5, 198.0) is drawn by lanes 1, 3 and 5, and
+    // its lower word (63, 197), bank 2 of u_part_sw, arrives on port 2
+    // alone. A frame fills the sample FIFO, and after it smp_ready shows the
+    // rate at which that bank retires updates.
+    begin
+      longint accepted_start;
+      break_trace();
+      accepted_start = accepted_total;
+      add_sample(2.5, 200.5);
+      add_sample(252.5, 200.5);
+      add_sample(252.5, 196.5);
+      add_sample(2.5, 196.5);
+      add_sample(2.5, 192.5);
+      add_sample(252.5, 192.5);
+      for (int i = 0; i < PORT_SAMPLES; i++) add_sample(252.5, 198.0);
+      start_source(SOURCE_LIST, 1, 0);
+      while (accepted_total == accepted_start) @(engine_done);
+      cycles(20);
+      strobe_request = 1'b1;
+      @(engine_done);
+      wait_frame_end();
+      if (smp_ready) fail("sample FIFO not full at the end of a frame over a stationary input");
+      cycles(20);
+      accepted_start = accepted_total;
+      cycles(PORT_WINDOW);
+      $display("FIGURE single_port_samples %0d", accepted_total - accepted_start);
+      if (accepted_total - accepted_start < PORT_MINIMUM) begin
+        fail($sformatf("%0d samples taken in %0d cycles with one port feeding the bank, at least %0d required",
+                       accepted_total - accepted_start, PORT_WINDOW, PORT_MINIMUM));
+      end
+      while (list_x.size() > 0 || head_valid) @(engine_done);
+      drain(8000);
+      check_counters();
+      take_frame(1'b1);
+    end
     note($sformatf("sample FIFO full in %0d cycles", full_cycles));
   endtask
 

@@ -198,10 +198,13 @@ Open:
 - The two-word queue is written twice, in each lane slot and each crossbar
   source (Design Plan, section 14).
 - Mutants that survive, each judged not observable under the specification:
-  the crossbar's round-robin mask (update order is free), a lane's merge
-  flag without reset (it can add only an update of zero weight), a
-  wavefront allocator term (throughput only, not visible from the top),
-  and `frm_data` loading outside frame cycles (only read with `frm_valid`).
+  the crossbar's round-robin mask (its wait bound, Design Plan, section 3,
+  moves no port event that the interface bounds, and the bench does not
+  reach inside the design), a lane's merge flag without reset (it can add
+  only an update of zero weight), and `frm_data` loading outside frame
+  cycles (only read with `frm_valid`). The wavefront allocator term that
+  survived before is caught by the single-port rate of the `backpressure`
+  run (Design Plan, section 8.1).
 
 After the freeze an RTL change needs a reason from a report, a review or a
 failing test.
