@@ -53,8 +53,8 @@ commit it comes from.
 | Partition utilization | 52% | 52.44% placed, 53.27% routed | `make floorplan-figures` | f8549b4 |
 | Plain channel between partitions | at most 40 um | 39.84 um, both rows | `make floorplan-figures` | 220f531 |
 | Flops behind clock gates | at least 92% | 99.73% of 15,769 (routed netlists) | `make gated-share` | 220f531 |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 28 and 20, partition 29 and 19 | `make test` | 74daa8c |
-| RTL coverage | 90% of lines and branches | top 99.8% and 99.7%, partition 100% and 100% | `make test` | 74daa8c |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 28 and 20, partition 30 and 19 | `make test` | 70db096 |
+| RTL coverage | 90% of lines and branches | top 99.8% and 99.7%, partition 100% and 100% | `make test` | 70db096 |
 | Static IR drop | 2% at 1.25 x full load (top 1.2%, partition 0.4%, at full load) | with the partitions' TopMetal1 as wire: top 0.734% (VDD) and 0.759% (VSS), partition 0.044% and 0.021%, sum at 1.25 x 0.972% and 0.976%; sign-off IR check passes at both levels (top 0.65% and 0.63%) | `make ir-drop`, `top-route-7` H | 220f531 |
 | Full-load power | reference for the ratios below | 96.21 mW at typical (74.94 standard cells, 21.27 SRAM), routed netlists | `make power-workloads` | 220f531 |
 | Idle power | standard cells 15%, SRAM 5% of full load | 8.55% and 0.05% | `make power-workloads` | 220f531 |
