@@ -274,8 +274,10 @@ foreach {x_low x_high} $spine_spans {
 # A partition's outputs come straight from its flip-flops, whose budget is
 # 20 fF, and the spine wire to the first repeater was up to 1,054 um in
 # top-route-6. Each output net therefore gets a sg13g2_buf_8 in the first
-# free place beside its pin, on the spine side, fixed and kept from repair,
-# so the flip-flop drives a short stub and the buffer the spine.
+# free place beside its pin, on the spine side, and is fixed there, so the
+# flip-flop drives a short stub and the buffer the spine. The buffer is not
+# marked dont-touch, because the resizer then refuses every buffer after it
+# on the net (RSZ-3003 at the spine junctions of pre_global_route.tcl).
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 set buffer_width  [$buffer_master getWidth]
 set pitch         [$site getWidth]
@@ -364,7 +366,6 @@ foreach partition {u_part_sw u_part_se u_part_nw u_part_ne} {
             -buffer_cell sg13g2_buf_8 -buffer_name part_out_buffer_$part_buffers \
             -net_name part_out_net_$part_buffers]]
         fix_flop $buffer $x $y
-        $buffer setDoNotTouch 1
         dict lappend taken $y [list $x [expr {$x + $buffer_width}]]
         incr part_buffers
     }
