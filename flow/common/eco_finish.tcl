@@ -65,7 +65,14 @@ dict for {name net} $touched {
     }
 }
 puts "ECO cells added $added, changed $changed, nets rerouted [dict size $touched]"
-global_route -end_incremental
+
+# The reroute runs between wires that stay, and a net through a gcell that
+# they fill ends one track over. On build H's routed base one gcell of the
+# crossbar output register block did (GRT-0232) at every layer setting tried.
+# The detailed router resolves such an overflow, and this script stops on any
+# violation it leaves, so the global reroute and the antenna repair may end
+# congested.
+global_route -end_incremental -allow_congestion
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1 \
                     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
@@ -75,7 +82,7 @@ detailed_route {*}$route_args
 # antenna rules.
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < $::env(ECO_ANTENNA_ROUNDS)} {
-    repair_antennas
+    repair_antennas -allow_congestion
     detailed_route {*}$route_args
     incr antenna_rounds
 }

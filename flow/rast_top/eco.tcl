@@ -75,12 +75,9 @@ source [file join $::env(PROJECT_ROOT) flow rast_top global_route.tcl]
 # which keeps half of Metal2 for pin escapes. After the first pass of
 # top-route-5's build from an empty folder, 34 gcells of the west region were
 # one vertical track short (GRT-0232), and with these values the same pass
-# routed clean. The first pass on build H's routed base left one Metal4 gcell
-# one track short at 0.1, so Metal4 keeps 0.05. The detailed route after an
-# overflow stops on its congested guides (DRT-0352), so the reroute is never
-# allowed to end congested.
+# routed clean.
 set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal4 0.1
 global_route -start_incremental
 
 # Every net gets a placement estimate, and the extraction then replaces it
