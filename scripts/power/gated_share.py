@@ -5,6 +5,7 @@
 # -----------------------------------------------------------------------------
 
 import argparse
+import json
 import os
 import re
 import sys
@@ -14,12 +15,14 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "scripts" / "common"))
 from netlist import NetlistError, read_netlists  # noqa: E402
+sys.path.insert(0, str(ROOT / "scripts" / "power"))
+import report  # noqa: E402
 
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 LIBERTY = KIT / "sg13g2_stdcell" / "lib" / "sg13g2_stdcell_typ_1p20V_25C.lib"
 TOP_NETLIST = ROOT / "build/rast_top/results/ihp-sg13g2/rast_top/base/6_final.v"
 PART_NETLIST = ROOT / "build/rast_part/views_final/rast_part.v"
-MIN_SHARE_PCT = 92.0
+MIN_SHARE_PCT = report.GATED_MIN_PCT
 
 NOT_CHECKED = [
     "whether a gate's enable ever closes (a gate held open counts as a gate)",
@@ -290,6 +293,17 @@ def main():
         fail(f"{len(unclocked)} flops get no clock from {' or '.join(CLOCK_PORTS)}, "
              f"first {'/'.join(first[0] + [first[1]])}: {first[4]}")
     verdict = "PASS" if share >= args.min_pct else "FAIL"
+
+    # Figures for the hand-off table, which sits in the power folder
+    summary = {"gated": len(gated), "flops": total, "share_pct": share, "limit_pct": args.min_pct,
+               "levels": {level: {"gated": level_gated[level], "flops": levels[level]} for level in levels},
+               "inputs": {"netlists": [report.file_record(Path(path).absolute())
+                                       for path in (args.part_netlist, args.top_netlist)],
+                          "liberty": args.liberty}}
+    (out / "gated_share.json").write_text(json.dumps(summary, indent=2) + "\n")
+    _, complete, _ = report.write(out.parent)
+    print(f"GATED table {out.parent / report.TABLE_FILE}, "
+          f"{'complete' if complete else 'not complete until make power-table passes'}")
     print(f"GATED {verdict}: {len(gated)}/{total} flops behind clock gates ({share:.2f}%), "
           f"limit {args.min_pct:.0f}%")
     sys.exit(0 if verdict == "PASS" else 1)

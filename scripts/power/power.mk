@@ -18,7 +18,7 @@ POWER_ARGS           ?=
 
 GATESIM_NETLISTS = --top-netlist $(GATESIM_TOP_NETLIST) --part-netlist $(GATESIM_PART_NETLIST)
 
-.PHONY: gatesim-model gate-latency power-workloads gated-share
+.PHONY: gatesim-model gate-latency power-workloads gated-share power-table
 
 # ===== Gate simulation ========================================================
 
@@ -43,3 +43,10 @@ gated-share:
 	mkdir -p $(POWER_WORK)/gated_share
 	python3 scripts/power/gated_share.py $(GATESIM_NETLISTS) --out $(POWER_WORK)/gated_share \
 	    2>&1 | tee $(POWER_WORK)/gated_share/gated_share.log
+
+# The hand-off table from the two runs above, without running them again.
+# POWER_TABLE_ARGS passes limits, for example --partial-pct=30.
+POWER_TABLE_ARGS ?=
+
+power-table:
+	python3 scripts/power/report.py --power-work $(POWER_WORK) $(POWER_TABLE_ARGS)

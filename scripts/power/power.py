@@ -18,6 +18,7 @@ HERE = Path(__file__).resolve().parent
 sys.path.insert(0, str(ROOT / "scripts" / "gatesim"))
 sys.path.insert(0, str(ROOT / "scripts" / "common"))
 import gatesim  # noqa: E402
+import report  # noqa: E402
 from kit import TYPICAL_LIBERTY  # noqa: E402
 
 CORNER = "typ 1.20 V 25 C"
@@ -25,14 +26,8 @@ TOP_SPEF = ROOT / "build/rast_top/results/ihp-sg13g2/rast_top/base/6_final.spef"
 PART_SPEF = ROOT / "build/rast_part/views_final/rast_part.spef"
 SRAM_PATTERN = "RM_IHPSG13*"
 PARTITION = "rast_part"
-WORKLOADS = ("full_load", "partial_load", "idle")
-
-# Targets as a share of the full-load figure
-TARGETS = [
-    ("idle standard-cell power", "idle", "std_cell_w", 15.0),
-    ("idle SRAM power", "idle", "sram_w", 5.0),
-    ("partial-load total power", "partial_load", "total_w", 45.0),
-]
+WORKLOADS = report.WORKLOADS
+TARGETS = report.TARGETS
 
 # Pins without simulated activity, and drivers without parasitics, before
 # the run fails
@@ -68,7 +63,9 @@ def report(workload, out, netlists, spefs, scope):
         "POWER_SCOPE": scope,
         "POWER_ACTIVITY": str(out / "activity.saif"),
         "POWER_SRAM": SRAM_PATTERN,
+        "POWER_GROUPS": str(out / "power_groups.json"),
     })
+    (out / "power_groups.json").unlink(missing_ok=True)
     try:
         with log.open("w") as stream:
             result = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", str(HERE / "power.tcl")],
@@ -96,7 +93,13 @@ def report(workload, out, netlists, spefs, scope):
     if design is None or "saif" not in annotation or "unannotated" not in annotation:
         raise PowerError(f"{workload}: power or annotation figures missing from {log}")
     warnings = [line for line in lines if line.startswith("Warning")]
-    return sums, counts, design, annotation, warnings
+    try:
+        groups = json.loads((out / "power_groups.json").read_text())
+        groups = {name: float(groups[name]["total"]) for name in ("Sequential", "Combinational", "Clock",
+                                                                  "Macro", "Pad", "Total")}
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise PowerError(f"{workload}: no power groups in {out / 'power_groups.json'} ({error})")
+    return sums, counts, design, annotation, warnings, groups
 
 
 def figures(sums, counts, level):
@@ -109,13 +112,13 @@ def figures(sums, counts, level):
             "leakage_w": sum(sums.get((level, kind, "leakage"), 0.0) for kind in ("std", "sram"))}
 
 
-def measure(workload, binary, args, netlists, spefs):
+def measure(workload, binary, args, netlists, spefs, inputs):
     out = Path(args.out) / workload
     try:
         run = gatesim.activity(binary, workload, out, timeout=args.timeout)
     except gatesim.GatesimError as error:
         raise PowerError(f"{workload}: {error}")
-    sums, counts, design, annotation, warnings = report(workload, out, netlists, spefs, gatesim.SCOPE)
+    sums, counts, design, annotation, warnings, groups = report(workload, out, netlists, spefs, gatesim.SCOPE)
 
     levels = sorted({level for level, _, _ in sums})
     partitions = [level for level in levels if level != "top"]
@@ -130,6 +133,13 @@ def measure(workload, binary, args, netlists, spefs):
     if abs(whole["total_w"] - design[3]) > 1e-3 * design[3]:
         raise PowerError(f"{workload}: instances sum to {whole['total_w']:.6e} W, "
                          f"report_power gives {design[3]:.6e} W")
+
+    # The report's groups must add up to the same design, its macros being the SRAMs
+    for label, value, reference in (("total", groups["Total"], design[3]),
+                                    ("macro group", groups["Macro"], whole["sram_w"])):
+        if abs(value - reference) > 1e-3 * max(reference, 1e-9):
+            raise PowerError(f"{workload}: report_power {label} {value:.6e} W against {reference:.6e} W "
+                             f"from the instances")
 
     # Dummy clock loads and unused SRAM outputs have no wire, so a few drivers
     # stay without RC. A partition copy without its SPEF would leave thousands.
@@ -151,6 +161,8 @@ def measure(workload, binary, args, netlists, spefs):
         "std_cell_w": whole["std_cell_w"],
         "sram_w": whole["sram_w"],
         "total_w": whole["total_w"],
+        "clock_tree_w": groups["Clock"],
+        "groups_w": groups,
         "internal_w": whole["internal_w"],
         "switching_w": whole["switching_w"],
         "leakage_w": whole["leakage_w"],
@@ -180,6 +192,7 @@ def measure(workload, binary, args, netlists, spefs):
                       "dft_scan_en and dft_test_mode at 0",
             "report": str(out / "power.log"),
         },
+        "inputs": inputs,
         "sta_warnings": len(warnings),
     }
     (out / "power.json").write_text(json.dumps(result, indent=2) + "\n")
@@ -212,6 +225,8 @@ def main():
         if not path.is_file():
             print(f"POWER FAIL: missing {path}")
             sys.exit(1)
+    inputs = {"netlists": [report.file_record(path) for path in netlists],
+              "spef": [report.file_record(path) for path in spefs or []]}
     try:
         binary = gatesim.build([netlists[1], netlists[0]], args.gatesim_out, jobs=args.jobs)
     except gatesim.GatesimError as error:
@@ -221,7 +236,7 @@ def main():
     # Workloads side by side, one simulation or STA process each
     results, failures = {}, []
     with ThreadPoolExecutor(max_workers=min(args.jobs, len(WORKLOADS))) as pool:
-        jobs = {workload: pool.submit(measure, workload, binary, args, netlists, spefs) for workload in WORKLOADS}
+        jobs = {workload: pool.submit(measure, workload, binary, args, netlists, spefs, inputs) for workload in WORKLOADS}
         for workload, job in jobs.items():
             try:
                 results[workload] = job.result()
@@ -234,7 +249,8 @@ def main():
         result = results[workload]
         window = result["activity"]["window_ns"]
         print(f"POWER {workload:12s} std cells {milliwatts(result['std_cell_w'])}  SRAM {milliwatts(result['sram_w'])}"
-              f"  total {milliwatts(result['total_w'])}  window {window[0]}-{window[1]} ns "
+              f"  total {milliwatts(result['total_w'])}  clock tree {milliwatts(result['clock_tree_w'])}"
+              f"  window {window[0]}-{window[1]} ns "
               f"({result['activity']['cycles']:.0f} cycles), {result['bench']['verdict']}")
         if spefs:
             parasitics = result["parasitics"]
@@ -259,6 +275,11 @@ def main():
         verdicts.append(passed)
         print(f"{'PASS' if passed else 'FAIL'} {name}: {milliwatts(value).strip()} is {share:.2f}% of "
               f"full load {milliwatts(reference).strip()} (limit {limit:.0f}%)")
+
+    # Hand-off table, complete once gated-share has run on the same netlists
+    lines, complete, _ = report.write(args.out)
+    print(f"POWER table {Path(args.out) / report.TABLE_FILE}, "
+          f"{'complete' if complete else 'not complete until make power-table passes'}")
 
     for failure in failures:
         print(f"POWER error: {failure}")

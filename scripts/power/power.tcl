@@ -101,5 +101,8 @@ foreach key [lsort [dict keys $counts]] {
 # Whole design as report_power gives it, for the cross-check
 lassign [sta::design_power $scene] internal switching leakage total
 puts [format "POWER design %.6e %.6e %.6e %.6e" $internal $switching $leakage $total]
-report_power
+report_power -digits 6
+
+# Groups as the report gives them, the clock tree among them
+report_power -format json -digits 6 > $::env(POWER_GROUPS)
 puts "POWER DONE"
