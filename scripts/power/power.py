@@ -18,7 +18,7 @@ HERE = Path(__file__).resolve().parent
 sys.path.insert(0, str(ROOT / "scripts" / "gatesim"))
 sys.path.insert(0, str(ROOT / "scripts" / "common"))
 import gatesim  # noqa: E402
-import report  # noqa: E402
+import report as hand_off  # noqa: E402
 from kit import TYPICAL_LIBERTY  # noqa: E402
 
 CORNER = "typ 1.20 V 25 C"
@@ -26,8 +26,8 @@ TOP_SPEF = ROOT / "build/rast_top/results/ihp-sg13g2/rast_top/base/6_final.spef"
 PART_SPEF = ROOT / "build/rast_part/views_final/rast_part.spef"
 SRAM_PATTERN = "RM_IHPSG13*"
 PARTITION = "rast_part"
-WORKLOADS = report.WORKLOADS
-TARGETS = report.TARGETS
+WORKLOADS = hand_off.WORKLOADS
+TARGETS = hand_off.TARGETS
 
 # Pins without simulated activity, and drivers without parasitics, before
 # the run fails
@@ -225,8 +225,8 @@ def main():
         if not path.is_file():
             print(f"POWER FAIL: missing {path}")
             sys.exit(1)
-    inputs = {"netlists": [report.file_record(path) for path in netlists],
-              "spef": [report.file_record(path) for path in spefs or []]}
+    inputs = {"netlists": [hand_off.file_record(path) for path in netlists],
+              "spef": [hand_off.file_record(path) for path in spefs or []]}
     try:
         binary = gatesim.build([netlists[1], netlists[0]], args.gatesim_out, jobs=args.jobs)
     except gatesim.GatesimError as error:
@@ -277,8 +277,8 @@ def main():
               f"full load {milliwatts(reference).strip()} (limit {limit:.0f}%)")
 
     # Hand-off table, complete once gated-share has run on the same netlists
-    lines, complete, _ = report.write(args.out)
-    print(f"POWER table {Path(args.out) / report.TABLE_FILE}, "
+    lines, complete, _ = hand_off.write(args.out)
+    print(f"POWER table {Path(args.out) / hand_off.TABLE_FILE}, "
           f"{'complete' if complete else 'not complete until make power-table passes'}")
 
     for failure in failures:

@@ -138,6 +138,10 @@ def build_table(power_work, limits, gated_min):
                 result = entry["verdict"]
             cells = [TITLES[workload]] + figures if not group else [""] * 5
             group.append(cells + [ratio, target, result])
+
+        # Continuation lines join into one cell, so each part but the last ends in a comma
+        for cells in group[:-1]:
+            cells[5:8] = [f"{cell}," for cell in cells[5:8]]
         rows.append(group)
 
     gated_entry = {"target": "flops behind clock gates", "limit_pct": gated_min, "share_pct": None,
