@@ -36,6 +36,14 @@ def file_record(path):
     return {"path": str(path), "bytes": path.stat().st_size, "sha256": hasher.hexdigest()}
 
 
+def shown(item):
+    """A file as the table names it: inside the checkout relative to it, with its hash."""
+    path = Path(item["path"])
+    if path.is_relative_to(ROOT):
+        path = path.relative_to(ROOT)
+    return f"``{path}`` (sha256 {item['sha256'][:12]})"
+
+
 # ===== Inputs =================================================================
 
 def read_inputs(power_work):
@@ -166,10 +174,10 @@ def describe_inputs(results, gated):
     source = next(iter(results.values()), None) or gated
     if source is None:
         return ["No power or gating figures were found."]
-    netlists = ", ".join(f"``{item['path']}``" for item in source["inputs"]["netlists"])
+    netlists = ", ".join(shown(item) for item in source["inputs"]["netlists"])
     text.append(f"Netlists: {netlists}.")
     if results:
-        spef = ", ".join(f"``{item['path']}``" for item in source["inputs"]["spef"]) or "none"
+        spef = ", ".join(shown(item) for item in source["inputs"]["spef"]) or "none"
         text.append(f"SPEF: {spef}.")
         text.append(f"Corner: {source['corner']}, Liberty "
                     + ", ".join(f"``{Path(path).name}``" for path in source["files"]["liberty"]) + ".")
