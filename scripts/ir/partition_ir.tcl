@@ -17,6 +17,7 @@ set die   [$block getDieArea]
 
 # The TopMetal1 straps in die coordinates, for the top's model
 puts [format "IR DIE %.3f %.3f" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
+puts [format "IR ORIGIN %.3f %.3f" [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}]]
 foreach net_name {VDD VSS} {
     foreach wire [[$block findNet $net_name] getSWires] {
         foreach box [$wire getWires] {
@@ -58,7 +59,8 @@ foreach {copy scope} $::env(IR_COPIES) {
     foreach net_name {VDD VSS} {
         puts "IR SOLVE $copy $net_name"
         analyze_power_grid -net $net_name -enable_em \
-            -em_outfile [file join $out_dir ${copy}_${net_name}_em.csv]
+            -em_outfile [file join $out_dir ${copy}_${net_name}_em.csv] \
+            -voltage_file [file join $out_dir ${copy}_${net_name}_voltage.csv]
     }
 }
 puts "IR DONE"

@@ -7,6 +7,7 @@
 import argparse
 import concurrent.futures
 import csv
+import hashlib
 import json
 import os
 import re
@@ -34,6 +35,10 @@ CURRENT_TOLERANCE = 1.0
 ACTIVITY_COVERAGE = 0.9
 WORKLOADS = ["full_load", "partial_load", "idle"]
 BINDING = "full_load"
+SCALED = "full_load_x1.25"
+TITLES = {"full_load": "Full load", "partial_load": "Partial load", "idle": "Idle",
+          SCALED: "1.25 x full load"}
+TABLE_FILE = "ir_table.rst"
 PARTITIONS = ["u_part_sw", "u_part_se", "u_part_nw", "u_part_ne"]
 BENCH_SCOPE = "rast_gatesim/bench/dut"
 TAP_SIZE = 20.0
@@ -58,6 +63,8 @@ METHOD = [
     "  Static drop is linear in the load currents, so the drop at 1.25 times full load is 1.25 times",
     "  the drop at full load: 2% there is 1.6% at full load, split 1.2% top and 0.4% partition.",
     "  The sum adds the worst node of each level wherever they lie, so it bounds the drop at any cell.",
+    "  Partial load and idle draw less than full load and are held to the same budget.",
+    "  A worst node is the cell pin of lowest VDD or highest VSS voltage in the solver's voltage file.",
 ]
 
 NOT_CHECKED = [
@@ -281,17 +288,20 @@ def run_partition(key, activity, scope, level, out):
     database = level["database"]
 
     die = None
+    origin = None
     straps = {"VDD": [], "VSS": []}
     power = {}
     for line in text.splitlines():
         fields = line.split()
         if line.startswith("IR DIE "):
             die = (float(fields[2]), float(fields[3]))
+        elif line.startswith("IR ORIGIN "):
+            origin = (float(fields[2]), float(fields[3]))
         elif line.startswith("IR STRAP "):
             straps[fields[2]].append(tuple(float(value) for value in fields[3:7]))
         elif line.startswith("IR POWER "):
             power[fields[2]] = float(fields[3])
-    if die is None or not straps["VDD"] or not straps["VSS"]:
+    if die is None or origin is None or not straps["VDD"] or not straps["VSS"]:
         raise RunError(f"partition {key}: no die or no TopMetal1 straps in {database}")
 
     reports = solver_reports(text)
@@ -300,12 +310,14 @@ def run_partition(key, activity, scope, level, out):
     for name, _ in copies:
         if activity:
             check_coverage(f"partition {key} {name}", coverage.get(name, 0.0))
-        entry = {"power": power[name], "drop": {}, "draw": {}}
+        entry = {"power": power[name], "drop": {}, "draw": {}, "worst": {}}
         for net in ("VDD", "VSS"):
             report = reports.get((name, net))
             if report is None:
                 raise RunError(f"partition {key}: no solver report for {name} {net}")
             entry["drop"][net] = report["drop"]
+            pin = worst_pin(folder / f"{name}_{net}_voltage.csv", net)
+            entry["worst"][net] = dict(pin, x=pin["x"] - origin[0], y=pin["y"] - origin[1])
             entry["draw"][net] = strap_draw(folder / f"{name}_{net}_em.csv", straps[net])
             drawn = sum(point[2] for point in entry["draw"][net]) * SUPPLY
             for label, figure in (("solver", report["power"]), ("TopVia1 current", drawn)):
@@ -409,8 +421,60 @@ def worst_pin(path, net):
     pick = min if net == "VDD" else max
     row = pick(rows, key=lambda entry: float(entry["Voltage"]))
     drop = SUPPLY - float(row["Voltage"]) if net == "VDD" else float(row["Voltage"])
-    return (f"worst cell pin {row['Instance']} at ({float(row['X location']):.1f}, "
-            f"{float(row['Y location']):.1f}) um, {drop * 1e3:.2f} mV")
+    return {"instance": row["Instance"], "x": float(row["X location"]), "y": float(row["Y location"]),
+            "drop_mv": drop * 1e3}
+
+
+def describe_pin(pin):
+    return f"worst cell pin {pin['instance']} at ({pin['x']:.1f}, {pin['y']:.1f}) um, {pin['drop_mv']:.2f} mV"
+
+
+# ===== Floorplan regions ======================================================
+
+def read_outlines(lines):
+    die, boxes = None, {}
+    for line in lines:
+        fields = line.split()
+        if line.startswith("IR TOPDIE "):
+            die = tuple(float(value) for value in fields[2:6])
+        elif line.startswith("IR PARTBOX "):
+            boxes[fields[2]] = (fields[3], tuple(float(value) for value in fields[4:8]))
+    if die is None or sorted(boxes) != sorted(PARTITIONS):
+        raise RunError("no die or partition outlines in the top run")
+    return die, boxes
+
+
+# A point of a partition copy in die coordinates, for the orientations
+# without rotation
+def to_die(point, orient, box, size):
+    x, y = point
+    if orient in ("MY", "R180"):
+        x = size[0] - x
+    if orient in ("MX", "R180"):
+        y = size[1] - y
+    if orient not in ("R0", "MX", "MY", "R180"):
+        raise RunError(f"partition orientation {orient}")
+    return box[0] + x, box[1] + y
+
+
+def region(x, y, die, boxes):
+    for name, (_, (x1, y1, x2, y2)) in boxes.items():
+        if x1 <= x <= x2 and y1 <= y <= y2:
+            return f"partition {name}"
+    west = min(box[0] for _, box in boxes.values())
+    east = max(box[2] for _, box in boxes.values())
+    middle = (die[1] + die[3]) / 2
+    south = max(box[3] for _, box in boxes.values() if box[3] < middle)
+    north = min(box[1] for _, box in boxes.values() if box[1] > middle)
+    if x < west:
+        return "west region"
+    if x > east:
+        return "east region"
+    if south < y < north:
+        return "spine"
+    if y < min(box[1] for _, box in boxes.values()) or y > max(box[3] for _, box in boxes.values()):
+        return "edge strip"
+    return "plain channel"
 
 
 # ===== Checks of the top model ================================================
@@ -458,6 +522,93 @@ def check_straps(lines):
                            f"{stray} vias off the straps")
 
 
+# ===== Hand-off table =========================================================
+
+def file_record(path):
+    path = Path(path)
+    hasher = hashlib.sha256()
+    with path.open("rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            hasher.update(block)
+    return {"path": str(path), "bytes": path.stat().st_size, "sha256": hasher.hexdigest()}
+
+
+def shown(path, sha256=None):
+    path = Path(path)
+    if path.is_absolute() and path.is_relative_to(ROOT):
+        path = path.relative_to(ROOT)
+    return f"``{path}``" + (f" (sha256 {sha256[:12]})" if sha256 else "")
+
+
+def describe_inputs(top_db, part_db, rules, power_work, workloads):
+    inputs = {"databases": [], "spef": [], "power": {}}
+    for database in (top_db, part_db):
+        inputs["databases"].append(file_record(database))
+        spef = parasitics(database, rules)["IR_SPEF"]
+        if spef:
+            inputs["spef"].append(file_record(spef))
+    for name, workload in workloads.items():
+        power_file = Path(power_work) / name / "power.json"
+        entry = {"activity": workload["activity"] or None,
+                 "power": str(power_file) if workload["figures"] else None}
+        if workload["figures"]:
+            data = json.loads(power_file.read_text())
+            entry["netlists"] = [item["path"] for item in data.get("inputs", {}).get("netlists", [])] \
+                or data["files"]["netlists"]
+            entry["spef"] = [item["path"] for item in data.get("inputs", {}).get("spef", [])] \
+                or list((data["files"]["spef"] or {}).values())
+            entry["spef_sha256"] = [item["sha256"] for item in data.get("inputs", {}).get("spef", [])]
+        inputs["power"][name] = entry
+    return inputs
+
+
+def ir_table(rows, inputs, estimate):
+    """reStructuredText table of the rows, with the files they come from."""
+    headers = ["Workload", "Rail", "Top % (mV)", "Partition % (mV)", "Sum % (mV)",
+               "Limit top / partition / sum %", "Result", "Top worst node (um)", "Partition worst node (um)"]
+    lines = []
+    for row in rows:
+        limits = row["limits_pct"]
+        limit = " / ".join(f"{limits[key]:g}" if key in limits else "-" for key in ("top", "partition", "sum"))
+        top, part = row["top_node"], row["partition_node"]
+        lines.append([TITLES[row["workload"]], row["rail"],
+                      f"{row['top_pct']:.3f} ({row['top_mv']:.2f})",
+                      f"{row['partition_pct']:.3f} ({row['partition_mv']:.2f})",
+                      f"{row['sum_pct']:.3f} ({row['top_mv'] + row['partition_mv']:.2f})",
+                      limit, "over: " + ", ".join(row["over"]) if row["over"] else "within",
+                      f"({top['x']:.1f}, {top['y']:.1f}) {top['region']}",
+                      f"({part['x']:.1f}, {part['y']:.1f}) {row['partition_copy']}"])
+    widths = [max(len(cells[index]) for cells in [headers] + lines) for index in range(len(headers))]
+    rule = " ".join("=" * width for width in widths)
+
+    def line(cells):
+        return " ".join(cell.ljust(width) for cell, width in zip(cells, widths)).rstrip()
+
+    text = [f"Static IR drop per rail in % of the {SUPPLY} V supply, from ``make ir-drop`` at the typical",
+            "corner. The top share is the worst node of the top with the partitions' TopMetal1 straps as",
+            "wire, the partition share the worst node of the worst copy, and the sum adds the two. The",
+            f"{LOAD_FACTOR} x full-load row scales the full-load drop, which is linear in the load currents.",
+            "Coordinates are in the top's die, of the worst cell pin.", ""]
+    text += [rule, line(headers), rule] + [line(cells) for cells in lines] + [rule, ""]
+    text.append("Databases: " + ", ".join(shown(item["path"], item["sha256"]) for item in inputs["databases"]) + ".")
+    text.append("SPEF: " + (", ".join(shown(item["path"], item["sha256"]) for item in inputs["spef"]) or "none") + ".")
+    for name in WORKLOADS:
+        entry = inputs["power"].get(name, {})
+        if entry.get("power"):
+            text.append(f"{TITLES[name]}: power from {shown(entry['power'])} (netlists "
+                        + ", ".join(shown(path) for path in entry["netlists"]) + ", SPEF "
+                        + ", ".join(shown(path) for path in entry["spef"]) + "), activity "
+                        + f"{shown(entry['activity'])}.")
+        else:
+            text.append(f"{TITLES[name]}: no power run read, so its figures are estimates.")
+    if estimate:
+        text.append("These figures are estimates: a database is not the final one or a workload's "
+                    "power run was missing.")
+    if failures:
+        text.append("The run failed: " + "; ".join(failures) + ".")
+    return text
+
+
 # ===== Main ===================================================================
 
 def main():
@@ -473,11 +624,14 @@ def main():
                         help="move every source by this many um, as --move-sources=DX,DY (to see the check fail)")
     parser.add_argument("--limit-top", type=float, default=LIMIT_TOP)
     parser.add_argument("--limit-part", type=float, default=LIMIT_PART)
+    parser.add_argument("--limit-total", type=float, default=LIMIT_TOTAL)
     parser.add_argument("--jobs", type=int, default=2)
     args = parser.parse_args()
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
+    for stale in (TABLE_FILE, "figures.json"):
+        (out / stale).unlink(missing_ok=True)
     for line in METHOD:
         print(f"IR {line}")
 
@@ -528,9 +682,8 @@ def main():
             print(f"IR ESTIMATE {name}: "
                   f"{'no activity, OpenSTA default activity' if not activity else 'activity ' + activity}, "
                   f"{'no power.json, power from OpenSTA here' if figures is None else 'power.json'}")
-            if name == BINDING:
-                fail_later(f"the {name} workload's activity or power figures are missing in "
-                           f"{Path(args.power_work) / name}")
+            fail_later(f"the {name} workload's activity or power figures are missing in "
+                       f"{Path(args.power_work) / name}")
 
     keys = {}
     for name, workload in workloads.items():
@@ -619,7 +772,7 @@ def main():
                     if abs(error) > CURRENT_TOLERANCE:
                         fail_later(f"{workload['top_key']} {model} {net}: solver total {seen * 1e3:.2f} mW "
                                    f"against {expected * 1e3:.2f} mW")
-                    print(f"    {worst_pin(run['voltages'][net], net)}")
+                    print(f"    {describe_pin(worst_pin(run['voltages'][net], net))}")
 
         partition = partitions[workload["part_key"]]
         figures[name] = {}
@@ -635,6 +788,8 @@ def main():
             figures[name][net] = {
                 "top_mv": top_drop * 1e3, "abstract_mv": abstract_drop * 1e3,
                 "part_mv": part_drops[worst_part] * 1e3, "part_copy": worst_part,
+                "top_node": worst_pin(straps["voltages"][net], net),
+                "part_node": (partition["copies"].get(worst_part) or partition["copies"]["all"])["worst"][net],
             }
 
     # ----- Results --------------------------------------------------------------
@@ -657,25 +812,83 @@ def main():
                   f"{LOAD_FACTOR * pct(total):10.3f} "
                   f"{pct(entry['abstract_mv']):6.3f} ({entry['abstract_mv']:6.2f}) "
                   f"{entry['top_mv'] - entry['abstract_mv']:+11.2f} mV")
-    print(f"Limits at full load: top {args.limit_top}%, partition {args.limit_part}%, "
-          f"sum {LIMIT_TOTAL / LOAD_FACTOR:.2f}% ({LIMIT_TOTAL}% at 1.25 times); "
-          f"partial_load and idle are reported only")
+    print(f"Limits: top {args.limit_top}%, partition {args.limit_part}%, "
+          f"sum {args.limit_total / LOAD_FACTOR:.2f}% at full load and below; "
+          f"sum {args.limit_total}% at {LOAD_FACTOR} times full load")
     print()
 
-    for net in ("VDD", "VSS"):
-        entry = figures[BINDING][net]
-        total = pct(entry["top_mv"] + entry["part_mv"])
-        for label, value, limit in (("top", pct(entry["top_mv"]), args.limit_top),
-                                    (f"partition ({entry['part_copy']})", pct(entry["part_mv"]), args.limit_part),
-                                    ("sum at 1.25 times", LOAD_FACTOR * total, LIMIT_TOTAL)):
-            verdict = "within" if value <= limit else "over"
-            print(f"IR {BINDING} {net} {label}: {value:.3f}% {verdict} {limit}%")
-            if value > limit:
-                fail_later(f"{BINDING} {net} {label} drop {value:.3f}% over {limit}%")
+    # Worst nodes in the floorplan
+    die, boxes = read_outlines(runs[(workloads[BINDING]["top_key"], "straps")]["lines"])
+    for name in WORKLOADS:
+        for net in ("VDD", "VSS"):
+            entry = figures[name][net]
+            node = entry["top_node"]
+            entry["top_region"] = region(node["x"], node["y"], die, boxes)
+            orient, box = boxes[entry["part_copy"]]
+            size = partitions[workloads[name]["part_key"]]["die"]
+            x, y = to_die((entry["part_node"]["x"], entry["part_node"]["y"]), orient, box, size)
+            entry["part_node_die"] = {"x": x, "y": y}
+            entry["part_region"] = region(x, y, die, boxes)
+            if entry["part_region"] != f"partition {entry['part_copy']}":
+                fail_later(f"{name} {net}: worst node of {entry['part_copy']} maps to ({x:.1f}, {y:.1f}) um, "
+                           f"in {entry['part_region']}")
 
+    # Checks, one row a workload and rail
+    rows = []
+    for name in WORKLOADS + [SCALED]:
+        factor = LOAD_FACTOR if name == SCALED else 1.0
+        for net in ("VDD", "VSS"):
+            entry = figures[BINDING if name == SCALED else name][net]
+            values = {"top": factor * pct(entry["top_mv"]), "partition": factor * pct(entry["part_mv"])}
+            values["sum"] = values["top"] + values["partition"]
+            if name == SCALED:
+                limits = {"sum": args.limit_total}
+                labels = {"sum": "sum at 1.25 times"}
+                workload_name = BINDING
+            else:
+                limits = {"top": args.limit_top, "partition": args.limit_part,
+                          "sum": args.limit_total / LOAD_FACTOR}
+                labels = {"top": "top", "partition": f"partition ({entry['part_copy']})", "sum": "sum"}
+                workload_name = name
+            over = []
+            for key, limit in limits.items():
+                # The full-load sum is the 1.25 times row's check, printed there
+                if name == BINDING and key == "sum":
+                    continue
+                verdict = "within" if values[key] <= limit else "over"
+                print(f"IR {workload_name} {net} {labels[key]}: {values[key]:.3f}% {verdict} {limit:g}%")
+                if values[key] > limit:
+                    over.append(key)
+                    fail_later(f"{workload_name} {net} {labels[key]} drop {values[key]:.3f}% over {limit:g}%")
+            if name == BINDING and values["sum"] > limits["sum"]:
+                over.append("sum")
+            rows.append({"workload": name, "rail": net, "load_factor": factor,
+                         "top_pct": values["top"], "partition_pct": values["partition"], "sum_pct": values["sum"],
+                         "top_mv": factor * entry["top_mv"], "partition_mv": factor * entry["part_mv"],
+                         "limits_pct": limits, "over": over, "partition_copy": entry["part_copy"],
+                         "top_node": dict(entry["top_node"], region=entry["top_region"]),
+                         "partition_node": dict(entry["part_node_die"], instance=entry["part_node"]["instance"],
+                                                region=entry["part_region"])})
+
+    inputs = describe_inputs(top_db, part_db, rules, args.power_work, workloads)
+
+    # The power run's currents must come from the parasitics read here
+    spef_here = sorted(item["sha256"] for item in inputs["spef"])
+    for name, entry in inputs["power"].items():
+        if entry.get("spef_sha256") and sorted(entry["spef_sha256"]) != spef_here:
+            fail_later(f"the {name} power run read other SPEF files than the databases here")
+        elif entry.get("power") and not entry.get("spef_sha256"):
+            print(f"IR NOTE the {name} power run records no SPEF contents, not compared")
+    table = ir_table(rows, inputs, estimate)
+    (out / TABLE_FILE).write_text("\n".join(table) + "\n")
+    for line in table:
+        print(line)
     (out / "figures.json").write_text(json.dumps(
         {"top_database": str(top_db), "partition_database": str(part_db), "supply_v": SUPPLY,
-         "workloads": figures, "estimate": estimate}, indent=2) + "\n")
+         "workloads": figures, "rows": rows, "inputs": inputs, "estimate": estimate,
+         "passed": not failures}, indent=2) + "\n")
+    print(f"IR table {out / TABLE_FILE}, summary {out / 'figures.json'}")
+    print()
 
     print("IR not checked:")
     for item in NOT_CHECKED:

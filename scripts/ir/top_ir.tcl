@@ -69,6 +69,16 @@ foreach inst [$block getInsts] {
 }
 puts "IR PARTITIONS [llength $partitions]"
 
+# Outlines, for naming the region of the worst node
+set die_area [$block getDieArea]
+puts [format "IR TOPDIE %.3f %.3f %.3f %.3f" [microns [$die_area xMin]] [microns [$die_area yMin]] \
+    [microns [$die_area xMax]] [microns [$die_area yMax]]]
+foreach inst $partitions {
+    set box [$inst getBBox]
+    puts [format "IR PARTBOX %s %s %.3f %.3f %.3f %.3f" [$inst getName] [$inst getOrient] \
+        [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
 set part_power [dict create {*}$::env(IR_PART_POWER)]
 
 # Master coordinates to the die, for the four orientations without rotation
