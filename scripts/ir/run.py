@@ -856,10 +856,10 @@ def main():
                 if name == BINDING and key == "sum":
                     continue
                 verdict = "within" if values[key] <= limit else "over"
-                print(f"IR {workload_name} {net} {labels[key]}: {values[key]:.3f}% {verdict} {limit:g}%")
+                print(f"IR {workload_name} {net} {labels[key]}: {values[key]:.3f}% {verdict} {limit}%")
                 if values[key] > limit:
                     over.append(key)
-                    fail_later(f"{workload_name} {net} {labels[key]} drop {values[key]:.3f}% over {limit:g}%")
+                    fail_later(f"{workload_name} {net} {labels[key]} drop {values[key]:.3f}% over {limit}%")
             if name == BINDING and values["sum"] > limits["sum"]:
                 over.append("sum")
             rows.append({"workload": name, "rail": net, "load_factor": factor,
