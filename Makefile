@@ -211,7 +211,7 @@ SIGNOFF_RECORD    ?=
 SIGNOFF_PART_RUNS  = part-signoff-eco
 SIGNOFF_TOP_RUNS   = top-signoff-eco
 SIGNOFF_CHECKS     = xstate scan-shift-part scan-shift-top floorplan-figures gate-latency \
-                     power-workloads gated-share ir-drop
+                     power-workloads gated-share power-table ir-drop
 SIGNOFF_LATE       = flat-timing
 
 .PHONY: signoff
