@@ -172,6 +172,7 @@ check-floorplan: $(PART_PLACE_STAMP) part-settings top-settings
 -include flow/rast_part/backend.mk
 -include flow/rast_part/eco.mk
 -include flow/rast_top/top.mk
+-include flow/handoff.mk
 -include model/model.mk
 -include $(wildcard $(PROJECT_ROOT)/scripts/*/*.mk)
 

@@ -86,6 +86,22 @@ reason = "scan flops are swapped in at the floorplan and stitched after the firs
 # The partition has no crossing. It runs on clk alone, and rst_n arrives
 # synchronized by the top and is timed by its input delay like every input.
 
+# ===== Hand-off views =========================================================
+
+# The committed views against the hand-off folder that make part-handoff
+# writes, header line included
+[[rebuilt]]
+committed = "views/rast_part/*.lef"
+built     = "build/handoff/rast_part/*.lef"
+
+[[rebuilt]]
+committed = "views/rast_part/*.lib"
+built     = "build/handoff/rast_part/*.lib"
+
+[[rebuilt]]
+committed = "views/rast_part/*.sdc"
+built     = "build/handoff/rast_part/*.sdc"
+
 # ===== Macros =================================================================
 
 [[macro]]

@@ -65,6 +65,22 @@ output_ns = [0.0, 4.0]
 driver    = "sg13g2_buf_4"
 load_ff   = 20
 
+# ===== Hand-off views =========================================================
+
+# The committed views against the hand-off folder that make top-handoff
+# writes, header line included
+[[rebuilt]]
+committed = "views/rast_top/*.lef"
+built     = "build/handoff/rast_top/*.lef"
+
+[[rebuilt]]
+committed = "views/rast_top/*.lib"
+built     = "build/handoff/rast_top/*.lib"
+
+[[rebuilt]]
+committed = "views/rast_top/*.sdc"
+built     = "build/handoff/rast_top/*.sdc"
+
 # ===== Macros =================================================================
 
 [[macro]]
