@@ -10,10 +10,10 @@ Lairg-RAST Design Review
 1. Plan Review
 ==============
 
-Before design work, the plan was reviewed against the requirements by
-engineers who had no part in it, who worked concrete cases through it and
-recomputed its budgets. Each fault they could show is listed in the table
-below with its severity, its fix and the test or run that covers it.
+Before design work, the plan was reviewed against the requirements alone,
+independently of its writing. Concrete cases were worked through it and its
+budgets were recomputed. Each fault that could be shown is listed in the
+table below with its severity, its fix and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
