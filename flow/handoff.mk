@@ -92,3 +92,16 @@ handoff-digests: part-handoff top-handoff
 # The sign-off runs compare the committed views with these.
 part-signoff-eco: part-handoff
 top-signoff-eco: top-handoff
+
+# ===== Pictures ===============================================================
+
+# The whole top from its merged GDS, and the routed partition
+.PHONY: top-block-image part-image-final
+top-block-image: runs/rast_top_block.png
+part-image-final: runs/rast_part_final.png
+
+runs/rast_top_block.png: $(TOP_HANDOFF_FILES) flow/common/block_image.py
+	$(HANDOFF_PYTHON) flow/common/block_image.py $(TOP_HANDOFF_DIR)/rast_top.gds $@ 1200
+
+runs/rast_part_final.png: $(PART_HANDOFF_FILES) flow/common/block_image.py
+	$(HANDOFF_PYTHON) flow/common/block_image.py $(PART_HANDOFF_DIR)/rast_part.gds $@ 1200

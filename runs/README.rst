@@ -118,3 +118,12 @@ pin's capacitance (300.03 fF against 300) and a stale pending row. Build H
 is build G's folder copied and taken on by ``make signoff`` at a later
 commit, which redid the ECO and everything after it; its row is its whole
 sign-off run.
+
+The layout pictures are written by make from the build named beside each.
+``rast_top_block.png`` (``make top-block-image``) and ``rast_part_final.png``
+(``make part-image-final``) are drawn by ``flow/common/block_image.py`` from
+the hand-off GDS of each level, here of build H at commit ``220f531``. The
+top's picture is drawn from its merged GDS, so every partition shows its
+SRAMs (blue) and logic cells (orange). Fill cells are left out, and the
+routing of the top (light colours) is drawn under the cells, while the
+partitions' own routing is left out at the top.
