@@ -10,98 +10,255 @@ Lairg-RAST Integration Notes
 1. Block
 ========
 
-``rast_top`` is delivered as one hardened block of about 5,760 x 2,880 um,
+``rast_top`` is delivered as one hardened block of 5,737.92 x 2,884.14 um,
 with samples on the west edge, the strobe and pixel output on the east edge,
 and the control and scan ports on the south edge. It contains four copies of
-the hardened partition ``rast_part`` and 17 SRAMs. Its ports and behaviour
-are given in the Interface Specification, and its floorplan in the Design
-Plan, section 13. Each figure below names the run that measured it.
+the hardened partition ``rast_part`` (1,973.76 x 1,326.78 um) and 17 SRAMs.
+Its ports and behaviour are given in the Interface Specification, and its
+floorplan in the Design Plan, section 13.
+
+The figures in these notes were read from build H of ``top-route-7``
+(commit ``220f531``), whose views are committed in ``views/``. A figure
+marked "build H" must be read again from the release build, as the Release
+Notes list. Every other figure is fixed by the scripts or the constraints.
 
 2. Hand-off Views
 =================
 
-``make signoff`` writes the views of both levels under ``build/``, as the table
-below lists.
+``make handoff`` writes the views of both levels into ``build/handoff/LEVEL``,
+from the final views of each level's signed-off ECO variant. The views are
+listed in the table below.
 
-=========== ============= ============= ============================================
-View        ``rast_part`` ``rast_top``  Note
-=========== ============= ============= ============================================
-GDS         yes           yes           partitions merged into the top
-LEF         abstract      abstract      supply pins on TopMetal1 (partition),
-                                        TopMetal2 taps (top)
-Liberty     per corner    per corner    slow, fast and typical
-Netlist     yes           yes           final, with scan
-SPEF        yes           yes           nominal extraction of the routed database
-SDC         per mode      per mode      ``func`` and ``shift``
-=========== ============= ============= ============================================
+=========================== ============================= ====================================
+View                        File                          Source
+=========================== ============================= ====================================
+GDS                         ``LEVEL.gds``                 flow's GDS of the ECO variant, the
+                                                          top with the four partitions merged
+LEF abstract                ``LEVEL.lef``                 ``write_abstract_lef``, slow session
+Liberty, one per corner     ``LEVEL_slow.lib``,           ``write_timing_model``, one session
+                            ``LEVEL_typ.lib``,            a corner, on the routed database
+                            ``LEVEL_fast.lib``            extracted in that session
+Netlist                     ``LEVEL.v``                   routed netlist with scan and antenna
+                                                          diodes, fill left out
+SPEF                        ``LEVEL.spef``                flow's extraction of the routed
+                                                          database, one nominal RC corner
+SDC, one per mode           ``LEVEL_func.sdc``,           ``constraints/``
+                            ``LEVEL_shift.sdc``
+=========================== ============================= ====================================
 
-Both levels' views are written from their ECO variants. Each Liberty view
-is written in its own session with one corner loaded, on the routed
-database extracted in that session and read back as SPEF. With several
-corners loaded, each view would take the slow clock-to-output, which hides
-hold misses at the next level. Views written before commit ``c44aa26``
-carry no wire delay (``top-route-4``) and must not be used. The top is timed against the
-partition's Liberty. The project's flat timing script reads both netlists and
-their SPEF and covers the paths that cross the partition boundary.
+``make top-handoff`` runs ``flow/common/gds_merged.py`` before it writes the
+top's folder. The check fails unless the top's GDS places ``rast_part``
+four times and its partition cell holds the same shapes per layer and the
+same instances as the partition's signed-off GDS. On build H it passed with
+143,308 shapes and 249,617 instances. Given the GDS of the partition's
+routed base variant in place of its ECO variant, it failed, because the ECO
+changed the routing (86,149 Metal2 shapes in the base variant against 86,393
+in the top's GDS).
 
-The partition's Liberty view carries the recovery of its registers on
-``rst_n`` as a setup arc against ``clk`` (0.78 ns at the slow corner). Flat
-timing gives the worst recovery path into the partition 0.44 ns less slack than
-the view gives (``top-route-5``). The partition budgets ``rst_n`` at 5.0 ns
-from the mean register arrival, and the top's ECO holds the path from its
-reset synchronizer to each partition pin to that budget, less the view's
-arc, so the flat path keeps its margin.
+The LEF, Liberty and SDC views are committed in ``views/rast_part`` and
+``views/rast_top`` by ``make handoff-views``. Each starts with a comment line
+that names ``flow/handoff.mk`` and the build, and the same line is written
+into the built copy, so the two are equal. The sign-off run of each level
+compares them (``[[rebuilt]]``). GDS, netlist and SPEF are not committed.
+``make handoff-digests`` prints the size and SHA-256 digest of each, and the
+Release Notes give them for the release build.
 
-3. Partitions in the Top
-========================
+Each Liberty view is written in a session with one corner loaded, because
+with several corners loaded every view takes the slow clock-to-output, which
+hides hold misses at the next level. Each SDC sources the sign-off tool's
+``sdc.tcl``, which counts the port budgets from the mean clock arrival of the
+block's registers. A reader needs that file, or must set the input and output
+delays against its own reference. OpenSTA's ``write_sdc`` was tried as a
+resolved copy on the routed partition of build H and dropped the timing
+derates and the case analysis, so it is not used.
 
-The top places four instances of ``rast_part`` with no parameter override.
-The table below gives their ties and placement.
+3. Partition Abstract
+=====================
 
-============= =========== =========== ==================
-Instance      ``part_id`` Orientation ``dft_scan_*`` bits
-============= =========== =========== ==================
-``u_part_sw`` 0           R0          3:0
-``u_part_se`` 1           R0          7:4
-``u_part_nw`` 2           MX          11:8
-``u_part_ne`` 3           MX          15:12
-============= =========== =========== ==================
+The partition's LEF is a ``CLASS BLOCK`` of 1,973.76 x 1,326.78 um. All 180
+signal pins are on the north edge, in one row of about 304 um from x = 834.6
+to 1,138.4 um, centred on the edge. Pins alternate between Metal2 and
+Metal4, 1.44 um apart. The pin groups are listed in the table below from
+west to east (build H).
 
-The north pair is mirrored about the X axis, so each partition has its pins
-on the spine. ``part_id`` is the partition's index, not a port. Every copy
-runs the same frame address sequence, and the top's frame control places
-each copy's word in the output by that index (Interface Specification,
-section 10).
+======================================= ========== ================== ===================
+Pins                                    Direction  Layers             x (um)
+======================================= ========== ================== ===================
+``dft_scan_in``, ``dft_scan_out``,      in, out    Metal2, Metal4     834.6 to 846.1
+``dft_scan_en``
+``cfg_gain``, ``cfg_persist``,          in         Metal2, Metal4     853.3 to 870.6
+``cfg_enable``
+``upd_valid``, ``upd_bank``,            in         Metal2, Metal4     877.8 to 1,073.6
+``upd_addr``, ``upd_weight``
+``upd_credit``                          out        Metal4             919.5 to 1,075.0
+``rst_n``, ``clk``                      in         Metal2, Metal4     975.7, 977.1
+``part_busy``, ``part_clear_done``      out        Metal2, Metal4     1,082.2, 1,083.7
+``frm_start``, ``frm_valid``,           in, out    Metal2, Metal4     1,090.9 to 1,138.4
+``frm_data``
+======================================= ========== ================== ===================
 
-4. Clocks, Resets and Test Mode
-===============================
+The four update ports are interleaved along the row, each with its valid,
+bank, address, weight and credit bits together. ``part_id`` is no pin,
+because the top ties it before synthesis.
 
-The block expects the clocks and resets in the table below.
+Metal1 to TopMetal1 are obstructed over the whole partition except a 10.08 um
+strip along the west and east edges, so the top routes no signal over a
+partition. The supply pins are the partition's TopMetal1 straps. 19 ``VDD``
+and 20 ``VSS`` straps of 8 um run north to south over the full height at a
+pitch of 100 um for each net, ``VSS`` from x = 27.08 um and ``VDD`` from
+x = 77.08 um. They are sized by the top's IR budget (Design Plan, section 13),
+because they also carry the top's current from the north and south taps
+toward the spine. Inside, Metal1 rails join them, and Metal5 straps of 4 um
+at 40 um join them to the SRAMs' Metal4 supply pins.
 
-================= ======================================================
-Input             Requirement
-================= ======================================================
-``clk``           100 MHz, from the west edge
-``ctrl_clk``      25 MHz, from the south edge, asynchronous to ``clk``
-``rst_n``         active low, any time, released in the ``clk`` domain
-``ctrl_rst_n``    active low, any time, released in ``ctrl_clk``
-================= ======================================================
+4. Partition Timing Model
+=========================
+
+The Liberty views hold one ``clk`` pin and the arcs in the table below, at
+every corner, from the functional SDC without its driving cell. The top
+times its own drivers.
+
+============================= ===== ====================================================
+Arcs                          Count Note
+============================= ===== ====================================================
+Setup and hold against        136   every input but ``clk``, each bit a pin
+``clk``
+Clock to output               43    ``upd_credit``, ``frm_valid``, ``frm_data``,
+                                    ``part_busy``, ``part_clear_done``, ``dft_scan_out``
+Clock tree path on ``clk``    2     minimum and maximum insertion delay
+============================= ===== ====================================================
+
+The clock pin carries the partition's own insertion delay, from the pin
+through the root gate and the tree to its registers, as given in the table
+below (build H, rise and fall). The top's clock tree balances the latest of
+these against its own registers.
+
+======= ================= =================
+Corner  Minimum (ns)      Maximum (ns)
+======= ================= =================
+slow    2.292, 1.874      3.248, 2.671
+typ     1.448, 1.166      2.047, 1.686
+fast    0.955, 0.776      1.363, 1.123
+======= ================= =================
+
+The model leaves out the paths that stay inside the partition, and it is
+timed in ``func`` only. Three of its simplifications matter to the top:
+
+* The recovery of the registers on ``rst_n`` is held as a scalar setup arc
+  on the rising edge (0.783 ns at the slow corner, build H), with no
+  dependence on the input slew. Flat timing gave the worst recovery path into
+  a partition 0.44 ns less slack than the model (``top-route-5``, section 5).
+  The top's ECO budgets the path from its reset synchronizer to each
+  partition pin by that margin.
+* Hold into a partition is 0.27 ns optimistic against flat timing on the
+  same path (``top-route-5``, section 5).
+* ``upd_valid`` and ``frm_start`` reach the root gate, which sees the clock
+  about 3 ns before the registers. They keep 6.5 ns of the 10 ns boundary
+  path in the partition, and the top must launch them within 3.5 ns of its
+  mean register arrival. Every other input lands in a flop and every output
+  leaves one, so the partition and the top each take 5.0 ns.
+
+5. How the Top Uses the Partition
+=================================
+
+The top reads the partition's views at the stages given in the table below.
+
+===================== ===================================================================
+Stage                 Views of ``rast_part``
+===================== ===================================================================
+Synthesis, placement  LEF and Liberty of the placed partition (``make part-views``), with
+                      an ideal clock network inside
+Clock tree to GDS     LEF and Liberty of the routed partition after its ECO, whose clock
+                      pin carries the insertion delay of section 4
+GDS                   the partition's GDS after its ECO, merged by the flow
+Sign-off              LEF, GDS and Liberty per corner as a hardened block, and the
+                      partition's own sign-off report, which must say PASS
+Flat timing           netlists and SPEF of both levels, boundary paths included
+===================== ===================================================================
+
+The four copies are placed as the table below gives (build H). Each is tied
+to its index through ``part_id`` and owns four bits of ``dft_scan_in`` and
+``dft_scan_out``.
+
+============= =========== =========== ====================== ==================
+Instance      ``part_id`` Orientation Lower left (um)        ``dft_scan_*`` bits
+============= =========== =========== ====================== ==================
+``u_part_sw`` 0           R0          1,249.92, 15.12        3:0
+``u_part_se`` 1           R0          3,263.52, 15.12        7:4
+``u_part_nw`` 2           MX          1,249.92, 1,542.24     11:8
+``u_part_ne`` 3           MX          3,263.52, 1,542.24     15:12
+============= =========== =========== ====================== ==================
+
+The north pair is mirrored about the X axis, so every partition has its pin
+row on the spine, which is 200.34 um high (y = 1,341.90 to 1,542.24 um). The
+plain channel between the two partitions of a row is 39.84 um. The west
+region is 1,249.92 um wide and holds the FIFO SRAM (MX, at x = 464.16,
+y = 933.66 um), the segment setup, the lanes and the update crossbar. The
+east region is 500.64 um wide and holds the frame output.
+
+6. Pins of the Top
+==================
+
+The top's signal pins are listed by edge in the table below (build H). West
+and east pins are on Metal3, south pins on Metal2, and no pin is on the north
+edge.
+
+====== =============================================================== ============================
+Edge   Pins                                                            Position (um)
+====== =============================================================== ============================
+west   ``clk``                                                         y = 1,591.3
+west   ``rst_n``, ``smp_valid``, ``smp_ready``, ``smp_x``, ``smp_y``   y = 1,292.2 to 1,356.1
+east   ``disp_strobe``, ``disp_valid``, ``disp_last``, ``disp_data``   y = 1,242.7 to 1,503.1
+south  ``ctrl_``, ``dft_``                                             x = 100.2 to 1,149.5
+====== =============================================================== ============================
+
+The abstract obstructs Metal1 to TopMetal2 over the die, so nothing is
+routed over the block.
+
+7. Clocks and Resets
+====================
+
+The block expects the clocks and resets in the table below. The insertion
+delays are the clock tree paths of the top's Liberty at the slow corner
+(build H, rising edge).
+
+============== ================================= ==================================
+Input          Requirement                       Insertion delay (ns)
+============== ================================= ==================================
+``clk``        100 MHz, from the west edge       3.160 minimum, 7.605 maximum
+``ctrl_clk``   25 MHz, from the south edge,      0.658 minimum, 0.757 maximum
+               asynchronous to ``clk``
+``rst_n``      active low, any time
+``ctrl_rst_n`` active low, any time
+============== ================================= ==================================
 
 The block treats ``ctrl_clk`` as asynchronous to ``clk`` even if the chip
-derives one from the other. Each reset is asserted asynchronously and its
-release is synchronized inside the block, so the chip needs no relation
-between a reset edge and either clock. A reset must be free of glitches and
-must stay low for at least the minimum pulse width of the reset pin of
-``sg13g2_sdfrbp`` in the kit's slow-corner Liberty. Either reset may be used
-alone. What it does to traffic and to a control transfer in flight is given in
-the Interface Specification, sections 3 and 7.3.
+derives one from the other. Each reset is asserted asynchronously and
+released through a two-stage synchronizer in its own domain, so the chip
+needs no relation between a reset edge and either clock. A reset must be
+free of glitches and must stay low for at least the minimum pulse width of
+the reset pin of ``sg13g2_sdfrbp`` in the kit's slow-corner Liberty. The
+partition has no synchronizer. Its ``rst_n`` comes from the top's core
+reset synchronizer and is timed as an input.
 
-5. Port Timing Budgets
-======================
+Either reset may be used alone, with the effects below (Interface
+Specification, sections 3 and 7.3):
 
-The port budgets of the block are given in the table below, as delays outside
-the block against the clock of each group. Inputs are driven by
-``sg13g2_buf_4`` and outputs loaded with 20 fF.
+* ``rst_n`` alone returns every register and counter to its reset value,
+  discards samples, segments and updates in flight, ends a frame in
+  progress and clears the raster in 1,024 cycles. Until the clear ends,
+  ``smp_ready`` is low, strobes are ignored and control accesses wait.
+* ``ctrl_rst_n`` alone returns the control handshake to idle with
+  ``ctrl_ack`` low. The core, its registers and the raster are not affected.
+* With ``dft_test_mode`` high, both synchronizers are bypassed and each
+  domain follows its reset port, so the tester controls the resets.
+
+8. Port Budgets
+===============
+
+The port budgets are given in the table below as delays outside the block,
+counted from the mean clock arrival of the block's registers. Inputs are
+driven by ``sg13g2_buf_4`` and outputs loaded with 20 fF.
 
 =================== ====== ============ ======== ========= =========
 Ports               Edge   Clock        Mode     Input     Output
@@ -109,72 +266,85 @@ Ports               Edge   Clock        Mode     Input     Output
 ``smp_``            west   ``clk``      func     4.0 ns    4.0 ns
 ``disp_``           east   ``clk``      func     5.0 ns    5.0 ns
 ``ctrl_``           south  ``ctrl_clk`` func     16.0 ns   16.0 ns
+``dft_scan_``       south  own clock    func     4.0 ns    4.0 ns
 all ports           any    40 ns clock  shift    16.0 ns   16.0 ns
 =================== ====== ============ ======== ========= =========
 
-6. Scan
+In ``func`` the scan data ports carry no function and have four cycles
+(multicycle paths). ``dft_scan_en`` and ``dft_test_mode`` are held at 0 in
+``func`` and at 1 in ``shift`` by case analysis. The resets have no hold
+check in ``func``, and the two clocks have no hold check between them.
+
+9. Scan
 =======
 
 The block has 20 scan chains, each on one pair of ``dft_scan_in`` and
 ``dft_scan_out`` bits, as the table below gives. Shift runs at 25 MHz with
-``dft_scan_en`` and ``dft_test_mode`` high, and in function both are held at
-0.
+``dft_scan_en`` and ``dft_test_mode`` high. The lengths are those of
+``make scan-shift-top`` on build H's routed netlists, which shifted a
+pattern through every chain.
 
-=========== ================== ============ ==============
-Bits        Chains             Clock        Length
-=========== ================== ============ ==============
-15:0        4 per partition    ``clk``      621, 621, 621, 619
-18:16       top                ``clk``      1,927, 1,927, 1,925
+=========== ================== ============ =========================
+Bits        Chains             Clock        Length (flops)
+=========== ================== ============ =========================
+15:0        4 per partition    ``clk``      621, 621, 621, 619 each
+18:16       top                ``clk``      1,929, 1,929, 1,927
 19          top                ``ctrl_clk`` 56
-=========== ================== ============ ==============
+=========== ================== ============ =========================
 
-``dft_scan_en`` opens all clock gates, and ``dft_test_mode`` passes both reset
-ports straight to the flops, so the tester controls the resets.
+All 15,769 scan flops are on chains. ``dft_scan_en`` opens every clock gate.
 
-7. Power
-========
+10. Power
+=========
 
-The block is fed through ten taps on TopMetal2, evenly spread at a pitch of
-1,152 um and centred at x = 576, 1,728, 2,880, 4,032 and 5,184 um. The north
-edge carries VDD, VSS, VDD, VSS, VDD and the south edge VSS, VDD, VSS, VDD,
-VSS, from west to east. The chip's grid must reach every tap.
+The block is fed through ten taps on TopMetal2, each a 20 um square pin in
+the abstract. Their centres are listed in the table below. The chip's grid
+must reach every tap.
+
+====== ==== ==================================================== =========
+Edge   Net  x (um)                                               y (um)
+====== ==== ==================================================== =========
+north  VDD  573.790, 2,868.960, 5,164.130                        2,808.800
+north  VSS  1,721.375, 4,016.545                                 2,842.800
+south  VDD  1,721.375, 4,016.545                                 75.340
+south  VSS  573.790, 2,868.960, 5,164.130                        41.340
+====== ==== ==================================================== =========
+
+Along each edge a 30 um TopMetal2 strap of each net runs under the taps, and
+between them 10 um TopMetal2 straps of both nets run west to east, 20 um
+apart. TopMetal1 straps of 10 um at 50 um pitch cover the west and east
+regions, the spine and the plain channels, and the partitions' own TopMetal1
+straps carry the current across the partitions.
 
 Static IR drop within the block is held to 1.6% of the supply at full load,
 which is 2% at 1.25 times full-load power. The top takes 1.2% and each
 partition 0.4%. The drop of the chip's grid up to the taps is outside this
-budget. The power targets of the three workloads are given in the table
-below, each as a share of the same power at full load, measured at the
-typical corner on the routed netlist.
+budget. The power figures of the three workloads are given in the Release
+Notes.
 
-=================== ============================ ======================
-Workload            Target                       Power
-=================== ============================ ======================
-Full load           reference                    95.9 mW
-Partial load        at most 45% of full load     37.6 mW (39.16%)
-Idle                standard cells at most 15%,  8.46% and 0.05%
-                    SRAMs at most 5%
-=================== ============================ ======================
+11. Known Limitations
+=====================
 
-These figures come from ``make power-workloads`` on the routed netlists of
-both levels after their ECOs (``top-route-5``). Every target is met. Idle
-power is the top's ungated clock trunk, 6.3 mW, which now holds the delay
-buffers that balance the partitions' 3.4 ns of insertion delay.
+The limitations below were found on the views or the runs named with each.
 
-8. After Reset
-==============
-
-When ``rst_n`` is released, the block leaves reset on the second rising edge
-of ``clk`` and then clears the raster, writing all 16 banks in parallel for
-1,024 cycles. Until the clear ends, ``smp_ready`` is low, strobes are ignored
-and control accesses wait (Interface Specification, sections 3.1 and 8).
-After ``ctrl_rst_n`` alone the control port returns to idle and the core runs
-on undisturbed.
-
-9. Building
-===========
-
-``make signoff`` builds both levels from a clean checkout to GDS, writes the
-views of section 2, runs the sign-off command on each level's ECO variant,
-the partition's while the top is built, and runs the project's own checks. It takes hours and runs outside CI. The Makefile also has targets
-for a single level and for the views alone, and ``make model`` runs the
-protocol models. All build outputs go under ``build/``.
+* The partition's Liberty is 0.44 ns optimistic on the recovery of ``rst_n``
+  and 0.27 ns on hold into a partition against flat timing (``top-route-5``).
+  Flat timing across both levels must be run again at chip level when the
+  top's reset or boundary paths change.
+* The SDC views source the sign-off tool's ``sdc.tcl`` (section 2). A plain
+  SDC written by ``write_sdc`` lost the derates and the case analysis, seen
+  on the routed partition of build H.
+* The SPEF is one nominal extraction. The Liberty views were each written on
+  an extraction of their own session with the same rules.
+* The top's abstract gives each tap as a 20 um pin inside the TopMetal2
+  obstruction of the whole die (``views/rast_top/rast_top.lef``). A chip
+  router that honours the obstruction must be allowed to reach the pins.
+* In the merged GDS the SRAM's library cells are merged twice, once from the
+  top and once from the partition, so their shapes appear twice on top of
+  each other. ``gds_merged.py`` saw this on build H, and DRC and LVS passed
+  on that GDS at sign-off (``top-route-7``).
+* The partition's TopMetal1 straps belong to the top's grid. A partition
+  used outside this top needs a grid that feeds them from above.
+* The Design Plan, section 10, gives the partition's shift budget as
+  20.0 ns, while its shift SDC and sign-off configuration use 16.0 ns. The
+  SDC governs.
