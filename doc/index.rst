@@ -17,3 +17,4 @@ ASIC, hardened in IHP SG13G2.
    interface
    integration
    design_review
+   release
