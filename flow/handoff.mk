@@ -79,7 +79,7 @@ handoff-views: part-handoff top-handoff
 	cp $(addprefix $(PART_HANDOFF_DIR)/,$(PART_HANDOFF_SMALL)) views/rast_part/
 	cp $(addprefix $(TOP_HANDOFF_DIR)/,$(TOP_HANDOFF_SMALL)) views/rast_top/
 
-# Size and SHA-256 of the views that are not committed, for the integration
+# Size and SHA-256 of the views that are not committed, for the release
 # notes
 handoff-digests: part-handoff top-handoff
 	@printf "%-12s %-16s %12s  %s\n" level file bytes sha256
