@@ -339,10 +339,13 @@ The limitations below were found on the views or the runs named with each.
 * The top's abstract gives each tap as a 20 um pin inside the TopMetal2
   obstruction of the whole die (``views/rast_top/rast_top.lef``). A chip
   router that honours the obstruction must be allowed to reach the pins.
-* In the merged GDS the SRAM's library cells are merged twice, once from the
-  top and once from the partition, so their shapes appear twice on top of
-  each other. ``gds_merged.py`` saw this on build H, and DRC and LVS passed
-  on that GDS at sign-off (``top-route-7``).
+* In the merged GDS every library cell that both levels use (the standard
+  cells and the SRAM) holds its shapes twice, one copy from the top's
+  libraries and one from the partition's GDS, laid exactly on each other
+  (``sg13g2_nand2_1`` has 112 shapes against 56 in the partition's GDS).
+  This was seen on build H while ``gds_merged.py`` was written, and DRC and
+  LVS passed on that GDS at sign-off (``top-route-7``). A reader that counts
+  shapes, or a tool that rejects duplicate shapes, will see it.
 * The partition's TopMetal1 straps belong to the top's grid. A partition
   used outside this top needs a grid that feeds them from above.
 * The Design Plan, section 10, gives the partition's shift budget as
