@@ -185,7 +185,10 @@ line included, so a view written by another build or under another
 ``HANDOFF_BUILD`` fails. It compares the Liberty views entry by entry, with
 the sign-off tool's tolerance of 1% or 0.5 ps, and ignores comments, so the
 first line of a Liberty view is not compared. A Liberty value 2% off failed
-the check, and one 0.4% off passed.
+the check, and one 0.4% off passed. With the committed views of build H,
+the partition's whole sign-off run on build H's folder (``signoff run
+signoff/rast_part.toml -D variant=eco``) gave SIGNOFF PASS with the
+``rebuilt`` check among its 32 passing checks.
 
 To re-run sign-off on an existing build, ``make part-signoff-eco`` and
 ``make top-signoff-eco`` run the two sign-off runs alone, and each project
