@@ -188,7 +188,9 @@ first line of a Liberty view is not compared. A Liberty value 2% off failed
 the check, and one 0.4% off passed. With the committed views of build H,
 the partition's whole sign-off run on build H's folder (``signoff run
 signoff/rast_part.toml -D variant=eco``) gave SIGNOFF PASS with the
-``rebuilt`` check among its 32 passing checks.
+``rebuilt`` check among its 32 passing checks, and the top's run
+(``signoff run signoff/rast_top.toml -D variant=eco``) gave SIGNOFF PASS
+with 33.
 
 To re-run sign-off on an existing build, ``make part-signoff-eco`` and
 ``make top-signoff-eco`` run the two sign-off runs alone, and each project
