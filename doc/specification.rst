@@ -406,7 +406,7 @@ all top ports      any    shift  16.0 ns       23.7 ns
 ``frm_start``
 other partition    north  func   5.0 ns        4.7 ns
 ports
-partition ports    north  shift  20.0 ns       19.7 ns
+partition ports    north  shift  16.0 ns       23.7 ns
 ================== ====== ====== ============= ============
 
 All partition inputs go straight into flops and all outputs come straight
