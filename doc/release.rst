@@ -163,8 +163,7 @@ The release build is made in a clean clone of the release candidate with an
 empty build folder, and its views are then committed, which gives the
 release commit. The steps are:
 
-1. ``make signoff HANDOFF_BUILD="release 1.0 build, commit CANDIDATE"``,
-   which builds both levels to GDS with their ECOs, writes the views and the
+1. ``make signoff``, which builds both levels to GDS with their ECOs, writes the views and the
    hand-off folders, runs both sign-off runs and the project's checks, and
    prints a summary. Build G of ``top-route-7`` took 167 minutes this way on
    15 cores. In this first run the ``rebuilt`` check of both levels fails,
@@ -181,8 +180,9 @@ release commit. The steps are:
    CI.
 
 The ``rebuilt`` check compares the LEF and SDC views as text, their first
-line included, so a view written by another build or under another
-``HANDOFF_BUILD`` fails. It compares the Liberty views entry by entry, with
+line included. That line names the digest of the level's ECO database, so a
+view written by another build fails, while a later commit that leaves the
+design as it was writes the same line. It compares the Liberty views entry by entry, with
 the sign-off tool's tolerance of 1% or 0.5 ps, and ignores comments, so the
 first line of a Liberty view is not compared. A Liberty value 2% off failed
 the check, and one 0.4% off passed. With the committed views of build H,
@@ -195,5 +195,4 @@ with 33.
 To re-run sign-off on an existing build, ``make part-signoff-eco`` and
 ``make top-signoff-eco`` run the two sign-off runs alone, and each project
 check has its own target (section 2). The hand-off folders are written again
-only when the final views change, with ``HANDOFF_BUILD`` taken from the
-current commit unless it is set.
+only when the final views change.
