@@ -17,10 +17,15 @@ the hardened partition ``rast_part`` (1,973.76 x 1,326.78 um) and 17 SRAMs.
 Its ports and behaviour are given in the Interface Specification, and its
 floorplan in the Design Plan, section 13.
 
-The figures in these notes were read from build H of ``top-route-7``
-(commit ``220f531``), whose views are committed in ``views/``. A figure
-marked "build H" must be read again from the release build, as the Release
-Notes list. Every other figure is fixed by the scripts or the constraints.
+The views committed in ``views/`` are those of build I of ``top-route-8``
+(commit ``d827680``), and the power and IR tables of section 10 are build
+I's. A figure marked "build H" was read from build H of ``top-route-7``
+(commit ``220f531``) and has not been read again from build I. The
+partition's abstract of build I equals build H's line for line, and the scan
+chain lengths are the same. The top's pin positions along each edge, the
+timing arcs and the clock insertion delays differ between the two builds,
+so the tables of sections 4, 6 and 7 hold build H's values. Every other
+figure is fixed by the scripts or the constraints.
 
 2. Hand-off Views
 =================
@@ -319,8 +324,42 @@ straps carry the current across the partitions.
 Static IR drop within the block is held to 1.6% of the supply at full load,
 which is 2% at 1.25 times full-load power. The top takes 1.2% and each
 partition 0.4%. The drop of the chip's grid up to the taps is outside this
-budget. The power figures of the three workloads are given in the Release
-Notes.
+budget.
+
+The power of the three workloads at the typical corner, on the routed
+netlists and SPEF of build I of ``top-route-8`` (commit ``d827680``), is
+given in the table below (``make power-workloads``, ``make gated-share``,
+``make power-table``). The clock tree is the timer's clock group, a part of
+the standard cells.
+
+============ ========== =================== ========== =============== ===================================== ============ ======
+Workload     Total (mW) Standard cells (mW) SRAMs (mW) Clock tree (mW) Ratio to full load                    Target       Result
+============ ========== =================== ========== =============== ===================================== ============ ======
+Full load    97.305     76.040              21.265     29.746          reference
+Partial load 38.142     37.156              0.986      20.080          total 39.20%                          at most 45%  met
+Idle         6.683      6.672               0.011      6.541           standard cells 8.77%,                 at most 15%, met,
+                                                                       SRAMs 0.05%                           at most 5%   met
+Netlists                                                               gated flops 99.73% (15,726 of 15,769) at least 92% met
+============ ========== =================== ========== =============== ===================================== ============ ======
+
+The static IR drop per rail of the same build is given in the table below
+(``make ir-drop``), in % of the 1.2 V supply with mV in brackets. The
+partitions' TopMetal1 straps are modelled as wire in the top's run, and the
+partition's share is that of its worst copy. The worst node is the worst
+cell pin, in the top's die coordinates.
+
+================ ==== ============= ================ ============= ============================= ====== ====================== ==========================
+Workload         Rail Top % (mV)    Partition % (mV) Sum % (mV)    Limit top / partition / sum % Result Top worst node (um)    Partition worst node (um)
+================ ==== ============= ================ ============= ============================= ====== ====================== ==========================
+Full load        VDD  0.867 (10.40) 0.044 (0.52)     0.910 (10.92) 1.2 / 0.4 / 1.6               within (1520.1, 1526.7) spine (2504.2, 1939.1) u_part_nw
+Full load        VSS  0.717 (8.60)  0.021 (0.25)     0.738 (8.85)  1.2 / 0.4 / 1.6               within (1518.2, 1523.0) spine (2449.0, 1935.4) u_part_nw
+Partial load     VDD  0.724 (8.69)  0.041 (0.49)     0.765 (9.18)  1.2 / 0.4 / 1.6               within (1520.1, 1526.7) spine (4517.8, 1939.1) u_part_ne
+Partial load     VSS  0.547 (6.56)  0.019 (0.23)     0.565 (6.79)  1.2 / 0.4 / 1.6               within (1518.2, 1523.0) spine (4465.3, 1935.7) u_part_ne
+Idle             VDD  0.652 (7.82)  0.000 (0.00)     0.652 (7.82)  1.2 / 0.4 / 1.6               within (1520.1, 1526.7) spine (4245.4, 1553.6) u_part_ne
+Idle             VSS  0.469 (5.63)  0.001 (0.01)     0.470 (5.64)  1.2 / 0.4 / 1.6               within (1518.2, 1523.0) spine (4247.8, 1557.4) u_part_ne
+1.25 x full load VDD  1.083 (13.00) 0.055 (0.65)     1.138 (13.65) - / - / 2                     within (1520.1, 1526.7) spine (2504.2, 1939.1) u_part_nw
+1.25 x full load VSS  0.896 (10.75) 0.027 (0.32)     0.922 (11.07) - / - / 2                     within (1518.2, 1523.0) spine (2449.0, 1935.4) u_part_nw
+================ ==== ============= ================ ============= ============================= ====== ====================== ==========================
 
 11. Known Limitations
 =====================

@@ -7,7 +7,6 @@
 import argparse
 import concurrent.futures
 import csv
-import hashlib
 import json
 import os
 import re
@@ -20,6 +19,7 @@ ROOT = Path(__file__).resolve().parents[2]
 HERE = Path(__file__).resolve().parent
 sys.path.insert(0, str(ROOT / "scripts" / "common"))
 from kit import TYPICAL_LIBERTY  # noqa: E402
+from files import file_record  # noqa: E402
 
 PART_RESULTS = ROOT / "build/rast_part/results/ihp-sg13g2/rast_part/base"
 TOP_RESULTS = ROOT / "build/rast_top/results/ihp-sg13g2/rast_top/base"
@@ -523,15 +523,6 @@ def check_straps(lines):
 
 
 # ===== Hand-off table =========================================================
-
-def file_record(path):
-    path = Path(path)
-    hasher = hashlib.sha256()
-    with path.open("rb") as stream:
-        for block in iter(lambda: stream.read(1 << 20), b""):
-            hasher.update(block)
-    return {"path": str(path), "bytes": path.stat().st_size, "sha256": hasher.hexdigest()}
-
 
 def shown(path, sha256=None):
     path = Path(path)

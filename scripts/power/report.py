@@ -5,12 +5,14 @@
 # -----------------------------------------------------------------------------
 
 import argparse
-import hashlib
 import json
 import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "scripts" / "common"))
+from files import file_record  # noqa: E402
+
 POWER_WORK = ROOT / "build" / "checks" / "power"
 WORKLOADS = ("full_load", "partial_load", "idle")
 TITLES = {"full_load": "Full load", "partial_load": "Partial load", "idle": "Idle"}
@@ -25,15 +27,6 @@ GATED_MIN_PCT = 92.0
 
 TABLE_FILE = "power_table.rst"
 SUMMARY_FILE = "power_summary.json"
-
-
-def file_record(path):
-    path = Path(path)
-    hasher = hashlib.sha256()
-    with path.open("rb") as stream:
-        for block in iter(lambda: stream.read(1 << 20), b""):
-            hasher.update(block)
-    return {"path": str(path), "bytes": path.stat().st_size, "sha256": hasher.hexdigest()}
 
 
 def shown(item):
