@@ -33,8 +33,8 @@ Views commit           ``1964ba5`` (build I's views in ``views/``)
 Build                  build I of ``top-route-8``, a clean clone with
                        an empty build folder
 Build started          2026-12-22 21:36 UTC
-Build ended            @@ENDED@@
-Build time             @@BUILDTIME@@ minutes on 15 cores
+Build ended            2026-12-23 00:35 UTC
+Build time             179 minutes on 15 cores
 ====================== ==============================================
 
 2. Sign-off
@@ -47,7 +47,7 @@ given in the table below.
 Step                     Verdict                                      Command
 ======================== ============================================ ====================================
 Partition sign-off       SIGNOFF PASS, 30 checks                      ``make part-signoff-eco``
-Top sign-off             @@TOPVERDICT@@                               ``make top-signoff-eco``
+Top sign-off             SIGNOFF PASS, 31 checks                      ``make top-signoff-eco``
 Partition views          PASS                                         ``make part-views-final``
 Top views                PASS                                         ``make top-views-final``
 Four-state reset         XSTATE PASS                                  ``make xstate``
@@ -59,7 +59,7 @@ Power, three workloads   PASS                                         ``make pow
 Gated flops              PASS, 99.73%                                 ``make gated-share``
 Power table              PASS                                         ``make power-table``
 IR drop, both levels     PASS                                         ``make ir-drop``
-Flat timing              @@FLATVERDICT@@                              ``make flat-timing``
+Flat timing              FLAT PASS                                    ``make flat-timing``
 Rebuilt views            PASS at both levels on build I, at           ``signoff run ... --only rebuilt``
                          commit ``1964ba5``
 CI                       9 passed, 0 failed                           ``make test``
@@ -104,10 +104,10 @@ figure measured on build I.
 ======================================= ============================= ======================================= ================================
 Target                                  Limit                         Measured                                Run
 ======================================= ============================= ======================================= ================================
-Setup, ``func``, slow corner            no negative slack at 10.0 ns  partition +0.355 ns, top @@TOPSETUP@@   ``make part-signoff-eco``,
+Setup, ``func``, slow corner            no negative slack at 10.0 ns  partition +0.355 ns, top +0.229 ns      ``make part-signoff-eco``,
                                                                                                               ``make top-signoff-eco``
-Hold, slow and fast corners             no negative slack             partition +0.046 ns, top @@TOPHOLD@@    the same
-Flat timing across both levels          no negative slack             @@FLATSHORT@@                           ``make flat-timing``
+Hold, slow and fast corners             no negative slack             partition +0.046 ns, top +0.051 ns      the same
+Flat timing across both levels          no negative slack             +0.229 ns setup, +0.001 ns hold         ``make flat-timing``
 Control clock crossings                 every crossing passes         pass                                    ``make top-signoff-eco``
 Port budgets and skew                   4.0, 5.0 and 16 ns            pass at both levels                     both sign-off runs
 Slew, capacitance and fanout            no violation                  pass at both levels                     both sign-off runs
@@ -129,7 +129,7 @@ Idle power, SRAMs                       at most 5% of full-load SRAM  0.05%     
 Partial-load power                      at most 45% of full load      39.20%                                  ``make power-workloads``
 Flops behind clock gates                at least 92%                  99.73% of 15,769                        ``make gated-share``
 Scan chains                             20, every flop on a chain     20 chains, SCAN PASS                    ``make scan-shift-top``
-DRC and LVS                             no error, no waiver           @@DRCLVS@@                              both sign-off runs
+DRC and LVS                             no error, no waiver           pass at both levels                     both sign-off runs
 RTL coverage, mutants                   limits of the sign-off        top 99.8% / 99.7%, 28 and 20 caught;    ``make test``
                                         configurations                partition 100% / 100%, 30 and 19
 ======================================= ============================= ======================================= ================================

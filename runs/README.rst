@@ -57,6 +57,10 @@ Run                         Level     Stage      WNS (ns)   TNS (ns)   Hold   Ov
 ``top-route-7`` G routed    top       GDS        -0.035     n/a        -0.264 0        0     5,738 x 2,884 um die   18ff3b1
 ``top-route-7`` G ECO       top       ECO        +0.272     0.00       +0.049 0        0     5,738 x 2,884 um die   18ff3b1
 ``top-route-7`` H ECO       top       ECO        +0.262     0.00       +0.049 0        0     5,738 x 2,884 um die   220f531
+``top-route-8`` I partition partition ECO        +0.355     0.00       +0.046 0        0     53.3% of 1,974 x 1,327  d827680
+``top-route-8`` I routed    top       GDS        -0.022     n/a        -0.277 0        0     5,738 x 2,884 um die   d827680
+``top-route-8`` I ECO       top       ECO        +0.229     0.00       +0.051 0        0     5,738 x 2,884 um die   d827680
+``top-route-8`` J routed    top       GDS        -0.022     n/a        -0.277 0        0     5,738 x 2,884 um die   d827680
 =========================== ========= ========== ========== ========== ====== ======== ===== ====================== ========
 
 The figures of ``part-route-1``, ``part-route-2`` and ``part-eco-1`` are
@@ -119,10 +123,18 @@ is build G's folder copied and taken on by ``make signoff`` at a later
 commit, which redid the ECO and everything after it; its row is its whole
 sign-off run.
 
+The ``top-route-8`` rows are builds I and J, both made from empty build
+folders in clean clones at commit ``d827680``. Build I ran ``make signoff
+SIGNOFF_RECORD=--record``: its partition row and its top ECO row give the
+whole sign-off runs, and its routed row the ECO script's figures on the
+extraction of its first pass with the router's DRC count. Build J ran to the
+top's ECO and wrote the same databases as build I at every stage but the
+top's global route (record, section 1), so its routed row is build I's.
+
 The layout pictures are written by make from the build named beside each.
 ``rast_top_block.png`` (``make top-block-image``) and ``rast_part_final.png``
 (``make part-image-final``) are drawn by ``flow/common/block_image.py`` from
-the hand-off GDS of each level, here of build H at commit ``220f531``. The
+the hand-off GDS of each level, here of build I at commit ``d827680``. The
 top's picture is drawn from its merged GDS, so every partition shows its
 SRAMs (blue) and logic cells (orange). Fill cells are left out, and the
 routing of the top (light colours) is drawn under the cells, while the

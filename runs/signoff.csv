@@ -2,36 +2,37 @@ name,figure,value
 rast_part-eco,bench_cycles,45365
 rast_part-eco,bench_frame_latency_cycles,7
 rast_part-eco,bench_lane_step_pct,99.3
+rast_part-eco,bench_single_port_samples,95
 rast_part-eco,bench_window_end_ns,453554
 rast_part-eco,bench_window_start_ns,10634
-rast_part-eco,cell_area_um2,300441
+rast_part-eco,cell_area_um2,300408
 rast_part-eco,core_area_um2,2.54769e+06
 rast_part-eco,die_area_um2,2.61875e+06
 rast_part-eco,excepted_endpoints,0
 rast_part-eco,exceptions,2
-rast_part-eco,hold_slack_ns,0.046434
+rast_part-eco,hold_slack_ns,0.046341
 rast_part-eco,period_ns,10
-rast_part-eco,power_mw,14.494
-rast_part-eco,setup_slack_ns,0.355138
+rast_part-eco,power_mw,14.4922
+rast_part-eco,setup_slack_ns,0.354649
 rast_part-eco,synth_cells,12884
 rast_part-eco,timed_endpoints,10916
-rast_part-eco,wire_length_um,1.07629e+06
+rast_part-eco,wire_length_um,1.07622e+06
 rast_top,bench_cycles,45365
 rast_top,bench_frame_latency_cycles,7
 rast_top,bench_lane_step_pct,99.3
+rast_top,bench_single_port_samples,95
 rast_top,bench_window_end_ns,453554
 rast_top,bench_window_start_ns,10634
-rast_top,cell_area_um2,692097
+rast_top,cell_area_um2,753183
 rast_top,core_area_um2,1.63611e+07
 rast_top,die_area_um2,1.6549e+07
-rast_top,excepted_endpoints,1212
-rast_top,exceptions,18
-rast_top,hold_slack_ns,0.049418
+rast_top,excepted_endpoints,1136
+rast_top,exceptions,14
+rast_top,hold_slack_ns,0.051362
 rast_top,max_delays_ns,15
-rast_top,multicycles,7
 rast_top,period_ns,10
-rast_top,power_mw,94.6351
-rast_top,setup_slack_ns,0.262105
+rast_top,power_mw,95.7311
+rast_top,setup_slack_ns,0.228741
 rast_top,synth_cells,22603
 rast_top,timed_endpoints,36714
-rast_top,wire_length_um,3.56712e+06
+rast_top,wire_length_um,3.56271e+06
