@@ -13,7 +13,7 @@ one commit placed the top differently, and the top's routed base needed a
 five-pass ECO. This record follows the causes of each, the fixes, and the
 build made from them: ``make signoff SIGNOFF_RECORD=--record`` from an empty
 build folder in a clean clone at commit ``d827680`` (build I), with a second
-clean clone of the same commit built beside it to the top's GDS (build J).
+clean clone of the same commit built beside it through the top's ECO (build J).
 
 1. Repeatable Builds
 ====================
