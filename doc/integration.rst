@@ -19,13 +19,13 @@ floorplan in the Design Plan, section 13.
 
 The views committed in ``views/`` are those of build I of ``top-route-8``
 (commit ``d827680``), and the power and IR tables of section 10 are build
-I's. A figure marked "build H" was read from build H of ``top-route-7``
-(commit ``220f531``) and has not been read again from build I. The
-partition's abstract of build I equals build H's line for line, and the scan
-chain lengths are the same. The top's pin positions along each edge, the
-timing arcs and the clock insertion delays differ between the two builds,
-so the tables of sections 4, 6 and 7 hold build H's values. Every other
-figure is fixed by the scripts or the constraints.
+I's, and so are the partition's timing model, the top's pin positions and
+the clock insertion delays of sections 4, 6 and 7, which were read from
+build I's views. The partition's abstract of build I equals build H's line
+for line, and the scan chain lengths are the same. A figure still marked
+"build H" was read from build H of ``top-route-7`` (commit ``220f531``) and
+has not been read again from build I. Every other figure is fixed by the
+scripts or the constraints.
 
 2. Hand-off Views
 =================
@@ -54,8 +54,9 @@ SDC, one per mode           ``LEVEL_func.sdc``,           ``constraints/``
 ``make top-handoff`` runs ``flow/common/gds_merged.py`` before it writes the
 top's folder. The check fails unless the top's GDS places ``rast_part``
 four times and its partition cell holds the same shapes per layer and the
-same instances as the partition's signed-off GDS. On build H it passed with
-143,308 shapes and 249,617 instances. Given the GDS of the partition's
+same instances as the partition's signed-off GDS. On build I it passed with
+143,275 shapes and 249,593 instances, and on build H with 143,308 and
+249,617. Given the GDS of the partition's
 routed base variant in place of its ECO variant, it failed, because the ECO
 changed the routing (86,149 Metal2 shapes in the base variant against 86,393
 in the top's GDS).
@@ -84,7 +85,7 @@ The partition's LEF is a ``CLASS BLOCK`` of 1,973.76 x 1,326.78 um. All 180
 signal pins are on the north edge, in one row of about 304 um from x = 834.6
 to 1,138.4 um, centred on the edge. Pins alternate between Metal2 and
 Metal4, 1.44 um apart. The pin groups are listed in the table below from
-west to east (build H).
+west to east (builds H and I, whose abstracts are equal).
 
 ======================================= ========== ================== ===================
 Pins                                    Direction  Layers             x (um)
@@ -135,8 +136,8 @@ Clock tree path on ``clk``    2     minimum and maximum insertion delay
 
 The clock pin carries the partition's own insertion delay, from the pin
 through the root gate and the tree to its registers, as given in the table
-below (build H, rise and fall). The top's clock tree balances the latest of
-these against its own registers.
+below (build I, rise and fall, the same as build H). The top's clock tree
+balances the latest of these against its own registers.
 
 ======= ================= =================
 Corner  Minimum (ns)      Maximum (ns)
@@ -150,7 +151,7 @@ The model leaves out the paths that stay inside the partition, and it is
 timed in ``func`` only. Three of its simplifications matter to the top:
 
 * The recovery of the registers on ``rst_n`` is held as a scalar setup arc
-  on the rising edge (0.783 ns at the slow corner, build H), with no
+  on the rising edge (0.784 ns at the slow corner, build I), with no
   dependence on the input slew. Flat timing gave the worst recovery path into
   a partition 0.44 ns less slack than the model (``top-route-5``, section 5).
   The top's ECO budgets the path from its reset synchronizer to each
@@ -204,17 +205,17 @@ east region is 500.64 um wide and holds the frame output.
 6. Pins of the Top
 ==================
 
-The top's signal pins are listed by edge in the table below (build H). West
+The top's signal pins are listed by edge in the table below (build I). West
 and east pins are on Metal3, south pins on Metal2, and no pin is on the north
 edge.
 
 ====== =============================================================== ============================
 Edge   Pins                                                            Position (um)
 ====== =============================================================== ============================
-west   ``clk``                                                         y = 1,591.3
-west   ``rst_n``, ``smp_valid``, ``smp_ready``, ``smp_x``, ``smp_y``   y = 1,292.2 to 1,356.1
-east   ``disp_strobe``, ``disp_valid``, ``disp_last``, ``disp_data``   y = 1,242.7 to 1,503.1
-south  ``ctrl_``, ``dft_``                                             x = 100.2 to 1,149.5
+west   ``clk``                                                         y = 1,591.4
+west   ``rst_n``, ``smp_valid``, ``smp_ready``, ``smp_x``, ``smp_y``   y = 1,292.3 to 1,367.1
+east   ``disp_strobe``, ``disp_valid``, ``disp_last``, ``disp_data``   y = 1,242.8 to 1,503.2
+south  ``ctrl_``, ``dft_``                                             x = 100.3 to 1,149.6
 ====== =============================================================== ============================
 
 The abstract obstructs Metal1 to TopMetal2 over the die, so nothing is
@@ -225,13 +226,13 @@ routed over the block.
 
 The block expects the clocks and resets in the table below. The insertion
 delays are the clock tree paths of the top's Liberty at the slow corner
-(build H, rising edge).
+(build I, rising edge).
 
 ============== ================================= ==================================
 Input          Requirement                       Insertion delay (ns)
 ============== ================================= ==================================
-``clk``        100 MHz, from the west edge       3.160 minimum, 7.605 maximum
-``ctrl_clk``   25 MHz, from the south edge,      0.658 minimum, 0.757 maximum
+``clk``        100 MHz, from the west edge       3.117 minimum, 7.491 maximum
+``ctrl_clk``   25 MHz, from the south edge,      0.652 minimum, 0.764 maximum
                asynchronous to ``clk``
 ``rst_n``      active low, any time
 ``ctrl_rst_n`` active low, any time
@@ -286,8 +287,8 @@ check in ``func``, and the two clocks have no hold check between them.
 The block has 20 scan chains, each on one pair of ``dft_scan_in`` and
 ``dft_scan_out`` bits, as the table below gives. Shift runs at 25 MHz with
 ``dft_scan_en`` and ``dft_test_mode`` high. The lengths are those of
-``make scan-shift-top`` on build H's routed netlists, which shifted a
-pattern through every chain.
+``make scan-shift-top`` on build I's routed netlists, which shifted a
+pattern through every chain, as it did on build H's.
 
 =========== ================== ============ =========================
 Bits        Chains             Clock        Length (flops)
