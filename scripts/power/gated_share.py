@@ -301,9 +301,6 @@ def main():
                                        for path in (args.part_netlist, args.top_netlist)],
                           "liberty": args.liberty}}
     (out / "gated_share.json").write_text(json.dumps(summary, indent=2) + "\n")
-    _, complete, _ = report.write(out.parent)
-    print(f"GATED table {out.parent / report.TABLE_FILE}, "
-          f"{'complete' if complete else 'not complete until make power-table passes'}")
     print(f"GATED {verdict}: {len(gated)}/{total} flops behind clock gates ({share:.2f}%), "
           f"limit {args.min_pct:.0f}%")
     sys.exit(0 if verdict == "PASS" else 1)

@@ -263,23 +263,17 @@ def main():
 
     # Targets
     verdicts = []
-    full = results.get("full_load")
     for name, workload, key, limit in TARGETS:
-        if full is None or workload not in results:
+        entry = hand_off.target_entry(results, name, workload, key, limit)
+        if entry["share_pct"] is None:
             print(f"FAIL {name}: the full_load or {workload} figure is missing")
             verdicts.append(False)
             continue
-        value, reference = results[workload][key], full[key]
-        share = 100.0 * value / reference if reference > 0 else float("inf")
-        passed = share <= limit
+        passed = entry["verdict"] == "met"
         verdicts.append(passed)
-        print(f"{'PASS' if passed else 'FAIL'} {name}: {milliwatts(value).strip()} is {share:.2f}% of "
-              f"full load {milliwatts(reference).strip()} (limit {limit:.0f}%)")
-
-    # Hand-off table, complete once gated-share has run on the same netlists
-    lines, complete, _ = hand_off.write(args.out)
-    print(f"POWER table {Path(args.out) / hand_off.TABLE_FILE}, "
-          f"{'complete' if complete else 'not complete until make power-table passes'}")
+        print(f"{'PASS' if passed else 'FAIL'} {name}: {milliwatts(entry['value_w']).strip()} is "
+              f"{entry['share_pct']:.2f}% of full load {milliwatts(entry['full_load_w']).strip()} "
+              f"(limit {limit:.0f}%)")
 
     for failure in failures:
         print(f"POWER error: {failure}")

@@ -102,21 +102,27 @@ def simple_table(headers, rows):
     return text
 
 
+def target_entry(results, name, workload, key, limit):
+    """One target as a share of the same figure at full load."""
+    entry = {"target": name, "workload": workload, "figure": key, "limit_pct": limit,
+             "value_w": None, "full_load_w": None, "share_pct": None, "verdict": "not measured"}
+    full = results.get("full_load")
+    if full is not None and workload in results:
+        value, reference = results[workload][key], full[key]
+        share = 100.0 * value / reference if reference > 0 else float("inf")
+        entry.update(value_w=value, full_load_w=reference, share_pct=share,
+                     verdict="met" if share <= limit else "missed")
+    return entry
+
+
 def build_table(power_work, limits, gated_min):
     results, gated, problems = read_inputs(power_work)
-    full = results.get("full_load")
     verdicts = []
 
     # Ratios against full load
     ratios = {workload: [] for workload in WORKLOADS}
     for name, workload, key, limit in limits:
-        entry = {"target": name, "workload": workload, "figure": key, "limit_pct": limit,
-                 "value_w": None, "full_load_w": None, "share_pct": None, "verdict": "not measured"}
-        if full is not None and workload in results:
-            value, reference = results[workload][key], full[key]
-            share = 100.0 * value / reference if reference > 0 else float("inf")
-            entry.update(value_w=value, full_load_w=reference, share_pct=share,
-                         verdict="met" if share <= limit else "missed")
+        entry = target_entry(results, name, workload, key, limit)
         verdicts.append(entry)
         ratios[workload].append(entry)
 
