@@ -176,6 +176,14 @@ Open:
   whole die (Integration Notes, section 11).
 - The two-word queue is written twice, in each lane slot and each crossbar
   source (Design Plan, section 14).
+- Left as signed off, since each change reruns the ECO of both levels:
+  the placement estimate and second read of the extraction are written in
+  both ECO scripts, and the top's session reads its extraction twice; the
+  top ECO's partition-output buffering, which the floorplan's buffers now
+  leave idle (no net in any pass of build I), stays as a backstop; the
+  headroom rounds and the violator list each parse the timer's check
+  report; the floorplan fixes the partition output buffers with the
+  procedure named for flops.
 - The flow's antenna rounds can put many diodes on one net, which sign-off
   counts as fanout. The ECO takes them off nets over the limit; the diodes
   of its last pass's antenna rounds are not checked again.
