@@ -17,15 +17,16 @@ the hardened partition ``rast_part`` (1,973.76 x 1,326.78 um) and 17 SRAMs.
 Its ports and behaviour are given in the Interface Specification, and its
 floorplan in the Design Plan, section 13.
 
-The views committed in ``views/`` are those of build I of ``top-route-8``
-(commit ``d827680``), and the power and IR tables of section 10 are build
-I's, and so are the partition's timing model, the top's pin positions and
-the clock insertion delays of sections 4, 6 and 7, which were read from
-build I's views. The partition's abstract of build I equals build H's line
-for line, and the scan chain lengths are the same. A figure still marked
-"build H" was read from build H of ``top-route-7`` (commit ``220f531``) and
-has not been read again from build I. Every other figure is fixed by the
-scripts or the constraints.
+These notes describe release 1.0, commit ``26a0d82``. The views committed
+in ``views/`` were written by build I of ``top-route-8`` (commit
+``d827680``), and the release build, build K of ``release-1`` at
+``26a0d82``, wrote views equal to them (its sign-off runs' ``rebuilt``
+check) from databases equal to build I's. The partition's timing model,
+the top's pin positions and the clock insertion delays of sections 4, 6
+and 7 were read from these views. The merge check, the placement of the
+partitions, the scan chain lengths and the power and IR tables of sections
+2, 5, 9 and 10 are build K's. Every other figure is fixed by the scripts or
+the constraints, or names the run it comes from.
 
 2. Hand-off Views
 =================
@@ -54,9 +55,9 @@ SDC, one per mode           ``LEVEL_func.sdc``,           ``constraints/``
 ``make top-handoff`` runs ``flow/common/gds_merged.py`` before it writes the
 top's folder. The check fails unless the top's GDS places ``rast_part``
 four times and its partition cell holds the same shapes per layer and the
-same instances as the partition's signed-off GDS. On build I it passed with
-143,275 shapes and 249,593 instances, and on build H with 143,308 and
-249,617. Given the GDS of the partition's
+same instances as the partition's signed-off GDS. On build K it passed with
+143,275 shapes and 249,593 instances, as on build I. Given the GDS of the
+partition's
 routed base variant in place of its ECO variant, it failed, because the ECO
 changed the routing (86,149 Metal2 shapes in the base variant against 86,393
 in the top's GDS).
@@ -75,8 +76,15 @@ hides hold misses at the next level. Each SDC sources the sign-off tool's
 ``sdc.tcl``, which counts the port budgets from the mean clock arrival of the
 block's registers. A reader needs that file, or must set the input and output
 delays against its own reference. OpenSTA's ``write_sdc`` was tried as a
-resolved copy on the routed partition of build H and dropped the timing
-derates and the case analysis, so it is not used.
+resolved copy on the routed partition of build I (its ECO database and
+SPEF, propagated clock, ``func`` with ``SIGNOFF_MODE`` set). The copy kept
+the clock, its uncertainty, the case analysis on ``dft_scan_en``, the
+derates (as one early and one late factor for cells and nets together) and
+every port delay with its ``-reference_pin``, and timing read back from it
+gave the same worst recovery slack on ``rst_n`` (+0.54 ns at the slow
+corner). It holds one mode only, and its reference pin is a flop of that
+netlist (``u_sort.selected_slot[3][3]$_DFFE_PN_/CLK``), so it is valid for
+that build alone. It is not among the views.
 
 3. Partition Abstract
 =====================
@@ -136,7 +144,7 @@ Clock tree path on ``clk``    2     minimum and maximum insertion delay
 
 The clock pin carries the partition's own insertion delay, from the pin
 through the root gate and the tree to its registers, as given in the table
-below (build I, rise and fall, the same as build H). The top's clock tree
+below (build I's views, rise and fall). The top's clock tree
 balances the latest of these against its own registers.
 
 ======= ================= =================
@@ -182,7 +190,8 @@ Sign-off              LEF, GDS and Liberty per corner as a hardened block, and t
 Flat timing           netlists and SPEF of both levels, boundary paths included
 ===================== ===================================================================
 
-The four copies are placed as the table below gives (build H). Each is tied
+The four copies are placed as the table below gives (build K's top ECO
+database, read by an odb query; the same in build I). Each is tied
 to its index through ``part_id`` and owns four bits of ``dft_scan_in`` and
 ``dft_scan_out``.
 
@@ -287,8 +296,8 @@ check in ``func``, and the two clocks have no hold check between them.
 The block has 20 scan chains, each on one pair of ``dft_scan_in`` and
 ``dft_scan_out`` bits, as the table below gives. Shift runs at 25 MHz with
 ``dft_scan_en`` and ``dft_test_mode`` high. The lengths are those of
-``make scan-shift-top`` on build I's routed netlists, which shifted a
-pattern through every chain, as it did on build H's.
+``make scan-shift-top`` on build K's routed netlists, which shifted a
+pattern through every chain (SCAN PASS, 9,653 cycles), as on build I's.
 
 =========== ================== ============ =========================
 Bits        Chains             Clock        Length (flops)
@@ -328,7 +337,7 @@ partition 0.4%. The drop of the chip's grid up to the taps is outside this
 budget.
 
 The power of the three workloads at the typical corner, on the routed
-netlists and SPEF of build I of ``top-route-8`` (commit ``d827680``), is
+netlists and SPEF of build K of ``release-1`` (commit ``26a0d82``), is
 given in the table below (``make power-workloads``, ``make gated-share``,
 ``make power-table``). The clock tree is the timer's clock group, a part of
 the standard cells.
@@ -371,9 +380,10 @@ The limitations below were found on the views or the runs named with each.
   and 0.27 ns on hold into a partition against flat timing (``top-route-5``).
   Flat timing across both levels must be run again at chip level when the
   top's reset or boundary paths change.
-* The SDC views source the sign-off tool's ``sdc.tcl`` (section 2). A plain
-  SDC written by ``write_sdc`` lost the derates and the case analysis, seen
-  on the routed partition of build H.
+* The SDC views source the sign-off tool's ``sdc.tcl`` (section 2), so a
+  reader without that file cannot read them. A copy resolved by
+  ``write_sdc`` on build I kept every constraint of ``func`` but is bound to
+  one mode and to one netlist's reference flop (section 2).
 * The SPEF is one nominal extraction. The Liberty views were each written on
   an extraction of their own session with the same rules.
 * The top's abstract gives each tap as a 20 um pin inside the TopMetal2
@@ -382,12 +392,18 @@ The limitations below were found on the views or the runs named with each.
 * In the merged GDS every library cell that both levels use (the standard
   cells and the SRAM) holds its shapes twice, one copy from the top's
   libraries and one from the partition's GDS, laid exactly on each other
-  (``sg13g2_nand2_1`` has 112 shapes against 56 in the partition's GDS).
-  This was seen on build H while ``gds_merged.py`` was written, and DRC and
-  LVS passed on that GDS at sign-off (``top-route-7``). A reader that counts
-  shapes, or a tool that rejects duplicate shapes, will see it.
+  (``sg13g2_nand2_1`` has 112 shapes against 56 in the partition's GDS,
+  counted with KLayout on build K's hand-off GDS). DRC and LVS passed on
+  that GDS at sign-off. A reader that counts shapes, or a tool that rejects
+  duplicate shapes, will see it.
+* The stricter antenna deck that the sign-off tool's notes give for this
+  kit (diodes under 0.16 um2 not counted) finds, in build K's GDS, three
+  gates inside the partition's SRAMs (banks 0 and 1) at cumulative ratios
+  of 246.8, 210.8 and 206.7 against the rule's 200, each on all four
+  copies, and one input of the top flop ``g_lane[4].u_lane.g_slot[1].tail[26]``
+  at 200.4. The notes let up to 220 stand. Sign-off's antenna check,
+  OpenROAD's and the kit's own deck pass them (``release-1``, section 4).
+* The sign-off runs' DRC did not run the kit's extra rules or its density
+  rules, so density must be checked on the chip with the block in place.
 * The partition's TopMetal1 straps belong to the top's grid. A partition
   used outside this top needs a grid that feeds them from above.
-* The Design Plan, section 10, gives the partition's shift budget as
-  20.0 ns, while its shift SDC and sign-off configuration use 16.0 ns. The
-  SDC governs.
