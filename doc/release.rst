@@ -7,11 +7,13 @@
 Lairg-RAST Release 1.0
 ======================
 
-Release 1.0 has not been made. Its candidate build is build I of
-``top-route-8``, and every figure in these notes comes from that build. The
-two steps that make the release, a second sign-off run at the commit that
-holds build I's views and the release bars of the sign-off tool, are given
-in section 6 and are still open.
+Release 1.0 is commit ``26a0d82``. Its release build, build K of
+``runs/release-1.rst``, was made by ``make signoff SIGNOFF_RECORD=--record``
+from an empty build folder in a clean clone of that commit and gave SIGNOFF
+PASS at both levels with every project check passing. ``signoff run
+--release`` then gave SIGNOFF PASS at both levels on the same build.
+``signoff/pending`` is empty. Every figure in these notes comes from build
+K, unless a row names another run.
 
 1. Release
 ==========
@@ -21,33 +23,39 @@ copies of the partition ``rast_part``, built in IHP SG13G2 for a 100 MHz
 core clock. It holds the frozen RTL (commit ``23d3f1f``), the testbench and
 reference model, the constraints of both modes, the flow and ECO scripts of
 both levels, the sign-off configurations, the hand-off views of section 3
-and the documents.
+and the documents. Commits after ``26a0d82`` change only the documents and
+records that describe the release.
 
-The candidate build is identified in the table below.
+The release build is identified in the table below.
 
 ====================== ==============================================
 Item                   Value
 ====================== ==============================================
-Build commit           ``d827680``
-Views commit           ``1964ba5`` (build I's views in ``views/``)
-Build                  build I of ``top-route-8``, a clean clone with
-                       an empty build folder
-Build started          2026-12-22 21:36 UTC
-Build ended            2026-12-23 00:35 UTC
-Build time             179 minutes on 15 cores
+Release commit         ``26a0d82``
+Build                  build K of ``release-1``, a clean clone with an
+                       empty build folder
+Build started          2026-12-23 01:09 UTC
+Build ended            03:28 UTC
+Build time             138 minutes on 15 cores
+Views in ``views/``    written by build I of ``top-route-8`` at
+                       ``d827680``, equal to build K's (``rebuilt``)
 ====================== ==============================================
+
+Build K wrote the same databases as build I at every stage of both levels
+except the top's global route database, whose difference reaches no later
+stage, and the same hand-off netlists (``runs/release-1.rst``, section 2).
 
 2. Sign-off
 ===========
 
-The verdicts of build I's ``make signoff SIGNOFF_RECORD=--record`` run are
-given in the table below.
+The verdicts of build K's ``make signoff SIGNOFF_RECORD=--record`` run and
+of the release runs are given in the table below.
 
 ======================== ============================================ ====================================
 Step                     Verdict                                      Command
 ======================== ============================================ ====================================
-Partition sign-off       SIGNOFF PASS, 30 checks                      ``make part-signoff-eco``
-Top sign-off             SIGNOFF PASS, 31 checks                      ``make top-signoff-eco``
+Partition sign-off       SIGNOFF PASS, 31 checks                      ``make part-signoff-eco``
+Top sign-off             SIGNOFF PASS, 32 checks                      ``make top-signoff-eco``
 Partition views          PASS                                         ``make part-views-final``
 Top views                PASS                                         ``make top-views-final``
 Four-state reset         XSTATE PASS                                  ``make xstate``
@@ -60,14 +68,27 @@ Gated flops              PASS, 99.73%                                 ``make gat
 Power table              PASS                                         ``make power-table``
 IR drop, both levels     PASS                                         ``make ir-drop``
 Flat timing              FLAT PASS                                    ``make flat-timing``
-Rebuilt views            PASS at both levels on build I, at           ``signoff run ... --only rebuilt``
-                         commit ``1964ba5``
-CI                       9 passed, 0 failed                           ``make test``
+Summary                  14 passed, 0 failed                          ``make signoff``
+Partition release run    SIGNOFF PASS, 32 checks                      ``signoff run signoff/rast_part.toml
+                                                                      -D variant=eco --release``
+Top release run          SIGNOFF PASS, 33 checks                      ``signoff run signoff/rast_top.toml
+                                                                      -D variant=eco --release``
+CI                       @CI@                                         ``make test``
 ======================== ============================================ ====================================
 
-The whole sign-off runs of build I were made at ``d827680``, before the
-views were committed, so their ``rebuilt`` check had no entry. The check
-was run alone at ``1964ba5`` on build I's folder.
+The ``rebuilt`` check of both sign-off runs compared build K's LEF,
+Liberty and SDC views with the committed views of build I and passed. The
+release runs add the ``record`` check, which compared each run's figures
+with ``runs/signoff.csv`` as build K wrote it, and passed. No ``[[fault]]``
+is listed, so ``faults`` had nothing to judge, and the partition has no
+hardened block below it, so ``levels`` had nothing to judge there.
+
+The sign-off runs note what they left out, and these notes stand as
+given: DRC ran without the kit's extra rules ("this is a release of over
+10,000 cells") and without the density rules, at both levels; the top's
+DRC and LVS treat the partition and the SRAM as black boxes (the partition
+passed its own run, the SRAM is the kit's); power activity comes from a run without cell delays, so glitch
+power is left out.
 
 3. Hand-off Views
 =================
@@ -76,30 +97,31 @@ The views of both levels are written by ``make handoff`` into
 ``build/handoff``. LEF, Liberty per corner and SDC per mode are committed in
 ``views/``, each with a first line that names the digest of its level's ECO
 database. The views that are not committed are listed in the table below
-with the size and digest that ``make handoff-digests`` printed on build I.
+with the size and digest that ``make handoff-digests`` printed on build K.
 
 ============= ================== ============ ==================================================================
 Level         File               Size (bytes) SHA-256
 ============= ================== ============ ==================================================================
-``rast_part`` ``rast_part.gds``  25,368,098   ``3334a33eb165da55c572e555b007e22c22841221f42b89210a97dbf1f7bb9f5f``
+``rast_part`` ``rast_part.gds``  25,368,098   ``3d23ad7fd15d29ff34b6f00362f811aa8b9e2157e21234ca90c9cd351f74d3b4``
 ``rast_part`` ``rast_part.v``    2,502,509    ``b574ec2fc219441c78f8bb5807837f84b1e03958129722aadc11f994b3f76d5c``
-``rast_part`` ``rast_part.spef`` 18,409,291   ``a22db79129a6ad35dfcfcdae53e6e88421c319e525f9c462b57f710c249a68c1``
-``rast_top``  ``rast_top.gds``   97,167,160   ``c5a8c794b63614321ba775f050819b4b89aba37e9f97d5a3b22b669b489d9ad6``
+``rast_part`` ``rast_part.spef`` 18,409,293   ``bcb341e4f665738e001013d099d7d0480c8fdce6de9c5bfc0def790b29a7c37c``
+``rast_top``  ``rast_top.gds``   97,167,160   ``ad2d186b83127b84141013fc491b46cf46d6f29312a7bf7a8ddc85c45bb69123``
 ``rast_top``  ``rast_top.v``     5,068,601    ``d915fc532101a873ad3cee1338d1ce325328e4ceca630ffb71f7b92b73d7b248``
-``rast_top``  ``rast_top.spef``  43,439,886   ``c1bbe64051c5b6f17e9ee026bb8c8369a4e5d22bd1f9a29a3a9306b9e0c5f55c``
+``rast_top``  ``rast_top.spef``  43,439,888   ``864c5172a2c5655dcc95472f8a190b5b2b5592ba7b16d36d605e2afd70f65475``
 ============= ================== ============ ==================================================================
 
 GDS and SPEF carry their date, so a rebuild of the same databases gives
-other digests for them. The netlists and the databases repeat (build J of
-``top-route-8``). The top's GDS holds the four partitions merged in, which
-``make top-handoff`` checks against the partition's own GDS before it
-writes the top's folder. The views are described in the Integration Notes.
+other digests for them; the netlists repeat (build I gave the same two).
+The top's GDS holds the four partitions merged in, which ``make
+top-handoff`` checks against the partition's own GDS before it writes the
+top's folder (on build K: 143,275 shapes and 249,593 instances equal). The
+views are described in the Integration Notes.
 
 4. Targets and Results
 ======================
 
 Every target of the specification is compared in the table below with the
-figure measured on build I.
+figure measured on build K.
 
 ======================================= ============================= ======================================= ================================
 Target                                  Limit                         Measured                                Run
@@ -142,11 +164,17 @@ tables of the three workloads are in the Integration Notes, section 10.
 5. Open Items
 =============
 
-The items below are open on build I. ``signoff/pending`` is empty, since no
-check of either level fails.
+The items below are open in release 1.0. ``signoff/pending`` is empty,
+since no check of either level fails.
 
-* The release run itself (section 6, step 3) and ``signoff run
-  --release`` at both levels.
+* Three gates inside the partition's SRAMs, of banks 0 and 1, exceed the
+  antenna ratio of 200 by the stricter deck that the sign-off tool's notes
+  give for hardened blocks in this kit (246.8, 210.8 and 206.7; the notes
+  allow up to 220), and one top flop input reaches 200.4. Sign-off's
+  antenna check, OpenROAD's and the kit's deck pass them. A diode at the
+  SRAMs' address pins would change the partition and everything after it
+  (``runs/release-1.rst``, section 4).
+* DRC without the kit's extra rules and the density rules (section 2).
 * The partition's Liberty is 0.44 ns optimistic on the recovery of
   ``rst_n`` and gives it as one scalar value. The top's ECO covers the
   margin, and flat timing checks the whole path (``top-route-5``).
@@ -161,42 +189,36 @@ check of either level fails.
   Notes, section 11).
 * Mutants that survive are each judged not observable under the
   specification, as the README lists.
+* The README lists the rest, with the figures below build H's and the code
+  left as signed off.
 
 6. Rebuilding and Sign-off
 ==========================
 
-The release build is made in a clean clone of the release candidate with an
-empty build folder, and its views are then committed, which gives the
-release commit. The steps are:
+Release 1.0 was made in these steps:
 
-1. ``make signoff``, which builds both levels to GDS with their ECOs, writes the views and the
-   hand-off folders, runs both sign-off runs and the project's checks, and
-   prints a summary. Build G of ``top-route-7`` took 167 minutes this way on
-   15 cores. In this first run the ``rebuilt`` check of both levels fails,
-   because ``views/`` still holds the views of the build before.
-2. ``make handoff-views``, then commit ``views/`` with the release build
-   named in the message. This commit is the release commit.
-3. ``make signoff`` again at the release commit in the same build folder.
-   ``views/`` enters no stage hash, so every stage and view is reused, and
-   only the sign-off runs and the checks are made again. This run must give
-   SIGNOFF PASS at both levels with every step passing, and its figures
-   fill sections 2 and 4.
-4. ``make handoff-digests`` for section 3, ``make top-block-image`` and
-   ``make part-image-final`` for the layout pictures, and ``make test`` for
-   CI.
+1. Build I of ``top-route-8`` (``make signoff`` at ``d827680``), then
+   ``make handoff-views`` and a commit of ``views/``.
+2. ``make signoff SIGNOFF_RECORD=--record`` from an empty build folder in a
+   clean clone at the release commit (build K). It builds both levels to
+   GDS with their ECOs, writes the views and the hand-off folders, runs
+   both sign-off runs and the project's checks, and prints a summary. The
+   ``rebuilt`` check passes only if the build repeats build I's views.
+3. ``signoff run signoff/rast_part.toml -D variant=eco --release --out DIR``
+   and the same for ``rast_top``, each into a folder of its own, on build
+   K's folder.
+4. ``make handoff-digests`` for section 3, and ``make test`` for CI.
+
+To rebuild the release, steps 2 to 4 at ``26a0d82`` suffice: the views are
+committed, and the builds repeat (``runs/release-1.rst``).
 
 The ``rebuilt`` check compares the LEF and SDC views as text, their first
 line included. That line names the digest of the level's ECO database, so a
 view written by another build fails, while a later commit that leaves the
-design as it was writes the same line. It compares the Liberty views entry by entry, with
-the sign-off tool's tolerance of 1% or 0.5 ps, and ignores comments, so the
-first line of a Liberty view is not compared. A Liberty value 2% off failed
-the check, and one 0.4% off passed. With the committed views of build H,
-the partition's whole sign-off run on build H's folder (``signoff run
-signoff/rast_part.toml -D variant=eco``) gave SIGNOFF PASS with the
-``rebuilt`` check among its 32 passing checks, and the top's run
-(``signoff run signoff/rast_top.toml -D variant=eco``) gave SIGNOFF PASS
-with 33.
+design as it was writes the same line. It compares the Liberty views entry
+by entry, with the sign-off tool's tolerance of 1% or 0.5 ps, and ignores
+comments, so the first line of a Liberty view is not compared. A Liberty
+value 2% off failed the check, and one 0.4% off passed.
 
 To re-run sign-off on an existing build, ``make part-signoff-eco`` and
 ``make top-signoff-eco`` run the two sign-off runs alone, and each project

@@ -61,6 +61,8 @@ Run                         Level     Stage      WNS (ns)   TNS (ns)   Hold   Ov
 ``top-route-8`` I routed    top       GDS        -0.022     n/a        -0.277 0        0     5,738 x 2,884 um die   d827680
 ``top-route-8`` I ECO       top       ECO        +0.229     0.00       +0.051 0        0     5,738 x 2,884 um die   d827680
 ``top-route-8`` J routed    top       GDS        -0.022     n/a        -0.277 0        0     5,738 x 2,884 um die   d827680
+``release-1`` K partition   partition ECO        +0.355     0.00       +0.046 0        0     53.3% of 1,974 x 1,327  26a0d82
+``release-1`` K ECO         top       ECO        +0.229     0.00       +0.051 0        0     5,738 x 2,884 um die   26a0d82
 =========================== ========= ========== ========== ========== ====== ======== ===== ====================== ========
 
 The figures of ``part-route-1``, ``part-route-2`` and ``part-eco-1`` are
@@ -131,10 +133,17 @@ extraction of its first pass with the router's DRC count. Build J ran to the
 top's ECO and wrote the same databases as build I at every stage but the
 top's global route (record, section 1), so its routed row is build I's.
 
+The ``release-1`` rows are build K, made by ``make signoff
+SIGNOFF_RECORD=--record`` from an empty build folder in a clean clone at
+the release commit ``26a0d82``; each gives its level's whole sign-off run,
+and the release runs at both levels followed on the same build. Its
+databases equal build I's at every stage but the top's global route.
+
 The layout pictures are written by make from the build named beside each.
 ``rast_top_block.png`` (``make top-block-image``) and ``rast_part_final.png``
 (``make part-image-final``) are drawn by ``flow/common/block_image.py`` from
-the hand-off GDS of each level, here of build I at commit ``d827680``. The
+the hand-off GDS of each level, here of build I at commit ``d827680``;
+build K wrote the same pictures byte for byte. The
 top's picture is drawn from its merged GDS, so every partition shows its
 SRAMs (blue) and logic cells (orange). Fill cells are left out, and the
 routing of the top (light colours) is drawn under the cells, while the

@@ -11,54 +11,57 @@ pipelines), placed four times, and the top `rast_top` (sample FIFO, segment
 setup, 6 stepper lanes, update crossbar, frame output and control port). It
 holds 17 two-port SRAMs.
 
-![Routed top of build I with the four partitions merged in: the west region with the FIFO SRAM and front end, the spine between the partitions, each partition's four SRAMs and logic, and the frame output at the east edge](runs/rast_top_block.png)
+![Routed top of the release build with the four partitions merged in: the west region with the FIFO SRAM and front end, the spine between the partitions, each partition's four SRAMs and logic, and the frame output at the east edge](runs/rast_top_block.png)
 
 The routed partition of the same build is in `runs/rast_part_final.png`.
 
-Both levels give SIGNOFF PASS in one `make signoff` run from an empty
-build folder in a clean clone at commit `d827680` (build I of
-`runs/top-route-8.rst`), DRC and LVS included, and every project check
-passes with it, flat timing across both levels included. `signoff/pending`
-is empty. A second clean clone of the same commit (build J) wrote the same
-databases at every stage of both levels, the top's ECO included, except the
-top's global route database, whose difference reaches no later stage. The
-views in `views/` are build I's, and the rebuilt check passes on them at
-both levels. Release 1.0, which asks for a second sign-off run at the
-commit that holds these views and for the release bars, has not been made.
+**Release 1.0 is commit `26a0d82`.** Its release build (build K of
+`runs/release-1.rst`) ran `make signoff SIGNOFF_RECORD=--record` from an
+empty build folder in a clean clone of that commit: SIGNOFF PASS at both
+levels, DRC and LVS included, every project check passing, flat timing
+across both levels included, "14 passed, 0 failed" in 138 minutes. `signoff
+run --release` then gave SIGNOFF PASS at both levels on the same build.
+`signoff/pending` is empty. Build K repeated build I of
+`runs/top-route-8.rst` (commit `d827680`), whose views are committed in
+`views/`: every stage database of both levels is equal except the top's
+global route database, whose difference reaches no later stage, and the
+`rebuilt` check passed at both levels. The release notes are in
+`doc/release.rst` and the integration notes in `doc/integration.rst`.
 
 ## Targets and results
 
 The targets of the requirements are compared in the table below with what
-has been measured. A figure names the run or check that made it, and the
-commit it comes from.
+has been measured on the release build. A figure names the run or check
+that made it, and the commit it comes from.
 
 | Target | Requirement | Measured | Source | Commit |
 |---|---|---|---|---|
-| Core clock, setup at the slow corner | 10.0 ns | partition +0.355 ns; top +0.229 ns (sign-off on the partition's views); flat +0.229 ns, boundary paths +0.336 ns | build I sign-off, `make flat-timing` | d827680 |
-| Hold, slow and fast corners | no violation | partition +0.046 ns; top +0.051 ns (sign-off); flat +0.139 ns slow; fast +0.043 ns in func and +0.001 ns in shift (at `rst_n`, see Open); boundary paths +0.572 and +0.078 ns | build I sign-off, `make flat-timing` | d827680 |
-| Control clock | 40.0 ns, asynchronous | crossings pass at the top's sign-off | build I | d827680 |
-| Uncertainty, OCV, port budgets and drivers | 0.3 / 0.05 ns, 5%, 4.0 / 5.0 / 16 ns | sdc, constrained and exceptions pass at both levels; port skew passes at both levels | build I | d827680 |
-| Clock-pin slew at typical | 150 ps | clocks check passes at the top | build I | d827680 |
-| First pixel word after the strobe | at most 9 cycles | 7 cycles on RTL and on the routed netlists (gate-level bench) | bench, `make gate-latency` | d827680 |
-| Lane step rate, random trace | at least 75% | 99.3% (RTL) | bench `random_trace` | d827680 |
-| Lane count | 6 to 10, top own cells near 15,000 | 6 lanes; 22,603 synthesized cells of the top's own, 74,139 in all with four partitions (Design Plan, section 2) | build I synthesis | d827680 |
-| Partition size | about 15,000 cells | 12,884 synthesized | build I synthesis | d827680 |
-| Partition utilization | 52% | 52.44% placed, 53.27% routed | `make floorplan-figures` | d827680 |
-| Outline | partition at most 2,640,000 um2, top at most 16,650,000 um2 | 2,618,750 um2 and 16,548,392 um2 | build I sign-off | d827680 |
-| Plain channel between partitions | at most 40 um | 39.84 um, both rows | `make floorplan-figures` | d827680 |
-| Flops behind clock gates | at least 92% | 99.73% of 15,769 (routed netlists) | `make gated-share` | d827680 |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 28 and 20, partition 30 and 19 | `make test` | 70db096 |
-| RTL coverage | 90% of lines and branches | top 99.8% and 99.7%, partition 100% and 100% | `make test` | 70db096 |
-| Static IR drop | 2% at 1.25 x full load (top 1.2%, partition 0.4%, at full load) | with the partitions' TopMetal1 as wire: top 0.867% (VDD) and 0.717% (VSS), partition 0.044% and 0.021%, sum at 1.25 x 1.138% and 0.922%; sign-off IR check passes at both levels (top 0.78% and 0.56%) | `make ir-drop`, build I sign-off | d827680 |
-| Full-load power | reference for the ratios below | 97.31 mW at typical (76.04 standard cells, 21.27 SRAM, of which 29.75 clock tree), routed netlists | `make power-workloads` | d827680 |
-| Idle power | standard cells 15%, SRAM 5% of full load | 8.77% and 0.05% | `make power-workloads` | d827680 |
-| Partial-load power | 45% of full load | 39.20% | `make power-workloads` | d827680 |
-| Top routing | no overflow, no violation | 0 overflow, 0 detailed-route violations, no slew or capacitance miss before the ECO, antenna, DRC and LVS pass | build I | d827680 |
+| Core clock, setup at the slow corner | 10.0 ns | partition +0.355 ns; top +0.229 ns (sign-off on the partition's views); flat +0.229 ns, boundary paths +0.336 ns | build K sign-off, `make flat-timing` | 26a0d82 |
+| Hold, slow and fast corners | no violation | partition +0.046 ns; top +0.051 ns (sign-off); flat +0.139 ns slow; fast +0.043 ns in func and +0.001 ns in shift (at `rst_n`, see Open); boundary paths +0.572 and +0.078 ns | build K sign-off, `make flat-timing` | 26a0d82 |
+| Control clock | 40.0 ns, asynchronous | crossings pass at the top's sign-off | build K | 26a0d82 |
+| Uncertainty, OCV, port budgets and drivers | 0.3 / 0.05 ns, 5%, 4.0 / 5.0 / 16 ns | sdc, constrained and exceptions pass at both levels; port skew passes at both levels | build K | 26a0d82 |
+| Clock-pin slew at typical | 150 ps | clocks check passes at the top | build K | 26a0d82 |
+| First pixel word after the strobe | at most 9 cycles | 7 cycles on RTL and on the routed netlists (gate-level bench) | bench, `make gate-latency` | 26a0d82 |
+| Lane step rate, random trace | at least 75% | 99.3% (RTL) | bench `random_trace` | 26a0d82 |
+| Lane count | 6 to 10, top own cells near 15,000 | 6 lanes; 22,603 synthesized cells of the top's own, 74,139 in all with four partitions (Design Plan, section 2) | build K synthesis | 26a0d82 |
+| Partition size | about 15,000 cells | 12,884 synthesized | build K synthesis | 26a0d82 |
+| Partition utilization | 52% | 52.44% placed, 53.27% routed | `make floorplan-figures` | 26a0d82 |
+| Outline | partition at most 2,640,000 um2, top at most 16,650,000 um2 | 2,618,750 um2 and 16,548,392 um2 | build K sign-off | 26a0d82 |
+| Plain channel between partitions | at most 40 um | 39.84 um, both rows | `make floorplan-figures` | 26a0d82 |
+| Flops behind clock gates | at least 92% | 99.73% of 15,769 (routed netlists) | `make gated-share` | 26a0d82 |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 28 and 20, partition 30 and 19 | build K sign-off, `make test` | 26a0d82 |
+| RTL coverage | 90% of lines and branches | top 99.8% and 99.7%, partition 100% and 100% | build K sign-off, `make test` | 26a0d82 |
+| Static IR drop | 2% at 1.25 x full load (top 1.2%, partition 0.4%, at full load) | with the partitions' TopMetal1 as wire: top 0.867% (VDD) and 0.717% (VSS), partition 0.044% and 0.021%, sum at 1.25 x 1.138% and 0.922%; sign-off IR check passes at both levels (top 0.78% and 0.56%) | `make ir-drop`, build K sign-off | 26a0d82 |
+| Full-load power | reference for the ratios below | 97.31 mW at typical (76.04 standard cells, 21.27 SRAM, of which 29.75 clock tree), routed netlists | `make power-workloads` | 26a0d82 |
+| Idle power | standard cells 15%, SRAM 5% of full load | 8.77% and 0.05% | `make power-workloads` | 26a0d82 |
+| Partial-load power | 45% of full load | 39.20% | `make power-workloads` | 26a0d82 |
+| Top routing | no overflow, no violation | 0 overflow, 0 detailed-route violations, no slew or capacitance miss before the ECO, antenna, DRC and LVS pass | build K | 26a0d82 |
 
-Every figure above comes from build I of `runs/top-route-8.rst`, made by
-one `make signoff SIGNOFF_RECORD=--record` from an empty build folder at
-commit `d827680`, except the mutant and coverage figures, which `make test`
-gives at every landing. Power, latency, scan and IR figures come from the
+Every figure above comes from build K of `runs/release-1.rst`, made by one
+`make signoff SIGNOFF_RECORD=--record` from an empty build folder at commit
+`26a0d82`, except the mutant and coverage figures, which `make test` gives
+at every landing and build K's sign-off runs gave too. Build I at
+`d827680` gave the same figures. Power, latency, scan and IR figures come from the
 ECO variants' hand-off netlists and flow SPEF, and flat timing from both
 levels' sign-off netlists and SPEF. The tables of power for the three
 workloads and of IR drop per workload are in the Integration Notes,
@@ -83,10 +86,13 @@ Closed:
   mutants in CI at both levels. A single-port rate case in `backpressure`
   (at least 90 samples in 100 cycles behind a frame, 95 on the RTL) catches
   the wavefront allocator mutant that survived before.
-- `make signoff` from an empty build folder at one commit: build I at
-  `d827680` gave SIGNOFF PASS at both levels with every project check
-  passing, in 179 minutes (`runs/top-route-8.rst`), recorded in
-  `runs/signoff.csv`.
+- Release 1.0 at commit `26a0d82`: `make signoff` from an empty build
+  folder in a clean clone (build K) gave SIGNOFF PASS at both levels with
+  every project check passing in 138 minutes, and `signoff run --release`
+  gave SIGNOFF PASS at both levels (`runs/release-1.rst`, release notes in
+  `doc/release.rst`). Build I at `d827680` had done the same before the
+  views were committed (`runs/top-route-8.rst`); `runs/signoff.csv` holds
+  the figures of both, which are equal.
 - Repeatable builds. The top's scan chains took their flops in the order of
   the database handles' addresses, so the top's global placement differed
   between builds. They now take them by name, and each stage stamp holds the
@@ -115,7 +121,7 @@ Closed:
   release notes.
 - Power for the three workloads and static IR drop per rail for each
   workload and 1.25 times full load, as tables (`make power-table`,
-  `make ir-drop`), on build I's routed netlists.
+  `make ir-drop`), on the release build's routed netlists.
 - The project's own scripts, each seen to fail on a bad input: scan shift,
   flat timing, power for the three workloads and its table, gated-flop
   share, static IR drop across both levels, frame latency on the gate-level
@@ -124,10 +130,18 @@ Closed:
 
 Open:
 
-- Release 1.0. Build I's views are committed (`1964ba5`), but the second
-  `make signoff` at the commit that holds them, which the release notes
-  give as the release run, and `signoff run --release` at both levels have
-  not been run. The release notes are filled from build I and say so.
+- Antennas by the stricter deck that the sign-off tool's notes give for
+  this kit (diodes under 0.16 um2 not counted): three gates inside the
+  partition's SRAMs of banks 0 and 1 reach cumulative ratios of 246.8,
+  210.8 and 206.7 against the rule's 200, where the notes let up to 220
+  stand, and one input of a top scan flop reaches 200.4. Sign-off's
+  antenna check, OpenROAD's and the kit's own deck pass them. The fix, a
+  diode at those SRAM pins, changes the partition and every stage after it,
+  so it is not in release 1.0 (`runs/release-1.rst`, section 4).
+- The sign-off runs' DRC ran without the kit's extra rules (the tool's
+  note: "this is a release of over 10,000 cells") and without the density
+  rules ("density was not checked"), at both levels; the project runs no
+  own deck for either.
 - The crossbar's round-robin mask mutant survives. The plan now states the
   wait bound (a waiting head is granted no later than the third cycle in
   which its destination holds a credit), but no port event depends on it,
@@ -159,9 +173,10 @@ Open:
   at either level, since both modes hold it by case analysis. The
   partition's flow keeps a four-cycle multicycle path on it that sign-off
   does not read.
-- The top's global route database differs between two builds of one commit
-  by 172 bytes, most likely in the pin access points that the stage
-  computes on 10 threads. It was not traced further.
+- The top's global route database has a different digest in each of
+  builds I, J and K of the same inputs (172 bytes between I and J), while
+  the detailed route after it is equal in all three. It was not traced
+  further.
 - The partition's view is 0.44 ns optimistic on the recovery of `rst_n`;
   the top's ECO holds the reset path to the partition's budget less the
   view's arc, and flat timing checks the whole path.
@@ -206,12 +221,14 @@ levels' ECOs included, runs the whole sign-off of each level's ECO variant
 (the partition's while the top is built), writes the views and the
 hand-off folders, and runs the project's own checks on the routed
 netlists, flat timing last. `SIGNOFF_RECORD=--record` renews
-`runs/signoff.csv`. From an empty build folder it took 179 minutes on this
-15-core machine beside other runs (build I of `runs/top-route-8.rst`): the
-partition 29 minutes to its ECO, the top 28 minutes to its global route,
-28 of detailed route and 34 for its three ECO passes, then the sign-off
-runs, in which the top's DRC took 51 minutes, beside the checks, and flat
-timing. Each stage stamp in `build/*/stamps` holds the digest of the
+`runs/signoff.csv`. From an empty build folder it took 138 minutes on this
+15-core machine (build K of `runs/release-1.rst`, with only the antenna
+probes and one release run beside it): the partition 17 minutes to its
+ECO, the top 19 minutes from synthesis to its global route, 18 of detailed
+route and 27 for its three ECO passes, then the sign-off runs beside the
+checks (the top's took 47 minutes, as long as its DRC, which runs beside
+its other checks), and flat timing 3 minutes. Build I of `runs/top-route-8.rst` took 179 minutes beside other
+builds. Each stage stamp in `build/*/stamps` holds the digest of the
 databases that its stage wrote, so `diff -r` of two build folders' stamps
 compares two builds. Other targets are listed in the table below.
 
@@ -251,5 +268,5 @@ uses. `build/` holds every generated file and is never committed.
 | `scripts/` | The project's own checks |
 | `signoff/` | Sign-off configurations, locked limits and the open items |
 | `doc/` | Specification, interface, integration notes, release notes and design review |
-| `views/` | LEF, Liberty per corner and SDC per mode of both levels, from build I |
+| `views/` | LEF, Liberty per corner and SDC per mode of both levels, from build I, equal to the release build's |
 | `runs/` | Run table, run records and layout pictures |
