@@ -73,7 +73,7 @@ Partition release run    SIGNOFF PASS, 32 checks                      ``signoff 
                                                                       -D variant=eco --release``
 Top release run          SIGNOFF PASS, 33 checks                      ``signoff run signoff/rast_top.toml
                                                                       -D variant=eco --release``
-CI                       @CI@                                         ``make test``
+CI                       9 passed, 0 failed, at ``a28b7bb``           ``make test`` through ``.ci/run``
 ======================== ============================================ ====================================
 
 The ``rebuilt`` check of both sign-off runs compared build K's LEF,

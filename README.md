@@ -213,8 +213,8 @@ sign-off tool's lock, design, bench, coverage and mutant checks at both
 levels, the hash check of the model, the four-state reset simulation, the
 partition flow through placement with its CI rules, the early sign-off of
 both levels, the floorplan and scan check, and the scan shift simulation of
-the placed partition. It took 4 min 31 s from a clean clone with an empty
-HOME on this 15-core machine (commit `0e4d7b7`).
+the placed partition. It took 5 min 20 s from a clean clone with an empty
+HOME on this 15-core machine (commit `a28b7bb`, 9 passed, 0 failed).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, both
 levels' ECOs included, runs the whole sign-off of each level's ECO variant
