@@ -67,8 +67,23 @@ The LEF, Liberty and SDC views are committed in ``views/rast_part`` and
 that names ``flow/handoff.mk`` and the build, and the same line is written
 into the built copy, so the two are equal. The sign-off run of each level
 compares them (``[[rebuilt]]``). GDS, netlist and SPEF are not committed.
-``make handoff-digests`` prints the size and SHA-256 digest of each, and the
-Release Notes give them for the release build.
+``make handoff-digests`` prints the size and SHA-256 digest of each, as in
+the table below for the release build (build K of ``release-1``, commit
+``26a0d82``).
+
+============= ================== ============ ==================================================================
+Level         File               Size (bytes) SHA-256
+============= ================== ============ ==================================================================
+``rast_part`` ``rast_part.gds``  25,368,098   ``3d23ad7fd15d29ff34b6f00362f811aa8b9e2157e21234ca90c9cd351f74d3b4``
+``rast_part`` ``rast_part.v``    2,502,509    ``b574ec2fc219441c78f8bb5807837f84b1e03958129722aadc11f994b3f76d5c``
+``rast_part`` ``rast_part.spef`` 18,409,293   ``bcb341e4f665738e001013d099d7d0480c8fdce6de9c5bfc0def790b29a7c37c``
+``rast_top``  ``rast_top.gds``   97,167,160   ``ad2d186b83127b84141013fc491b46cf46d6f29312a7bf7a8ddc85c45bb69123``
+``rast_top``  ``rast_top.v``     5,068,601    ``d915fc532101a873ad3cee1338d1ce325328e4ceca630ffb71f7b92b73d7b248``
+``rast_top``  ``rast_top.spef``  43,439,888   ``864c5172a2c5655dcc95472f8a190b5b2b5592ba7b16d36d605e2afd70f65475``
+============= ================== ============ ==================================================================
+
+GDS and SPEF carry the date they were written, so a rebuild of the same
+databases gives other digests for them; the netlists repeat.
 
 Each Liberty view is written in a session with one corner loaded, because
 with several corners loaded every view takes the slow clock-to-output, which

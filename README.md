@@ -64,8 +64,41 @@ at every landing and build K's sign-off runs gave too. Build I at
 `d827680` gave the same figures. Power, latency, scan and IR figures come from the
 ECO variants' hand-off netlists and flow SPEF, and flat timing from both
 levels' sign-off netlists and SPEF. The tables of power for the three
-workloads and of IR drop per workload are in the Integration Notes,
-section 10.
+workloads and of IR drop per workload follow, and are also in the
+Integration Notes, section 10.
+
+## Power and IR drop
+
+Power of the three workloads at the typical corner, on the release build's
+routed netlists and SPEF (build K, commit `26a0d82`, `make power-workloads`,
+`make gated-share`, `make power-table`). The clock tree is the timer's clock
+group, a part of the standard cells.
+
+| Workload | Total (mW) | Standard cells (mW) | SRAMs (mW) | Clock tree (mW) | Ratio to full load | Target | Result |
+|---|---|---|---|---|---|---|---|
+| Full load | 97.305 | 76.040 | 21.265 | 29.746 | reference | | |
+| Partial load | 38.142 | 37.156 | 0.986 | 20.080 | total 39.20% | at most 45% | met |
+| Idle | 6.683 | 6.672 | 0.011 | 6.541 | standard cells 8.77%, SRAMs 0.05% | at most 15%, at most 5% | met, met |
+| Netlists | | | | | gated flops 99.73% (15,726 of 15,769) | at least 92% | met |
+
+Static IR drop per rail in % of the 1.2 V supply (mV in brackets), on the
+same build (`make ir-drop`). The partitions' TopMetal1 straps are wire in
+the top's run, the partition's share is that of its worst copy, and the
+1.25 x row scales full load. The worst node is the worst cell pin, in the
+top's die coordinates.
+
+| Workload | Rail | Top | Partition | Sum | Limit top / partition / sum | Top worst node (um) | Partition worst node (um) |
+|---|---|---|---|---|---|---|---|
+| Full load | VDD | 0.867 (10.40) | 0.044 (0.52) | 0.910 (10.92) | 1.2 / 0.4 / 1.6 | (1520.1, 1526.7) spine | (2504.2, 1939.1) `u_part_nw` |
+| Full load | VSS | 0.717 (8.60) | 0.021 (0.25) | 0.738 (8.85) | 1.2 / 0.4 / 1.6 | (1518.2, 1523.0) spine | (2449.0, 1935.4) `u_part_nw` |
+| Partial load | VDD | 0.724 (8.69) | 0.041 (0.49) | 0.765 (9.18) | 1.2 / 0.4 / 1.6 | (1520.1, 1526.7) spine | (4517.8, 1939.1) `u_part_ne` |
+| Partial load | VSS | 0.547 (6.56) | 0.019 (0.23) | 0.565 (6.79) | 1.2 / 0.4 / 1.6 | (1518.2, 1523.0) spine | (4465.3, 1935.7) `u_part_ne` |
+| Idle | VDD | 0.652 (7.82) | 0.000 (0.00) | 0.652 (7.82) | 1.2 / 0.4 / 1.6 | (1520.1, 1526.7) spine | (4245.4, 1553.6) `u_part_ne` |
+| Idle | VSS | 0.469 (5.63) | 0.001 (0.01) | 0.470 (5.64) | 1.2 / 0.4 / 1.6 | (1518.2, 1523.0) spine | (4247.8, 1557.4) `u_part_ne` |
+| 1.25 x full load | VDD | 1.083 (13.00) | 0.055 (0.65) | 1.138 (13.65) | - / - / 2 | (1520.1, 1526.7) spine | (2504.2, 1939.1) `u_part_nw` |
+| 1.25 x full load | VSS | 0.896 (10.75) | 0.027 (0.32) | 0.922 (11.07) | - / - / 2 | (1518.2, 1523.0) spine | (2449.0, 1935.4) `u_part_nw` |
+
+Every row is within its limits.
 
 ## Status
 
