@@ -157,9 +157,50 @@ Sign-off's ``antenna`` check passed at both levels, and the kit's own
 deck, run unmodified on build K's hand-off GDS, reported no item at either
 level (partition 4 minutes, top 24 minutes). Which pin each partition gate
 belongs to was not traced. A diode at the SRAMs' address pins, placed
-before global routing as the top does at the partition's edge, would be
-tried next. It changes the partition and so everything after it, and is
-not in release 1.0.
+before global routing as the top does at the partition's edge, removed
+all six in a trial (section 4.1). It changes the partition and so
+everything after it, and is not in release 1.0.
+
+4.1 Trial: diodes at the SRAMs' address pins
+--------------------------------------------
+
+A copy of build K's partition folder was taken on from its global route
+with one change, in a clone that was not committed: the partition's
+``PRE_GLOBAL_ROUTE_TCL`` (``flow/rast_part/global_route.tcl``) placed one
+``sg13g2_antennanp`` beside each ``A_ADDR`` and ``B_ADDR`` pin of each SRAM,
+three rows below the SRAM, connected it to the pin's net and legalised:
+
+::
+
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} { continue }
+        set box [$inst getBBox]
+        foreach iterm [$inst getITerms] {
+            if {![string match {[AB]_ADDR*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} { continue }
+            set pin  [$iterm getBBox]
+            set x    [expr {([$pin xMin] + [$pin xMax]) / 2}]
+            set y    [expr {[$box yMin] - 3 * $row_height}]
+            set cell [odb::dbInst_create $block $diode "sram_diode_$sram_diodes"]
+            $cell setLocation $x $y
+            $cell setPlacementStatus PLACED
+            [$cell findITerm A] connect [$iterm getNet]
+            incr sram_diodes
+        }
+    }
+    global_connect
+    detailed_placement
+
+``make part-final NUM_CORES=6`` then rebuilt global route, detailed route
+and the GDS in 11 minutes (80 diodes; 105 antenna cells in all against
+24). The stricter deck on the routed base GDS of the trial found no item,
+where the same deck on build K's routed base GDS found the six of the
+table above. The flow's own figures on nominal parasitics moved little:
+setup +0.422 against +0.457 ns, hold before the ECO -0.030 against
+-0.017 ns, utilization 53.22% against 53.20%, and the router's antenna
+check found no violation in either. The ECO, the sign-off run and the top
+were not run on the trial. The gates above therefore lie on address nets,
+and the change is the one to make for the next release, with a full
+rebuild of both levels.
 
 5. Hand-off Digests
 ===================
@@ -179,6 +220,7 @@ to the committed ones of build I.
 
 * Three gates inside the partition's SRAMs over the stricter antenna
   deck's ratio (section 4), one of them beyond the 220 that the tool's
-  notes allow.
+  notes allow. The trial of section 4.1 removed them on the routed base;
+  it is not in the flow.
 * DRC without the kit's extra rules and without density (section 3).
 * The top's ``5_1_grt.odb`` differs between builds, not traced (section 2).

@@ -129,9 +129,10 @@ Closed:
 - Repeatable builds. The top's scan chains took their flops in the order of
   the database handles' addresses, so the top's global placement differed
   between builds. They now take them by name, and each stage stamp holds the
-  digest of the databases it wrote. Builds I and J of one commit agree at
-  every stage of both levels, except 172 bytes of the top's global route
-  database that neither its DEF nor its route guides carry.
+  digest of the databases it wrote. Builds I, J and K of the same stage
+  inputs agree at every stage of both levels, except the top's global
+  route database (172 bytes between I and J), which neither its DEF nor
+  its route guides show and no later stage carries.
 - Partition outputs designed for their load. The top's floorplan fixes a
   `sg13g2_buf_8` beside each of the 168 partition output pins, and its
   placement repair caps every wire at 500 um, since extraction reads the
@@ -150,8 +151,8 @@ Closed:
 - Hand-off views of both levels (`make handoff`), with LEF, Liberty per
   corner and SDC per mode committed in `views/` and compared by the
   sign-off runs (`[[rebuilt]]`), the top's GDS checked to hold the
-  signed-off partition four times, and their sizes and digests in the
-  release notes.
+  signed-off partition four times, and the sizes and digests of the rest in
+  the integration notes.
 - Power for the three workloads and static IR drop per rail for each
   workload and 1.25 times full load, as tables (`make power-table`,
   `make ir-drop`), on the release build's routed netlists.
@@ -168,9 +169,11 @@ Open:
   partition's SRAMs of banks 0 and 1 reach cumulative ratios of 246.8,
   210.8 and 206.7 against the rule's 200, where the notes let up to 220
   stand, and one input of a top scan flop reaches 200.4. Sign-off's
-  antenna check, OpenROAD's and the kit's own deck pass them. The fix, a
-  diode at those SRAM pins, changes the partition and every stage after it,
-  so it is not in release 1.0 (`runs/release-1.rst`, section 4).
+  antenna check, OpenROAD's (0 violations in each ECO's last round) and
+  the kit's own deck pass them. A diode at each SRAM address pin removed
+  every partition item in a trial rebuilt from a copy of the partition's
+  global route, but it changes the partition and every stage after it, so
+  it is not in release 1.0 (`runs/release-1.rst`, section 4.1).
 - The sign-off runs' DRC ran without the kit's extra rules (the tool's
   note: "this is a release of over 10,000 cells") and without the density
   rules ("density was not checked"), at both levels; the project runs no
