@@ -87,8 +87,8 @@ The sign-off runs note what they left out, and these notes stand as
 given: DRC ran without the kit's extra rules ("this is a release of over
 10,000 cells") and without the density rules, at both levels; the top's
 DRC and LVS treat the partition and the SRAM as black boxes (the partition
-passed its own run, the SRAM is the kit's); power activity comes from a run without cell delays, so glitch
-power is left out.
+passed its own run, the SRAM is the kit's); power activity comes from a run
+without cell delays, so glitch power is left out.
 
 3. Hand-off Views
 =================
@@ -161,9 +161,10 @@ since no check of either level fails.
   antenna ratio of 200 by the stricter deck that the sign-off tool's notes
   give for hardened blocks in this kit (246.8, 210.8 and 206.7; the notes
   allow up to 220), and one top flop input reaches 200.4. Sign-off's
-  antenna check, OpenROAD's and the kit's deck pass them. A diode at the
-  SRAMs' address pins would change the partition and everything after it
-  (``runs/release-1.rst``, section 4).
+  antenna check, OpenROAD's and the kit's deck pass them. A diode at each
+  SRAM address pin removed the partition's items in a trial from a copy of
+  the partition's global route, but it changes the partition and
+  everything after it (``runs/release-1.rst``, section 4.1).
 * DRC without the kit's extra rules and the density rules (section 2).
 * The partition's Liberty is 0.44 ns optimistic on the recovery of
   ``rst_n`` and gives it as one scalar value. The top's ECO covers the
@@ -197,7 +198,8 @@ Release 1.0 was made in these steps:
 3. ``signoff run signoff/rast_part.toml -D variant=eco --release --out DIR``
    and the same for ``rast_top``, each into a folder of its own, on build
    K's folder.
-4. ``make handoff-digests`` for section 3, and ``make test`` for CI.
+4. ``make handoff-digests`` for the digests in the Integration Notes,
+   and ``make test`` for CI.
 
 To rebuild the release, steps 2 to 4 at ``26a0d82`` suffice: the views are
 committed, and the builds repeat (``runs/release-1.rst``).
