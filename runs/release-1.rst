@@ -200,7 +200,11 @@ setup +0.422 against +0.457 ns, hold before the ECO -0.030 against
 check found no violation in either. The ECO, the sign-off run and the top
 were not run on the trial. The gates above therefore lie on address nets,
 and the change is the one to make for the next release, with a full
-rebuild of both levels.
+rebuild of both levels. The snippet above writes the diode placement a
+second time: the top's ``flow/rast_top/pre_global_route.tcl`` already has
+an ``add_diode`` procedure for the partition-edge diodes. In the flow, that
+procedure would move to ``flow/common`` and serve both levels, rather than
+be copied into the partition's hook.
 
 5. Hand-off Digests
 ===================

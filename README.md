@@ -98,7 +98,10 @@ top's die coordinates.
 | 1.25 x full load | VDD | 1.083 (13.00) | 0.055 (0.65) | 1.138 (13.65) | - / - / 2 | (1520.1, 1526.7) spine | (2504.2, 1939.1) `u_part_nw` |
 | 1.25 x full load | VSS | 0.896 (10.75) | 0.027 (0.32) | 0.922 (11.07) | - / - / 2 | (1518.2, 1523.0) spine | (2449.0, 1935.4) `u_part_nw` |
 
-Every row is within its limits.
+Every row is within its limits. Both tables are copied by hand from the
+tables that `make power-table` and `make ir-drop` wrote on build K
+(`build/checks/power/power_table.rst`, `build/checks/ir/ir_table.rst`);
+those files are the source, and a new build renews them, not these copies.
 
 ## Status
 
