@@ -20,9 +20,10 @@ set_timing_derate -late  1.05 -net_delay
 
 # ===== Mode ===================================================================
 
-# shift mode: every flop takes its scan input and every clock gate is open.
-# The partition has no reset synchronizer, so it has no test mode port.
-set_case_analysis 1 [get_ports dft_scan_en]
+# Scan enable is left free and timed as a data input at the test clock (its
+# input delay is with the scan ports below), so that its switch between shift
+# and capture and the capture paths are checked in this mode. The partition
+# has no reset synchronizer, so it has no test mode port.
 
 # ===== Electrical =============================================================
 

@@ -26,8 +26,6 @@ set_timing_derate -late  1.05 -net_delay
 
 # ===== Mode ===================================================================
 
-# shift mode: every flop takes its scan input
-set_case_analysis 1 [get_ports dft_scan_en]
 # shift mode: resets come straight from the ports
 set_case_analysis 1 [get_ports dft_test_mode]
 
@@ -62,6 +60,24 @@ set_input_delay  {*}$control_outside -max 16.0 $control_inputs
 set_input_delay  {*}$control_outside -min 0.0  $control_inputs
 set_output_delay {*}$control_outside -max 16.0 $control_outputs
 set_output_delay {*}$control_outside -min 0.0  $control_outputs
+
+# ===== Scan enable ============================================================
+
+# Scan enable is left free and timed as a data input, so that its switch
+# between shift and capture and the capture paths are checked at the test
+# clocks. It reaches flops and clock gates of both clocks, so it takes the
+# shift budget against each.
+set_input_delay  {*}$core_outside    -max 16.0 [get_ports dft_scan_en]
+set_input_delay  {*}$core_outside    -min 0.0  [get_ports dft_scan_en]
+set_input_delay  {*}$control_outside -max 16.0 -add_delay [get_ports dft_scan_en]
+set_input_delay  {*}$control_outside -min 0.0  -add_delay [get_ports dft_scan_en]
+
+# The tester sets scan enable within the budget of each clock, and each
+# domain's loads are timed against their own clock above. A change counted
+# from one clock and caught in the other domain is no path, and the 10 ns
+# crossing bounds below would otherwise hold it to 10 ns.
+set_false_path -from [get_clocks clk] -through [get_ports dft_scan_en] -to [get_clocks ctrl_clk]
+set_false_path -from [get_clocks ctrl_clk] -through [get_ports dft_scan_en] -to [get_clocks clk]
 
 # ===== Crossings between clk and ctrl_clk =====================================
 
