@@ -388,8 +388,12 @@ section 7.3.
 
 The design has two timing modes. In ``func`` both ``dft_scan_en`` and
 ``dft_test_mode`` are 0, ``clk`` runs at 100 MHz and ``ctrl_clk`` at 25 MHz. In
-``shift`` both test inputs are 1 and both clocks run at 25 MHz from their
-ports. The test inputs are set by case analysis in each mode.
+``shift`` both clocks run at 25 MHz from their ports and ``dft_test_mode`` is
+1. ``dft_scan_en`` is held by case analysis in ``func`` only. In ``shift`` it
+is a data input with the shift budget, so that its switch between shift and
+capture, the scan-enable tree and the capture paths are timed at the 40 ns
+test clock. At the top it reaches registers of both clocks and is timed
+against each, into that clock's registers only.
 
 The port budgets are given in the table below. The time left inside is the
 period less the outside delay and the 0.3 ns setup uncertainty. Each top port
@@ -419,6 +423,18 @@ time less that insertion delay. Those two ports therefore keep 6.5 ns of the
 period in the partition, and the top launches them within 3.5 ns: each comes
 straight from a spine register, at most about 2.5 mm away. The longest top
 half is the frame return of section 8.2, about 3.5 mm in 4.7 ns.
+
+The partition's flow, but not sign-off, gives the paths from ``dft_scan_en``
+a multicycle path of 4 cycles for setup and 3 for hold, so that its repair
+does not treat the scan-enable tree as a 10 ns path. ``dft_scan_en`` changes
+only under the 40 ns test clock, so its paths have one test clock period.
+Four cycles of ``clk`` put the setup check on the same 40 ns edge, and the
+hold multiplier of 3 puts the hold check back on the launch edge, as in
+``shift``, with the same 0 ns minimum input delay. The flow counts from the
+functional 5.0 ns input delay where ``shift`` counts from 16.0 ns, so its
+setup requirement is 11 ns looser. The multicycle path is therefore no bound
+of its own, and the ``shift`` mode at sign-off holds these paths to the
+specified budget.
 
 11. Power
 =========
