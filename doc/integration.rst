@@ -301,8 +301,10 @@ all ports           any    40 ns clock  shift    16.0 ns   16.0 ns
 =================== ====== ============ ======== ========= =========
 
 In ``func`` the scan data ports carry no function and have four cycles
-(multicycle paths). ``dft_scan_en`` and ``dft_test_mode`` are held at 0 in
-``func`` and at 1 in ``shift`` by case analysis. The resets have no hold
+(multicycle paths). ``dft_test_mode`` is held at 0 in ``func`` and at 1 in
+``shift`` by case analysis, and ``dft_scan_en`` at 0 in ``func``. In
+``shift`` ``dft_scan_en`` is an input with the shift budget against each
+clock (section 9). The resets have no hold
 check in ``func``, and the two clocks have no hold check between them.
 
 9. Scan
@@ -323,6 +325,29 @@ Bits        Chains             Clock        Length (flops)
 =========== ================== ============ =========================
 
 All 15,769 scan flops are on chains. ``dft_scan_en`` opens every clock gate.
+
+The switch of ``dft_scan_en`` between shift and capture is timed in
+``shift``, with the capture paths, at the 40 ns test clock. The tester must
+let it settle within 16 ns of the edge of each clock, counted like every
+shift port from the mean clock arrival. It reaches 5,956 timing endpoints at
+the top, 57 of them on ``ctrl_clk``, and each clock's registers are timed
+against their own clock only. Its worst slack in ``shift`` is given in the
+table below, from sign-off timing of build K's ECO databases with the
+constraints of ``scan-enable-1``. At the top the worst setup ends at the
+partitions' ``dft_scan_en`` pins, whose Liberty setup time (3.74 ns at the
+slow corner) covers the partition's own scan-enable tree up to its root
+clock gate.
+
+========== ================ ================ ==================== ====================
+Corner     Top setup (ns)   Top hold (ns)    Partition setup (ns) Partition hold (ns)
+========== ================ ================ ==================== ====================
+slow       +11.972          +1.048           +16.355              +1.615
+typical    +16.487          +0.614           +19.362              +0.869
+fast       +19.008          +0.320           +21.062              +0.504
+========== ================ ================ ==================== ====================
+
+Flat timing of the same build reads the path into ``u_part_se`` at
++11.632 ns at the slow corner, 0.34 ns below the partition's view.
 
 10. Power
 =========
