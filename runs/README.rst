@@ -63,6 +63,8 @@ Run                         Level     Stage      WNS (ns)   TNS (ns)   Hold   Ov
 ``top-route-8`` J routed    top       GDS        -0.022     n/a        -0.277 0        0     5,738 x 2,884 um die   d827680
 ``release-1`` K partition   partition ECO        +0.355     0.00       +0.046 0        0     53.3% of 1,974 x 1,327  26a0d82
 ``release-1`` K ECO         top       ECO        +0.229     0.00       +0.051 0        0     5,738 x 2,884 um die   26a0d82
+``scan-enable-1`` partition partition shift STA  +16.355    0.00       +0.046 n/a      n/a   53.3% of 1,974 x 1,327  4a57cef
+``scan-enable-1`` top       top       shift STA  +1.602     0.00       +0.051 n/a      n/a   5,738 x 2,884 um die   4a57cef
 =========================== ========= ========== ========== ========== ====== ======== ===== ====================== ========
 
 The figures of ``part-route-1``, ``part-route-2`` and ``part-eco-1`` are
@@ -138,6 +140,10 @@ SIGNOFF_RECORD=--record`` from an empty build folder in a clean clone at
 the release commit ``26a0d82``; each gives its level's whole sign-off run,
 and the release runs at both levels followed on the same build. Its
 databases equal build I's at every stage but the top's global route.
+
+The ``scan-enable-1`` rows are sign-off's timing checks alone on build K's
+ECO databases with the shift constraints of commit ``4a57cef``. Their
+figures are those of mode ``shift``, worst over the corners.
 
 The layout pictures are written by make from the build named beside each.
 ``rast_top_block.png`` (``make top-block-image``) and ``rast_part_final.png``
