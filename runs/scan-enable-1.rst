@@ -65,7 +65,7 @@ Both levels' ECO databases were copied from build K and timed with
 
 The partition passed all eight timing checks. At the top the slack, clocks,
 electrical, sdc and exceptions checks passed, and ``constrained`` failed
-(section 4). The worst slack in ``shift`` over all paths is compared with
+(section 5). The worst slack in ``shift`` over all paths is compared with
 build K's own sign-off in the table below. ``func`` is unchanged at both
 levels (partition +0.355 and +0.046 ns, top +0.229 and +0.051 ns).
 
@@ -148,7 +148,31 @@ both corners, which is the difference between the functional input delay
 holds every path from ``dft_scan_en`` to the specified budget at sign-off,
 it is kept.
 
-4. Open
+4. Exceptions
+=============
+
+The exceptions on ``dft_scan_en`` are listed in the table below with the
+endpoints that sign-off's audit counts at the slow corner, in the form of
+the exceptions table of ``top-route-8``, section 5.
+
+=============================== ============ ========== ================================ ==========================================
+Exception                       Kind         Endpoints  Justification                    Covered by
+=============================== ============ ========== ================================ ==========================================
+top func:36, ``dft_scan_en``    case         0          Plan 10, Interface 2             mode setting (sign-off only), unchanged
+top shift:79, ``clk`` through   false path   57         Plan 10: the port is timed       ``shift`` timing of the same endpoints
+``dft_scan_en`` to ``ctrl_clk``                         against each clock               against ``ctrl_clk`` (section 2)
+top shift:80, ``ctrl_clk``      false path   5,899      as line 79                       ``shift`` timing of the same endpoints
+through ``dft_scan_en`` to                                                               against ``clk`` (section 2)
+``clk``
+part func:27, ``dft_scan_en``   case         0          Plan 10                          mode setting (sign-off only), unchanged
+part func:31 and 32, multicycle multicycle   not read   Plan 10: ``dft_scan_en``         ``shift`` at sign-off, and the
+4 and 3 from ``dft_scan_en``                 at         changes only under the test      comparison of section 3
+                                             sign-off   clock
+=============================== ============ ========== ================================ ==========================================
+
+The case analysis on ``dft_scan_en`` in ``shift`` is removed at both levels.
+
+5. Open
 =======
 
 The top's ``constrained`` check fails in ``shift``, because the two false
@@ -174,17 +198,18 @@ place of 1,136. The false paths cover 57 and 5,899 endpoints, and the
 bounds between the clocks now also count the scan-enable endpoints that the
 false paths take.
 
-5. Flow and Stages
+6. Flow and Stages
 ==================
 
 The top's ECO stage hashes ``constraints/rast_top_shift.sdc``, because
 ``eco_shift.tcl`` lists the scan data and reset pins that miss hold in
 ``shift``. A rebuild therefore reruns the top's ECO and everything after it.
-Its query was repeated on build K's ``eco_1`` source database with both
-constraint files. It lists the same 133 pins with the new constraints as
-with release 1.0's, and the release 1.0 list equals build K's own. Six
-slacks differ by 0.1 ps, and two neighbouring pins change places in the
-list, so their delay cells can take each other's number. The partition's
+Its query was repeated on the source databases of build K's three ECO
+passes with both constraint files. With release 1.0's constraints it wrote
+build K's own lists. With the new ones it lists the same pins (133, 73 and
+2), some slacks differ by 0.1 ps, and in the first pass two neighbouring
+pins change places in the list, so their delay cells can take each other's
+number. The partition's
 shift constraints are in no stage's hash. They are read by ``make ci-flow``,
 which gave CI PASS in ``shift`` on build K's placed partition, and copied
 into the hand-off folder. The committed shift SDC views of both levels are
