@@ -66,18 +66,12 @@ set_output_delay {*}$control_outside -min 0.0  $control_outputs
 # Scan enable is left free and timed as a data input, so that its switch
 # between shift and capture and the capture paths are checked at the test
 # clocks. It reaches flops and clock gates of both clocks, so it takes the
-# shift budget against each.
+# shift budget against each. A change counted from one clock and caught in
+# the other domain is timed as a 40 ns path, with its hold cut below.
 set_input_delay  {*}$core_outside    -max 16.0 [get_ports dft_scan_en]
 set_input_delay  {*}$core_outside    -min 0.0  [get_ports dft_scan_en]
 set_input_delay  {*}$control_outside -max 16.0 -add_delay [get_ports dft_scan_en]
 set_input_delay  {*}$control_outside -min 0.0  -add_delay [get_ports dft_scan_en]
-
-# The tester sets scan enable within the budget of each clock, and each
-# domain's loads are timed against their own clock above. A change counted
-# from one clock and caught in the other domain is no path, and the 10 ns
-# crossing bounds below would otherwise hold it to 10 ns.
-set_false_path -from [get_clocks clk] -through [get_ports dft_scan_en] -to [get_clocks ctrl_clk]
-set_false_path -from [get_clocks ctrl_clk] -through [get_ports dft_scan_en] -to [get_clocks clk]
 
 # ===== Crossings between clk and ctrl_clk =====================================
 
@@ -87,7 +81,9 @@ set_false_path -from [get_clocks ctrl_clk] -through [get_ports dft_scan_en] -to 
 # cycles of the receiving clock later. A bound of 10 ns on every crossing
 # path lets the held buses settle well ahead of that, and hold across the
 # asynchronous boundary means nothing.
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks ctrl_clk] -to [get_clocks clk]
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ctrl_clk]
+# The bound starts at the registers, so that dft_scan_en, which is timed
+# against both clocks, keeps its 40 ns path from either one.
+set_max_delay 10.0 -ignore_clock_latency -from [all_registers -clock ctrl_clk] -to [get_clocks clk]
+set_max_delay 10.0 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks ctrl_clk]
 set_false_path -hold -from [get_clocks ctrl_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ctrl_clk]

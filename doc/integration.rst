@@ -330,8 +330,8 @@ The switch of ``dft_scan_en`` between shift and capture is timed in
 ``shift``, with the capture paths, at the 40 ns test clock. The tester must
 let it settle within 16 ns of the edge of each clock, counted like every
 shift port from the mean clock arrival. It reaches 5,956 timing endpoints at
-the top, 57 of them on ``ctrl_clk``, and each clock's registers are timed
-against their own clock only. Its worst slack in ``shift`` is given in the
+the top, 57 of them on ``ctrl_clk``. Each endpoint is timed against both
+clocks, without a hold check from the other clock. Its worst slack in ``shift`` is given in the
 table below, from sign-off timing of build K's ECO databases with the
 constraints of ``scan-enable-1``. At the top the worst setup ends at the
 partitions' ``dft_scan_en`` pins, whose Liberty setup time (3.74 ns at the

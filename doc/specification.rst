@@ -393,7 +393,9 @@ The design has two timing modes. In ``func`` both ``dft_scan_en`` and
 is a data input with the shift budget, so that its switch between shift and
 capture, the scan-enable tree and the capture paths are timed at the 40 ns
 test clock. At the top it reaches registers of both clocks and is timed
-against each, into that clock's registers only.
+against each. A change counted from one clock and caught by the other
+clock's registers is timed as a 40 ns path without a hold check, because
+the 10 ns bound between the clocks starts at their registers.
 
 The port budgets are given in the table below. The time left inside is the
 period less the outside delay and the 0.3 ns setup uncertainty. Each top port

@@ -48,10 +48,15 @@ the 7.8 ns latency of the reference register, and missed by 18 ns:
 
 A bound of that kind cannot be met by any port with the 16 ns budget, and
 the limits allow no bound over 10 ns. The port is therefore given the
-budget against each clock, and a change counted from one clock and caught
-by the other clock's registers is a false path. Every endpoint is still
-timed against its own clock's budget, which is the settling time that the
-tester must meet for both clocks.
+budget against each clock. A first form cut the paths counted from one
+clock and caught by the other clock's registers with two false paths,
+which failed the ``constrained`` check (section 5). In the form that was
+kept, the two 10 ns bounds between the clocks start at the registers of
+their launching clock (``-from [all_registers -clock ...]``), so the
+scan-enable paths between the clocks are timed as 40 ns paths, and the
+clock-wide ``set_false_path -hold`` between the clocks, which was there
+before, cuts their hold. Every register-launched crossing keeps its 10 ns
+bound.
 
 2. Timing on Build K
 ====================
@@ -159,11 +164,10 @@ the exceptions table of ``top-route-8``, section 5.
 Exception                       Kind         Endpoints  Justification                    Covered by
 =============================== ============ ========== ================================ ==========================================
 top func:36, ``dft_scan_en``    case         0          Plan 10, Interface 2             mode setting (sign-off only), unchanged
-top shift:79, ``clk`` through   false path   57         Plan 10: the port is timed       ``shift`` timing of the same endpoints
-``dft_scan_en`` to ``ctrl_clk``                         against each clock               against ``ctrl_clk`` (section 2)
-top shift:80, ``ctrl_clk``      false path   5,899      as line 79                       ``shift`` timing of the same endpoints
-through ``dft_scan_en`` to                                                               against ``clk`` (section 2)
-``clk``
+top shift, 10 ns bounds       max delay    register   Plan 10: the handshake crossing  ``constrained`` and ``slack`` in
+between the clocks, now                      launched   (unchanged reason); the bound    ``shift`` (section 5)
+``-from [all_registers ...]``                only       starts at registers so that
+                                                        ``dft_scan_en`` keeps 40 ns
 part func:27, ``dft_scan_en``   case         0          Plan 10                          mode setting (sign-off only), unchanged
 part func:31 and 32, multicycle multicycle   not read   Plan 10: ``dft_scan_en``         ``shift`` at sign-off, and the
 4 and 3 from ``dft_scan_en``                 at         changes only under the test      comparison of section 3
@@ -172,31 +176,35 @@ part func:31 and 32, multicycle multicycle   not read   Plan 10: ``dft_scan_en``
 
 The case analysis on ``dft_scan_en`` in ``shift`` is removed at both levels.
 
-5. Open
-=======
+5. Crossing Bounds
+==================
 
-The top's ``constrained`` check fails in ``shift``, because the two false
-paths leave crossing paths without a bound:
+With the two false paths the top's ``constrained`` check failed in
+``shift``, because they left crossing paths without a bound:
 
 ::
 
     FAIL  constrained  18 of 19 items passed, 109 s
             fail crossings/shift: clk to ctrl_clk: no bound on the paths to u_ctrl.ctrl_ack$_DFFE_PN0P_/SCE, u_ctrl.ctrl_rdata[0]$_DFF_PN0_/SCE and 55 more; ctrl_clk to clk: no bound on the paths to g_lane[0].u_lane.active$_DFFE_PN0P_/SCE, g_lane[0].u_lane.current_backward$_DFFE_PN0P_/SCE and 5897 more
 
-The check wants every path between the clocks held by a maximum delay of at
-most 10 ns, which a port with a 16 ns budget against one clock can never
-meet at the other. No form of the constraints was found that passes both
-``slack`` and ``constrained`` while ``dft_scan_en`` is timed at the top's
-``ctrl_clk`` registers. Each endpoint is timed against its own clock as
-shown in section 2.
+The false paths were removed and the two ``set_max_delay`` bounds between
+the clocks were given ``-from [all_registers -clock ...]`` in place of
+``-from [get_clocks ...]``. The scan-enable paths between the clocks are
+then timed as 40 ns setup paths. On build K's top ECO database
+
+::
+
+    signoff run signoff/rast_top.toml -D variant=eco --only sdc,constrained,exceptions,timing --out build/so_top_y
+
+passed every check it ran (constrained 19 of 19 items, exceptions 3 of 3,
+sdc 23 of 23, slack 42 of 42), with setup +0.229 ns and hold +0.051 ns as
+before.
 
 The sign-off figures that the record check compares change with the new
 constraints. Timed endpoints rise from 10,916 to 13,464 at the partition
 and from 36,714 to 42,670 at the top. The partition's exceptions fall from
-2 to 1, and the top's rise from 14 to 15 with 19,004 excepted endpoints in
-place of 1,136. The false paths cover 57 and 5,899 endpoints, and the
-bounds between the clocks now also count the scan-enable endpoints that the
-false paths take.
+2 to 1, and the top's count 13 with 7,092 excepted endpoints in place of 14
+and 1,136.
 
 6. Flow and Stages
 ==================
