@@ -72,6 +72,13 @@ $(TOP_HANDOFF_FILES) &: $(TOP_FINAL_VIEW_FILES) $(PART_HANDOFF_FILES)
 	done
 	cp $(addprefix $(TOP_FINAL_VIEW_DIR)/,$(TOP_HANDOFF_LARGE)) $(TOP_HANDOFF_DIR)/
 
+# ===== Checks of one view =====================================================
+
+# Pins of a LEF against its obstructions, for any file: make lef-pins LEF=FILE
+.PHONY: lef-pins
+lef-pins:
+	python3 flow/common/lef_pins.py $(LEF)
+
 # ===== Committed views ========================================================
 
 # The small views go into views/ with their header, for commit.
