@@ -89,7 +89,8 @@ part-early: $(PART_PLACE_STAMP)
 
 # The view scripts' content, as a stamp that every set of views depends on,
 # so that views are written again when the scripts change
-VIEW_SCRIPT_HASH  := $(call stage_hash,views,flow/common/views.tcl flow/common/settings.tcl)
+VIEW_SCRIPT_HASH  := $(call stage_hash,views,flow/common/views.tcl flow/common/settings.tcl \
+                         flow/common/lef_obstruction.tcl)
 VIEW_SCRIPT_STAMP  = $(PROJECT_ROOT)/build/stamps/views-$(VIEW_SCRIPT_HASH)
 
 $(VIEW_SCRIPT_STAMP):

@@ -62,10 +62,12 @@ $(PART_HANDOFF_FILES) &: $(PART_FINAL_VIEW_FILES)
 # The top's GDS must hold the partition that was signed off, merged in. The
 # flow merges whatever PART_GDS named when the top's GDS was written, so the
 # check compares the partition cell of the top's GDS with the partition's own.
+# The top's abstract must leave every pin clear of its obstructions.
 $(TOP_HANDOFF_FILES) &: $(TOP_FINAL_VIEW_FILES) $(PART_HANDOFF_FILES)
 	rm -rf $(TOP_HANDOFF_DIR) && mkdir -p $(TOP_HANDOFF_DIR)
 	$(HANDOFF_PYTHON) flow/common/gds_merged.py $(TOP_FINAL_VIEW_DIR)/rast_top.gds \
 	    $(PART_HANDOFF_DIR)/rast_part.gds rast_part 4
+	python3 flow/common/lef_pins.py $(TOP_FINAL_VIEW_DIR)/rast_top.lef
 	$(HANDOFF_COPY); \
 	for view in $(TOP_HANDOFF_SMALL); do \
 	    copy_view $(TOP_FINAL_VIEW_DIR)/$$view $(TOP_HANDOFF_DIR)/$$view $(TOP_ECO_STAMP); \

@@ -238,7 +238,9 @@ top-signoff-eco: $(TOP_ECO_STAMP)
 # ===== Hand-off views =========================================================
 
 # Abstract, timing views one corner a session, netlist, parasitics and
-# constraints of the routed top after its ECO
+# constraints of the routed top after its ECO. The abstract's obstruction
+# is cut clear of every pin, and on TopMetal2 it is the grid's own straps,
+# so that a chip router can reach the supply taps.
 TOP_FINAL_VIEW_DIR   = $(TOP_WORK)/views_final
 TOP_FINAL_VIEW_FILES = $(addprefix $(TOP_FINAL_VIEW_DIR)/,rast_top.lef rast_top.gds rast_top.v \
                            rast_top.spef rast_top_func.sdc rast_top_shift.sdc rast_top_slow.lib \
@@ -249,6 +251,9 @@ top-views-final: $(TOP_FINAL_VIEW_FILES)
 
 $(TOP_FINAL_VIEW_FILES) &: $(TOP_ECO_STAMP) $(VIEW_SCRIPT_STAMP)
 	$(call block_views,$(TOP_ECO_ODB),routed,constraints/rast_top_func.sdc,$(TOP_FINAL_VIEW_DIR),$(TOP_BACKEND_ORFS))
+	LEF_ODB=$(TOP_ECO_ODB) LEF_FILE=$(TOP_FINAL_VIEW_DIR)/rast_top.lef LEF_SHAPE_LAYERS=TopMetal2 \
+	    openroad -no_init -no_splash -exit flow/common/lef_obstruction.tcl > $(TOP_FINAL_VIEW_DIR)/lef.log 2>&1 \
+	    || { tail -n 20 $(TOP_FINAL_VIEW_DIR)/lef.log; exit 1; }
 	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_FINAL_VIEW_DIR)/rast_top.gds
 	cp $(TOP_ECO_RESULTS)/6_final.spef $(TOP_FINAL_VIEW_DIR)/rast_top.spef
 	cp constraints/rast_top_func.sdc $(TOP_FINAL_VIEW_DIR)/rast_top_func.sdc
