@@ -20,7 +20,7 @@ stage_hash = $(shell { echo $(1); $(if $(2),cd $(PROJECT_ROOT) && sha256sum $(2)
 
 # A stamp holds the digest of the databases its stage wrote, without their
 # folder, so two builds compare stage by stage with diff -r of their stamps.
-# GDS and SPEF carry their date, so only databases and netlists count.
+# Only databases and netlists count.
 stage_digest = sha256sum $(1) | sed 's|  .*/|  |' > $@
 
 # ===== Partition rast_part ====================================================

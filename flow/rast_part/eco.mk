@@ -21,6 +21,8 @@ part-eco: $(PART_ECO_STAMP)
 
 # ===== Reset tree, setup and hold =============================================
 
+# The GDS header's write dates are cleared, so that the same database always
+# gives the same GDS.
 $(PART_ECO_STAMP): | $(PART_FINAL_STAMP)
 	rm -f $(PART_STAMPS)/9-*
 	rm -rf $(PART_ECO_RESULTS) $(PART_ECO_PARASITICS)
@@ -33,6 +35,7 @@ $(PART_ECO_STAMP): | $(PART_FINAL_STAMP)
 	    $(PART_ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/rast_part/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(PART_ECO_ORFS) do-6_final.sdc do-6_report
 	$(PART_ECO_ORFS) do-gds
+	python3 flow/common/gds_fixed_date.py $(PART_ECO_RESULTS)/6_final.gds
 	CELLS_ODB=$(PART_ECO_ODB) openroad -no_init -no_splash -exit flow/common/cell_count.tcl \
 	    2>&1 | tee $(PART_WORK)/eco_cells.txt
 	$(call stage_digest,$(PART_ECO_ODB))
@@ -47,7 +50,8 @@ part-signoff-eco: $(PART_ECO_STAMP)
 
 # Abstract and timing views of the partition after its ECO for the top, one
 # session a corner, because with several corners loaded every view takes the
-# slow clock-to-output.
+# slow clock-to-output. The SPEF's date line is left empty, so that the same
+# database always gives the same SPEF.
 PART_FINAL_VIEW_DIR   = $(PART_WORK)/views_final
 PART_FINAL_VIEW_FILES = $(addprefix $(PART_FINAL_VIEW_DIR)/,rast_part.lef rast_part.gds rast_part.v \
                             rast_part.spef rast_part.sdc rast_part_slow.lib rast_part_typ.lib \
@@ -59,11 +63,11 @@ part-views-final: $(PART_FINAL_VIEW_FILES)
 $(PART_FINAL_VIEW_FILES) &: $(PART_ECO_STAMP) $(VIEW_SCRIPT_STAMP)
 	$(call block_views,$(PART_ECO_ODB),routed,constraints/rast_part_func.sdc,$(PART_FINAL_VIEW_DIR),$(PART_BACKEND_ORFS))
 	cp $(PART_ECO_RESULTS)/6_final.gds $(PART_FINAL_VIEW_DIR)/rast_part.gds
-	cp $(PART_ECO_RESULTS)/6_final.spef $(PART_FINAL_VIEW_DIR)/rast_part.spef
+	sed 's/^\*DATE .*/*DATE ""/' $(PART_ECO_RESULTS)/6_final.spef > $(PART_FINAL_VIEW_DIR)/rast_part.spef
 	cp constraints/rast_part_func.sdc $(PART_FINAL_VIEW_DIR)/rast_part.sdc
 
 # Digest of the views that the top's later stages read. The GDS is left out,
-# and so is the SPEF's date line, because they hold the time of writing.
+# because only the top's GDS step reads it, and so is the SPEF's date line.
 PART_VIEW_DIGEST = $(PART_FINAL_VIEW_DIR)/digest.mk
 
 $(PART_VIEW_DIGEST): $(PART_FINAL_VIEW_FILES)

@@ -181,6 +181,9 @@ top-signoff: $(TOP_FINAL_STAMP)
 # last, which writes 6_1_fill of variant eco for the final views, at a 0.2 ns
 # setup margin. The two resizing passes delay the clock of a register that
 # still misses, where its other paths allow.
+#
+# The GDS header's write dates are cleared, so that the same database always
+# gives the same GDS.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/rast_top/eco
 TOP_ECO_WORK    = $(TOP_WORK)/eco
 TOP_ECO_ORFS    = $(TOP_BACKEND_ORFS)
@@ -228,6 +231,7 @@ $(TOP_ECO_STAMP): | $(TOP_FINAL_STAMP)
 	$(call top_eco_pass,eco,$(TOP_ECO_SECOND)/6_1_fill.odb,1,0.2,0.2)
 	$(TOP_ECO_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
 	$(TOP_ECO_ORFS) FLOW_VARIANT=eco do-gds
+	python3 flow/common/gds_fixed_date.py $(TOP_ECO_RESULTS)/6_final.gds
 	CELLS_ODB=$(TOP_ECO_ODB) openroad -no_init -no_splash -exit flow/common/cell_count.tcl \
 	    2>&1 | tee $(TOP_WORK)/eco_cells.txt
 	$(call stage_digest,$(TOP_ECO_ODB))
@@ -240,7 +244,8 @@ top-signoff-eco: $(TOP_ECO_STAMP)
 # Abstract, timing views one corner a session, netlist, parasitics and
 # constraints of the routed top after its ECO. The abstract's obstruction
 # is cut clear of every pin, and on TopMetal2 it is the grid's own straps,
-# so that a chip router can reach the supply taps.
+# so that a chip router can reach the supply taps. The SPEF's date line is
+# left empty, so that the same database always gives the same SPEF.
 TOP_FINAL_VIEW_DIR   = $(TOP_WORK)/views_final
 TOP_FINAL_VIEW_FILES = $(addprefix $(TOP_FINAL_VIEW_DIR)/,rast_top.lef rast_top.gds rast_top.v \
                            rast_top.spef rast_top_func.sdc rast_top_shift.sdc rast_top_slow.lib \
@@ -255,7 +260,7 @@ $(TOP_FINAL_VIEW_FILES) &: $(TOP_ECO_STAMP) $(VIEW_SCRIPT_STAMP)
 	    openroad -no_init -no_splash -exit flow/common/lef_obstruction.tcl > $(TOP_FINAL_VIEW_DIR)/lef.log 2>&1 \
 	    || { tail -n 20 $(TOP_FINAL_VIEW_DIR)/lef.log; exit 1; }
 	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_FINAL_VIEW_DIR)/rast_top.gds
-	cp $(TOP_ECO_RESULTS)/6_final.spef $(TOP_FINAL_VIEW_DIR)/rast_top.spef
+	sed 's/^\*DATE .*/*DATE ""/' $(TOP_ECO_RESULTS)/6_final.spef > $(TOP_FINAL_VIEW_DIR)/rast_top.spef
 	cp constraints/rast_top_func.sdc $(TOP_FINAL_VIEW_DIR)/rast_top_func.sdc
 	cp constraints/rast_top_shift.sdc $(TOP_FINAL_VIEW_DIR)/rast_top_shift.sdc
 
