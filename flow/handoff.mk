@@ -61,12 +61,14 @@ $(PART_HANDOFF_FILES) &: $(PART_FINAL_VIEW_FILES)
 
 # The top's GDS must hold the partition that was signed off, merged in. The
 # flow merges whatever PART_GDS named when the top's GDS was written, so the
-# check compares the partition cell of the top's GDS with the partition's own.
-# The top's abstract must leave every pin clear of its obstructions.
+# check compares the partition cell of the top's GDS with the partition's own,
+# and every library cell with the kit's GDS of that cell. The top's abstract
+# must leave every pin clear of its obstructions.
 $(TOP_HANDOFF_FILES) &: $(TOP_FINAL_VIEW_FILES) $(PART_HANDOFF_FILES)
 	rm -rf $(TOP_HANDOFF_DIR) && mkdir -p $(TOP_HANDOFF_DIR)
 	$(HANDOFF_PYTHON) flow/common/gds_merged.py $(TOP_FINAL_VIEW_DIR)/rast_top.gds \
-	    $(PART_HANDOFF_DIR)/rast_part.gds rast_part 4
+	    $(PART_HANDOFF_DIR)/rast_part.gds rast_part 4 \
+	    $$($(TOP_BACKEND_ORFS) FLOW_VARIANT=eco print-GDS_FILES | sed 's/^GDS_FILES://')
 	python3 flow/common/lef_pins.py $(TOP_FINAL_VIEW_DIR)/rast_top.lef
 	$(HANDOFF_COPY); \
 	for view in $(TOP_HANDOFF_SMALL); do \
@@ -76,10 +78,16 @@ $(TOP_HANDOFF_FILES) &: $(TOP_FINAL_VIEW_FILES) $(PART_HANDOFF_FILES)
 
 # ===== Checks of one view =====================================================
 
-# Pins of a LEF against its obstructions, for any file: make lef-pins LEF=FILE
-.PHONY: lef-pins
+# Pins of a LEF against its obstructions, and a top GDS against the
+# partition's GDS and the kit's, for any file: make lef-pins LEF=FILE,
+# make gds-merged GDS=FILE PART=FILE
+.PHONY: lef-pins gds-merged
 lef-pins:
 	python3 flow/common/lef_pins.py $(LEF)
+
+gds-merged:
+	$(HANDOFF_PYTHON) flow/common/gds_merged.py $(GDS) $(PART) rast_part 4 \
+	    $$($(TOP_BACKEND_ORFS) FLOW_VARIANT=eco print-GDS_FILES | sed 's/^GDS_FILES://')
 
 # ===== Committed views ========================================================
 

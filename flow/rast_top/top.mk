@@ -115,7 +115,7 @@ TOP_BACKEND_ORFS   = $(ORFS) DESIGN_CONFIG=$(TOP_BACKEND_CONFIG)
 # top's stamps valid.
 TOP_FRONT_GOALS = all test hash-check xstate ci-flow check-floorplan scan-shift-part part-% model model-% \
                   top-synth top-floorplan top-place top-early top-early-synth top-image top-grt \
-                  part-settings top-settings lef-pins
+                  part-settings top-settings lef-pins gds-merged
 ifneq ($(filter-out $(TOP_FRONT_GOALS),$(or $(MAKECMDGOALS),all)),)
 include $(PART_VIEW_DIGEST)
 endif
@@ -182,8 +182,10 @@ top-signoff: $(TOP_FINAL_STAMP)
 # setup margin. The two resizing passes delay the clock of a register that
 # still misses, where its other paths allow.
 #
-# The GDS header's write dates are cleared, so that the same database always
-# gives the same GDS.
+# The GDS merges the partition from a copy of its GDS without the library
+# cells, which the kit's GDS files already give, because KLayout adds the
+# shapes of a second cell of the same name to the first. The header's write
+# dates are cleared, so that the same database always gives the same GDS.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/rast_top/eco
 TOP_ECO_WORK    = $(TOP_WORK)/eco
 TOP_ECO_ORFS    = $(TOP_BACKEND_ORFS)
@@ -230,7 +232,10 @@ $(TOP_ECO_STAMP): | $(TOP_FINAL_STAMP)
 	$(call top_eco_pass,eco_2,$(TOP_ECO_FIRST)/6_1_fill.odb,1,0.05,0.0)
 	$(call top_eco_pass,eco,$(TOP_ECO_SECOND)/6_1_fill.odb,1,0.2,0.2)
 	$(TOP_ECO_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
-	$(TOP_ECO_ORFS) FLOW_VARIANT=eco do-gds
+	$(TOP_ECO_ORFS) FLOW_VARIANT=eco print-GDS_FILES > $(TOP_ECO_WORK)/gds_files.txt
+	$(HANDOFF_PYTHON) flow/common/gds_block_cells.py $(PART_FINAL_VIEW_DIR)/rast_part.gds rast_part \
+	    $(TOP_ECO_WORK)/rast_part.gds $$(sed 's/^GDS_FILES://' $(TOP_ECO_WORK)/gds_files.txt)
+	$(TOP_ECO_ORFS) FLOW_VARIANT=eco PART_GDS=$(TOP_ECO_WORK)/rast_part.gds do-gds
 	python3 flow/common/gds_fixed_date.py $(TOP_ECO_RESULTS)/6_final.gds
 	CELLS_ODB=$(TOP_ECO_ODB) openroad -no_init -no_splash -exit flow/common/cell_count.tcl \
 	    2>&1 | tee $(TOP_WORK)/eco_cells.txt
