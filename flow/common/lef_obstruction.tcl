@@ -10,9 +10,9 @@
 # rectangle, and on every layer each pin shape is cut out of it.
 
 read_db $::env(LEF_ODB)
-set block       [ord::get_db_block]
-set dbu         [$block getDbUnitsPerMicron]
-set lef_path    $::env(LEF_FILE)
+set block        [ord::get_db_block]
+set dbu          [$block getDbUnitsPerMicron]
+set lef_path     $::env(LEF_FILE)
 set shape_layers $::env(LEF_SHAPE_LAYERS)
 
 # ===== Rectangles =============================================================
