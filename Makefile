@@ -20,7 +20,7 @@ stage_hash = $(shell { echo $(1); $(if $(2),cd $(PROJECT_ROOT) && sha256sum $(2)
 
 # A stamp holds the digest of the databases its stage wrote, without their
 # folder, so two builds compare stage by stage with diff -r of their stamps.
-# GDS and SPEF carry their date, so only databases and netlists count.
+# Only databases and netlists count.
 stage_digest = sha256sum $(1) | sed 's|  .*/|  |' > $@
 
 # ===== Partition rast_part ====================================================
@@ -89,7 +89,8 @@ part-early: $(PART_PLACE_STAMP)
 
 # The view scripts' content, as a stamp that every set of views depends on,
 # so that views are written again when the scripts change
-VIEW_SCRIPT_HASH  := $(call stage_hash,views,flow/common/views.tcl flow/common/settings.tcl)
+VIEW_SCRIPT_HASH  := $(call stage_hash,views,flow/common/views.tcl flow/common/settings.tcl \
+                         flow/common/lef_obstruction.tcl)
 VIEW_SCRIPT_STAMP  = $(PROJECT_ROOT)/build/stamps/views-$(VIEW_SCRIPT_HASH)
 
 $(VIEW_SCRIPT_STAMP):

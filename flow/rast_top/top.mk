@@ -115,7 +115,7 @@ TOP_BACKEND_ORFS   = $(ORFS) DESIGN_CONFIG=$(TOP_BACKEND_CONFIG)
 # top's stamps valid.
 TOP_FRONT_GOALS = all test hash-check xstate ci-flow check-floorplan scan-shift-part part-% model model-% \
                   top-synth top-floorplan top-place top-early top-early-synth top-image top-grt \
-                  part-settings top-settings
+                  part-settings top-settings lef-pins gds-merged
 ifneq ($(filter-out $(TOP_FRONT_GOALS),$(or $(MAKECMDGOALS),all)),)
 include $(PART_VIEW_DIGEST)
 endif
@@ -181,6 +181,11 @@ top-signoff: $(TOP_FINAL_STAMP)
 # last, which writes 6_1_fill of variant eco for the final views, at a 0.2 ns
 # setup margin. The two resizing passes delay the clock of a register that
 # still misses, where its other paths allow.
+#
+# The GDS merges the partition from a copy of its GDS without the library
+# cells, which the kit's GDS files already give, because KLayout adds the
+# shapes of a second cell of the same name to the first. The header's write
+# dates are cleared, so that the same database always gives the same GDS.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/rast_top/eco
 TOP_ECO_WORK    = $(TOP_WORK)/eco
 TOP_ECO_ORFS    = $(TOP_BACKEND_ORFS)
@@ -227,7 +232,11 @@ $(TOP_ECO_STAMP): | $(TOP_FINAL_STAMP)
 	$(call top_eco_pass,eco_2,$(TOP_ECO_FIRST)/6_1_fill.odb,1,0.05,0.0)
 	$(call top_eco_pass,eco,$(TOP_ECO_SECOND)/6_1_fill.odb,1,0.2,0.2)
 	$(TOP_ECO_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
-	$(TOP_ECO_ORFS) FLOW_VARIANT=eco do-gds
+	$(TOP_ECO_ORFS) FLOW_VARIANT=eco print-GDS_FILES > $(TOP_ECO_WORK)/gds_files.txt
+	$(HANDOFF_PYTHON) flow/common/gds_block_cells.py $(PART_FINAL_VIEW_DIR)/rast_part.gds rast_part \
+	    $(TOP_ECO_WORK)/rast_part.gds $$(sed 's/^GDS_FILES://' $(TOP_ECO_WORK)/gds_files.txt)
+	$(TOP_ECO_ORFS) FLOW_VARIANT=eco PART_GDS=$(TOP_ECO_WORK)/rast_part.gds do-gds
+	python3 flow/common/gds_fixed_date.py $(TOP_ECO_RESULTS)/6_final.gds
 	CELLS_ODB=$(TOP_ECO_ODB) openroad -no_init -no_splash -exit flow/common/cell_count.tcl \
 	    2>&1 | tee $(TOP_WORK)/eco_cells.txt
 	$(call stage_digest,$(TOP_ECO_ODB))
@@ -238,7 +247,10 @@ top-signoff-eco: $(TOP_ECO_STAMP)
 # ===== Hand-off views =========================================================
 
 # Abstract, timing views one corner a session, netlist, parasitics and
-# constraints of the routed top after its ECO
+# constraints of the routed top after its ECO. The abstract's obstruction
+# is cut clear of every pin, and on TopMetal2 it is the grid's own straps,
+# so that a chip router can reach the supply taps. The SPEF's date line is
+# left empty, so that the same database always gives the same SPEF.
 TOP_FINAL_VIEW_DIR   = $(TOP_WORK)/views_final
 TOP_FINAL_VIEW_FILES = $(addprefix $(TOP_FINAL_VIEW_DIR)/,rast_top.lef rast_top.gds rast_top.v \
                            rast_top.spef rast_top_func.sdc rast_top_shift.sdc rast_top_slow.lib \
@@ -249,8 +261,11 @@ top-views-final: $(TOP_FINAL_VIEW_FILES)
 
 $(TOP_FINAL_VIEW_FILES) &: $(TOP_ECO_STAMP) $(VIEW_SCRIPT_STAMP)
 	$(call block_views,$(TOP_ECO_ODB),routed,constraints/rast_top_func.sdc,$(TOP_FINAL_VIEW_DIR),$(TOP_BACKEND_ORFS))
+	LEF_ODB=$(TOP_ECO_ODB) LEF_FILE=$(TOP_FINAL_VIEW_DIR)/rast_top.lef LEF_SHAPE_LAYERS=TopMetal2 \
+	    openroad -no_init -no_splash -exit flow/common/lef_obstruction.tcl > $(TOP_FINAL_VIEW_DIR)/lef.log 2>&1 \
+	    || { tail -n 20 $(TOP_FINAL_VIEW_DIR)/lef.log; exit 1; }
 	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_FINAL_VIEW_DIR)/rast_top.gds
-	cp $(TOP_ECO_RESULTS)/6_final.spef $(TOP_FINAL_VIEW_DIR)/rast_top.spef
+	sed 's/^\*DATE .*/*DATE ""/' $(TOP_ECO_RESULTS)/6_final.spef > $(TOP_FINAL_VIEW_DIR)/rast_top.spef
 	cp constraints/rast_top_func.sdc $(TOP_FINAL_VIEW_DIR)/rast_top_func.sdc
 	cp constraints/rast_top_shift.sdc $(TOP_FINAL_VIEW_DIR)/rast_top_shift.sdc
 
