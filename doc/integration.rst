@@ -48,8 +48,9 @@ Netlist                     ``LEVEL.v``                   routed netlist with sc
                                                           diodes, fill left out
 SPEF                        ``LEVEL.spef``                flow's extraction of the routed
                                                           database, one nominal RC corner
-SDC, one per mode           ``LEVEL_func.sdc``,           ``constraints/``
-                            ``LEVEL_shift.sdc``
+SDC, one per mode           ``LEVEL_func.sdc``,           ``constraints/``, port delays
+                            ``LEVEL_shift.sdc``           resolved by
+                                                          ``flow/common/handoff_sdc.tcl``
 =========================== ============================= ====================================
 
 ``make top-handoff`` runs ``flow/common/gds_merged.py`` before it writes the
@@ -87,19 +88,23 @@ databases gives other digests for them; the netlists repeat.
 
 Each Liberty view is written in a session with one corner loaded, because
 with several corners loaded every view takes the slow clock-to-output, which
-hides hold misses at the next level. Each SDC sources the sign-off tool's
-``sdc.tcl``, which counts the port budgets from the mean clock arrival of the
-block's registers. A reader needs that file, or must set the input and output
-delays against its own reference. OpenSTA's ``write_sdc`` was tried as a
-resolved copy on the routed partition of build I (its ECO database and
-SPEF, propagated clock, ``func`` with ``SIGNOFF_MODE`` set). The copy kept
-the clock, its uncertainty, the case analysis on ``dft_scan_en``, the
-derates (as one early and one late factor for cells and nets together) and
-every port delay with its ``-reference_pin``, and timing read back from it
-gave the same worst recovery slack on ``rst_n`` (+0.54 ns at the slow
-corner). It holds one mode only, and its reference pin is a flop of that
-netlist (``u_sort.selected_slot[3][3]$_DFFE_PN_/CLK``), so it is valid for
-that build alone. It is not among the views.
+hides hold misses at the next level.
+
+Each SDC reads alone, without the sign-off tool's helper or a variable of
+the flow. The port budgets count from the clock at one register of the
+level's netlist (``-reference_pin``), the one nearest the mean register
+arrival at all three corners, because that arrival moves with the corner
+(for the partition's ``clk`` from 2.877 ns at slow to 1.205 ns at fast on
+build K). The SDC holds the case analysis of sign-off and propagated
+clocks. ``make handoff-sdc`` reads each SDC alone in OpenSTA and compares
+its worst setup and hold slack with sign-off's, and fails where they
+differ by more than 5 ps (``runs/handoff-sdc-1.rst``). The hand-off SPEF is at nominal RC, while
+sign-off scales its capacitance by 1.12 at the slow and by 0.88 at the
+fast corner. Read unscaled, it gave the partition 0.234 ns more setup
+slack at slow than sign-off on build K. With sign-off's SPEF, three of the
+16 figures still differ by more than 5 ps (+5.6 ps on the partition's slow
+setup in both modes, -11.4 ps on the top's fast functional setup), because
+sign-off takes the nearest register of each corner separately.
 
 3. Partition Abstract
 =====================
