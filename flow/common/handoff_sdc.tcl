@@ -33,7 +33,6 @@ foreach corner $corners {
 set ::env(SIGNOFF_MODE) $::env(HANDOFF_SDC_MODE)
 set ::clock_tree_built 1
 set chosen [dict create]
-set outside_commands {}
 
 proc record_reference {clock} {
     global chosen corners
