@@ -5,7 +5,7 @@
 
 # The hand-off folder of a level holds its GDS, netlist, SPEF, LEF, Liberty
 # per corner and SDC per mode, from the final views of the signed-off ECO
-# variant. The small views start with a header line that names the generator
+# variant, and the SPEF of each corner. The small views start with a header line that names the generator
 # and the build by the digest of the level's ECO database, which its stage
 # stamp holds, so a later commit that leaves the design as it was writes the
 # same header. make handoff-views copies them into views/ as they are, so the
@@ -15,12 +15,12 @@ HANDOFF_WORK   = $(PROJECT_ROOT)/build/handoff
 PART_HANDOFF_DIR   = $(HANDOFF_WORK)/rast_part
 PART_HANDOFF_SMALL = rast_part.lef rast_part_slow.lib rast_part_typ.lib rast_part_fast.lib \
                      rast_part_func.sdc rast_part_shift.sdc
-PART_HANDOFF_LARGE = rast_part.gds rast_part.v rast_part.spef
+PART_HANDOFF_LARGE = rast_part.gds rast_part.v rast_part_slow.spef rast_part_typ.spef rast_part_fast.spef
 
 TOP_HANDOFF_DIR    = $(HANDOFF_WORK)/rast_top
 TOP_HANDOFF_SMALL  = rast_top.lef rast_top_slow.lib rast_top_typ.lib rast_top_fast.lib \
                      rast_top_func.sdc rast_top_shift.sdc
-TOP_HANDOFF_LARGE  = rast_top.gds rast_top.v rast_top.spef
+TOP_HANDOFF_LARGE  = rast_top.gds rast_top.v rast_top_slow.spef rast_top_typ.spef rast_top_fast.spef
 
 PART_HANDOFF_FILES = $(addprefix $(PART_HANDOFF_DIR)/,$(PART_HANDOFF_SMALL) $(PART_HANDOFF_LARGE))
 TOP_HANDOFF_FILES  = $(addprefix $(TOP_HANDOFF_DIR)/,$(TOP_HANDOFF_SMALL) $(TOP_HANDOFF_LARGE))
@@ -40,16 +40,41 @@ HANDOFF_COPY = copy_view() { \
 }
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
+# Capacitance scale of each corner's SPEF. The flow extracts once, with the
+# kit's nominal rules. Sign-off extracts the same way and then scales the
+# capacitance at its max and min RC corners (slow and fast) by 1.12 and 0.88,
+# the spread of the kit's ihp-sg13g2.max and .min magic rule sets, as the
+# sign-off tool's IHP corner setting gives it. The hand-off SPEF of each
+# corner carry the same *C_UNIT, and a blank *DATE, so they repeat byte for
+# byte.
+HANDOFF_SPEF_SCALE_slow = 1.12
+HANDOFF_SPEF_SCALE_typ  = 1
+HANDOFF_SPEF_SCALE_fast = 0.88
+
+# Shell function that writes the SPEF of each corner from the nominal one:
+# level, final view folder, hand-off folder
+HANDOFF_SPEF = corner_spef() { \
+    head -n 40 $$2/$$1.spef | grep -qx '\*C_UNIT 1 PF' \
+        || { echo "$$2/$$1.spef: no *C_UNIT 1 PF in its header"; return 1; }; \
+    for corner in slow:$(HANDOFF_SPEF_SCALE_slow) typ:$(HANDOFF_SPEF_SCALE_typ) fast:$(HANDOFF_SPEF_SCALE_fast); do \
+        target=$$3/$$1_$${corner%%:*}.spef; \
+        sed -e '0,/^\*DATE /s/^\*DATE .*/*DATE ""/' \
+            -e "0,/^\*C_UNIT /s/^\*C_UNIT 1 PF\$$/*C_UNIT $${corner\#*:} PF/" $$2/$$1.spef > $$target; \
+        head -n 40 $$target | grep -qx "\*C_UNIT $${corner\#*:} PF" \
+            || { echo "$$target: *C_UNIT not written"; return 1; }; \
+    done; \
+}
+
 # Shell function that writes the SDC of one mode with its port delays
-# resolved on the level's final views: level, mode, final view folder,
-# hand-off folder, ECO stamp
+# resolved on the level's final views and hand-off SPEF: level, mode, final
+# view folder, hand-off folder, ECO stamp
 HANDOFF_SDC_SCRIPT = flow/common/handoff_sdc.tcl
 HANDOFF_SDC = resolve_sdc() { \
     mkdir -p $(HANDOFF_WORK)/sdc; \
     PROJECT_ROOT=$(PROJECT_ROOT) HANDOFF_SDC_SETTINGS=$$3/settings.txt \
     HANDOFF_SDC_SOURCE=$(PROJECT_ROOT)/constraints/$$1_$$2.sdc \
     HANDOFF_SDC_TARGET=$(HANDOFF_WORK)/sdc/$$1_$$2.sdc HANDOFF_SDC_MODE=$$2 \
-    HANDOFF_SDC_DESIGN=$$1 HANDOFF_SDC_NETLIST=$$3/$$1.v HANDOFF_SDC_SPEF=$$3/$$1.spef \
+    HANDOFF_SDC_DESIGN=$$1 HANDOFF_SDC_NETLIST=$$3/$$1.v HANDOFF_SDC_SPEF=$$4/$$1 \
         sta -no_splash -exit $(HANDOFF_SDC_SCRIPT) > $(HANDOFF_WORK)/sdc/$$1_$$2.log 2>&1 \
         || { tail -n 20 $(HANDOFF_WORK)/sdc/$$1_$$2.log; return 1; }; \
     copy_view $(HANDOFF_WORK)/sdc/$$1_$$2.sdc $$4/$$1_$$2.sdc $$5 $(HANDOFF_SDC_SCRIPT); \
@@ -67,14 +92,15 @@ handoff: part-handoff top-handoff
 $(PART_HANDOFF_FILES) &: $(PART_FINAL_VIEW_FILES) $(HANDOFF_SDC_SCRIPT) \
                          constraints/rast_part_func.sdc constraints/rast_part_shift.sdc
 	rm -rf $(PART_HANDOFF_DIR) && mkdir -p $(PART_HANDOFF_DIR)
-	$(HANDOFF_COPY); $(HANDOFF_SDC); \
+	$(HANDOFF_COPY); $(HANDOFF_SPEF); $(HANDOFF_SDC); \
+	corner_spef rast_part $(PART_FINAL_VIEW_DIR) $(PART_HANDOFF_DIR) || exit 1; \
 	for view in rast_part.lef rast_part_slow.lib rast_part_typ.lib rast_part_fast.lib; do \
 	    copy_view $(PART_FINAL_VIEW_DIR)/$$view $(PART_HANDOFF_DIR)/$$view $(PART_ECO_STAMP); \
 	done; \
 	for mode in func shift; do \
-	    resolve_sdc rast_part $$mode $(PART_FINAL_VIEW_DIR) $(PART_HANDOFF_DIR) $(PART_ECO_STAMP); \
+	    resolve_sdc rast_part $$mode $(PART_FINAL_VIEW_DIR) $(PART_HANDOFF_DIR) $(PART_ECO_STAMP) || exit 1; \
 	done
-	cp $(addprefix $(PART_FINAL_VIEW_DIR)/,$(PART_HANDOFF_LARGE)) $(PART_HANDOFF_DIR)/
+	cp $(PART_FINAL_VIEW_DIR)/rast_part.gds $(PART_FINAL_VIEW_DIR)/rast_part.v $(PART_HANDOFF_DIR)/
 
 # The top's GDS must hold the partition that was signed off, merged in. The
 # flow merges whatever PART_GDS named when the top's GDS was written, so the
@@ -86,14 +112,15 @@ $(TOP_HANDOFF_FILES) &: $(TOP_FINAL_VIEW_FILES) $(PART_HANDOFF_FILES) $(HANDOFF_
 	rm -rf $(TOP_HANDOFF_DIR) && mkdir -p $(TOP_HANDOFF_DIR)
 	$(HANDOFF_PYTHON) flow/common/gds_merged.py $(TOP_FINAL_VIEW_DIR)/rast_top.gds \
 	    $(PART_HANDOFF_DIR)/rast_part.gds rast_part 4
-	$(HANDOFF_COPY); $(HANDOFF_SDC); \
+	$(HANDOFF_COPY); $(HANDOFF_SPEF); $(HANDOFF_SDC); \
+	corner_spef rast_top $(TOP_FINAL_VIEW_DIR) $(TOP_HANDOFF_DIR) || exit 1; \
 	for view in rast_top.lef rast_top_slow.lib rast_top_typ.lib rast_top_fast.lib; do \
 	    copy_view $(TOP_FINAL_VIEW_DIR)/$$view $(TOP_HANDOFF_DIR)/$$view $(TOP_ECO_STAMP); \
 	done; \
 	for mode in func shift; do \
-	    resolve_sdc rast_top $$mode $(TOP_FINAL_VIEW_DIR) $(TOP_HANDOFF_DIR) $(TOP_ECO_STAMP); \
+	    resolve_sdc rast_top $$mode $(TOP_FINAL_VIEW_DIR) $(TOP_HANDOFF_DIR) $(TOP_ECO_STAMP) || exit 1; \
 	done
-	cp $(addprefix $(TOP_FINAL_VIEW_DIR)/,$(TOP_HANDOFF_LARGE)) $(TOP_HANDOFF_DIR)/
+	cp $(TOP_FINAL_VIEW_DIR)/rast_top.gds $(TOP_FINAL_VIEW_DIR)/rast_top.v $(TOP_HANDOFF_DIR)/
 
 # ===== Committed views ========================================================
 

@@ -11,42 +11,122 @@ set corners  {slow typ fast}
 
 # ===== Design =================================================================
 
-# Every corner in one session, so that the reference register of each clock
-# is the one nearest its mean arrival at all of them. The flow's SPEF has one
-# nominal RC corner and serves each.
+# Every corner in one session, each with its own hand-off SPEF, so that one
+# reference pin can be chosen for all of them. The platform's libraries go
+# first, so that the cells of the others (SRAM, partition) are known as the
+# macros that they are.
 define_corners {*}$corners
+set platform [dict get $settings PLATFORM_DIR]
 foreach corner $corners {
     foreach library [dict get $settings [string toupper $corner]_LIB_FILES] {
-        read_liberty -corner $corner $library
+        if {[string first $platform/ $library] == 0} {
+            read_liberty -corner $corner $library
+        }
     }
 }
+set standard_cells [lmap cell [get_lib_cells */*] { get_name $cell }]
+foreach corner $corners {
+    foreach library [dict get $settings [string toupper $corner]_LIB_FILES] {
+        if {[string first $platform/ $library] != 0} {
+            read_liberty -corner $corner $library
+        }
+    }
+}
+set macro_cells [lsort -unique [lmap cell [get_lib_cells */*] {
+    set name [get_name $cell]
+    if {$name in $standard_cells} continue
+    set name
+}]]
 read_verilog $::env(HANDOFF_SDC_NETLIST)
 link_design $::env(HANDOFF_SDC_DESIGN)
 foreach corner $corners {
-    read_spef -corner $corner $::env(HANDOFF_SDC_SPEF)
+    read_spef -corner $corner $::env(HANDOFF_SDC_SPEF)_$corner.spef
 }
 
 # ===== Constraints as signed off ==============================================
 
-# The mode's SDC is read as sign-off reads it, and each reference that the
-# helper chooses is kept with the mean arrivals it stands for.
+# The mode's SDC is read as sign-off reads it. Sign-off's session finds the
+# macros in the LEF and leaves their clock pins out of the mean arrival. This
+# session has no LEF, so the helper is given the macro cells from the Liberty.
 set ::env(SIGNOFF_MODE) $::env(HANDOFF_SDC_MODE)
 set ::clock_tree_built 1
 set chosen [dict create]
+set matched {slow fast}
 
+# Arrival of the rising clock at a pin, not inverted, per corner
+proc arrivals {clock pin} {
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $found $clock]} {
+        return {}
+    }
+    return [dict get $found $clock]
+}
+
+# Sign-off times each corner in a session of its own, where the helper takes
+# the register nearest that corner's mean. No register is that one at every
+# corner, so the budgets count from the pin of the clock network (register,
+# buffer or gate) whose arrival is nearest the helper's register at slow and
+# fast at once.
 proc record_reference {clock} {
-    global chosen corners
+    global chosen corners matched
     set words [signoff_at_mean_arrival $clock]
-    set pin [lindex $words end]
     if {[lindex $words end-1] ne "-reference_pin"} {
         error "no reference register for $clock: $words"
     }
-    set means {}
+    lassign [::clock_arrival::measure $clock] name registers means
+
+    # Helper's register of each corner alone
+    set targets {}
     foreach corner $corners {
-        lappend means $corner [format %.3f [mean_clock_arrival $clock $corner]]
+        set ranked {}
+        dict for {pin times} $registers {
+            set arrival [arrivals $name $pin]
+            if {[dict exists $arrival $corner]} {
+                set off [expr {abs([dict get $arrival $corner] - [dict get $means $corner])}]
+                lappend ranked [list $off [get_full_name $pin] [dict get $arrival $corner]]
+            }
+        }
+        if {![llength $ranked]} {
+            error "no upright register of $name at $corner"
+        }
+        lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off register arrival
+        dict set targets $corner [list $register $arrival]
     }
-    dict set chosen $clock [list [get_full_name $pin] $means]
-    return $words
+
+    # Nearest pin of the clock network
+    set ranked {}
+    foreach pin [get_pins -hierarchical *] {
+        if {![sta::is_clock $pin]} continue
+        set arrival [arrivals $name $pin]
+        set off 0.0
+        foreach corner $matched {
+            if {![dict exists $arrival $corner]} {
+                set off Inf
+                break
+            }
+            set off [expr {max($off, abs([dict get $arrival $corner] - [lindex [dict get $targets $corner] 1]))}]
+        }
+        if {$off ne "Inf"} {
+            lappend ranked [list $off [get_full_name $pin] $pin $arrival]
+        }
+    }
+    if {![llength $ranked]} {
+        error "no pin of the clock network of $name"
+    }
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin arrival
+
+    set residuals {}
+    foreach corner $corners {
+        lassign [dict get $targets $corner] register target
+        dict set residuals $corner [list \
+            [format %.3f [sta::time_sta_ui [dict get $means $corner]]] \
+            [format %.3f [sta::time_sta_ui $target]] \
+            [format %.1f [expr {([dict get $arrival $corner] - $target) * 1e12}]] \
+            [format %.1f [expr {([dict get $arrival $corner] - [dict get $means $corner]) * 1e12}]] \
+            $register]
+    }
+    dict set chosen $clock [list $label $residuals]
+    return [list -clock $name -reference_pin $pin]
 }
 
 # The helper is wrapped as soon as the SDC sources it.
@@ -55,6 +135,9 @@ proc source {args} {
     uplevel 1 [list source_file {*}$args]
     if {[string match *sdc.tcl [lindex $args end]] && [info commands signoff_at_mean_arrival] eq ""} {
         rename ::at_mean_arrival ::signoff_at_mean_arrival
+        proc ::clock_arrival::macros {} {
+            return $::macro_cells
+        }
         proc ::at_mean_arrival {clock} {
             return [record_reference $clock]
         }
@@ -118,12 +201,14 @@ foreach entry [concat $commands [list [list $above {}]]] {
         if {![dict exists $chosen $clock]} {
             error "no reference recorded for $clock"
         }
-        lassign [dict get $chosen $clock] pin means
-        set arrivals "[join [lmap {corner mean} $means { format "%s %s" $corner $mean }] ", "] ns"
+        lassign [dict get $chosen $clock] pin residuals
+        set offsets [join [dict values [dict map {corner figures} $residuals {
+            format "%s %+.1f ps" $corner [lindex $figures 2]
+        }]] ", "]
         lappend lines \
-            "${indent}# The budgets count from the clock at this register, the one nearest the" \
-            "${indent}# mean arrival of $clock at every corner ($arrivals)," \
-            "${indent}# since no single number serves all three."
+            "${indent}# Budgets count from the clock at this pin, the one nearest at slow and fast" \
+            "${indent}# to the register that sign-off takes at the mean arrival of $clock" \
+            "${indent}# ($offsets from it)."
         set command "${indent}set $name \[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"
     }
 
@@ -175,6 +260,12 @@ set channel [open $target w]
 puts $channel $output
 close $channel
 dict for {clock reference} $chosen {
-    puts "Reference of $clock: [lindex $reference 0], mean arrival [lindex $reference 1]"
+    lassign $reference pin residuals
+    puts "Reference of $clock: $pin"
+    dict for {corner figures} $residuals {
+        lassign $figures mean arrival off_register off_mean register
+        puts [format "  %-4s mean %s ns, register %s ns (%s), pin %+.1f ps from the register, %+.1f ps from the mean" \
+            $corner $mean $arrival $register $off_register $off_mean]
+    }
 }
 puts "Wrote $target"
