@@ -31,9 +31,9 @@ def parse_arguments():
     parser.add_argument("--level", action="append", required=True, help="NAME=HANDOFF_FOLDER,REPORT_JSON")
     parser.add_argument("--liberty", action="append", required=True, help="CORNER=FILE,FILE")
     parser.add_argument("--block-view", action="append", default=[], help="LEVEL:CORNER=FILE for a block inside")
-    parser.add_argument("--spef", action="append", default=[], help="LEVEL:CORNER=FILE in place of LEVEL.spef")
+    parser.add_argument("--spef", action="append", default=[], help="LEVEL:CORNER=FILE in place of LEVEL_CORNER.spef")
     parser.add_argument("--modes", default="func shift")
-    parser.add_argument("--corners", default="slow fast")
+    parser.add_argument("--corners", default="slow typ fast")
     parser.add_argument("--tolerance-ps", type=float, default=5.0)
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds a session")
@@ -136,7 +136,7 @@ def main():
                     "level": level, "mode": mode, "corner": corner, "label": f"{level}_{mode}_{corner}",
                     "liberty": liberty[corner] + blocks.get(f"{level}:{corner}", []),
                     "netlist": f"{folder}/{level}.v", "sdc": f"{folder}/{level}_{mode}.sdc",
-                    "spef": (spefs.get(f"{level}:{corner}") or [f"{folder}/{level}.spef"])[0],
+                    "spef": (spefs.get(f"{level}:{corner}") or [f"{folder}/{level}_{corner}.spef"])[0],
                 })
 
     with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
