@@ -280,6 +280,7 @@ compares two builds. Other targets are listed in the table below.
 | `make top-block-image`, `make part-image-final` | Layout pictures of the whole top and of the routed partition |
 | `make part-signoff-eco`, `make top-signoff-eco` | Whole sign-off runs of the ECO variants (`part-signoff`, `top-signoff` for the routed bases) |
 | `make flat-timing` | Both levels timed flat in sta, every mode and corner |
+| `make handoff-sdc` | Each hand-off SDC read alone in sta with the hand-off views, against sign-off's worst slack |
 | `make power-workloads`, `make gated-share`, `make power-table` | Power of the three workloads, share of gated flops, and their table |
 | `make gate-latency` | Frame latency from the bench on the routed netlists |
 | `make ir-drop` | Static drop of both levels with the partitions' TopMetal1 as wire, per workload and at 1.25 times full load |
