@@ -46,8 +46,9 @@ Liberty, one per corner     ``LEVEL_slow.lib``,           ``write_timing_model``
                             ``LEVEL_fast.lib``            extracted in that session
 Netlist                     ``LEVEL.v``                   routed netlist with scan and antenna
                                                           diodes, fill left out
-SPEF                        ``LEVEL.spef``                flow's extraction of the routed
-                                                          database, one nominal RC corner
+SPEF, one per corner        ``LEVEL_slow.spef``,          flow's extraction of the routed
+                            ``LEVEL_typ.spef``,           database at nominal RC, with the
+                            ``LEVEL_fast.spef``           capacitance scale of sign-off
 SDC, one per mode           ``LEVEL_func.sdc``,           ``constraints/``, port delays
                             ``LEVEL_shift.sdc``           resolved by
                                                           ``flow/common/handoff_sdc.tcl``
@@ -70,41 +71,66 @@ into the built copy, so the two are equal. The sign-off run of each level
 compares them (``[[rebuilt]]``). GDS, netlist and SPEF are not committed.
 ``make handoff-digests`` prints the size and SHA-256 digest of each, as in
 the table below for the release build (build K of ``release-1``, commit
-``26a0d82``).
+``26a0d82``). The SPEF rows were written by the per-corner SPEF step of
+``flow/handoff.mk`` from build K's final views, which release 1.0 handed off
+as one nominal ``LEVEL.spef``.
 
-============= ================== ============ ==================================================================
-Level         File               Size (bytes) SHA-256
-============= ================== ============ ==================================================================
-``rast_part`` ``rast_part.gds``  25,368,098   ``3d23ad7fd15d29ff34b6f00362f811aa8b9e2157e21234ca90c9cd351f74d3b4``
-``rast_part`` ``rast_part.v``    2,502,509    ``b574ec2fc219441c78f8bb5807837f84b1e03958129722aadc11f994b3f76d5c``
-``rast_part`` ``rast_part.spef`` 18,409,293   ``bcb341e4f665738e001013d099d7d0480c8fdce6de9c5bfc0def790b29a7c37c``
-``rast_top``  ``rast_top.gds``   97,167,160   ``ad2d186b83127b84141013fc491b46cf46d6f29312a7bf7a8ddc85c45bb69123``
-``rast_top``  ``rast_top.v``     5,068,601    ``d915fc532101a873ad3cee1338d1ce325328e4ceca630ffb71f7b92b73d7b248``
-``rast_top``  ``rast_top.spef``  43,439,888   ``864c5172a2c5655dcc95472f8a190b5b2b5592ba7b16d36d605e2afd70f65475``
-============= ================== ============ ==================================================================
+============= ======================= ============ ==================================================================
+Level         File                    Size (bytes) SHA-256
+============= ======================= ============ ==================================================================
+``rast_part`` ``rast_part.gds``       25,368,098   ``3d23ad7fd15d29ff34b6f00362f811aa8b9e2157e21234ca90c9cd351f74d3b4``
+``rast_part`` ``rast_part.v``         2,502,509    ``b574ec2fc219441c78f8bb5807837f84b1e03958129722aadc11f994b3f76d5c``
+``rast_part`` ``rast_part_slow.spef`` 18,409,260   ``da7a0ee62cb2ef18a24ff469550df2c880a647b3cc8d5b43b07192dbc1c6c54c``
+``rast_part`` ``rast_part_typ.spef``  18,409,257   ``6112cf0ed3b8b0fc966a0d425d248ad5837ddb2e0d958a9454c197e3c6ec0968``
+``rast_part`` ``rast_part_fast.spef`` 18,409,260   ``229e4162e05ff295db010a8f6a12e2b245fef24b1ec708c0743f0f81fc62bde0``
+``rast_top``  ``rast_top.gds``        97,167,160   ``ad2d186b83127b84141013fc491b46cf46d6f29312a7bf7a8ddc85c45bb69123``
+``rast_top``  ``rast_top.v``          5,068,601    ``d915fc532101a873ad3cee1338d1ce325328e4ceca630ffb71f7b92b73d7b248``
+``rast_top``  ``rast_top_slow.spef``  43,439,855   ``7ec5b1bd7a6f294691588c836c285a67fa42a853cb38e2419a8da534755e70a2``
+``rast_top``  ``rast_top_typ.spef``   43,439,852   ``49d3ab8a72b79321c23453f3ee72a562d5359c2345f248d4cef5503d3366d76b``
+``rast_top``  ``rast_top_fast.spef``  43,439,855   ``f26d6bfce6dc2c41994cd7a7e1112d297dd8c687ee2689503f16a0f017774237``
+============= ======================= ============ ==================================================================
 
-GDS and SPEF carry the date they were written, so a rebuild of the same
-databases gives other digests for them; the netlists repeat.
+The SPEF are written with a blank ``*DATE``, so they repeat from the same
+database, and so do the netlists. The GDS carry the date they were written,
+so a rebuild of the same databases gives other digests for them.
+
+Sign-off extracts each corner with the kit's nominal OpenRCX rules and
+scales the capacitance (``*C_UNIT``) by 1.12 at the slow corner and by 0.88
+at the fast corner, the spread that the sign-off tool takes for the kit's
+maximum and minimum rule sets. The hand-off SPEF of each corner carries the
+same scale, and the slow and fast files of build K are equal to sign-off's
+own but for the date line. Timed without the scale, the partition read
+0.234 ns more setup slack at the slow corner than sign-off did.
 
 Each Liberty view is written in a session with one corner loaded, because
 with several corners loaded every view takes the slow clock-to-output, which
 hides hold misses at the next level.
 
 Each SDC reads alone, without the sign-off tool's helper or a variable of
-the flow. The port budgets count from the clock at one register of the
-level's netlist (``-reference_pin``), the one nearest the mean register
-arrival at all three corners, because that arrival moves with the corner
-(for the partition's ``clk`` from 2.877 ns at slow to 1.205 ns at fast on
-build K). The SDC holds the case analysis of sign-off and propagated
-clocks. ``make handoff-sdc`` reads each SDC alone in OpenSTA and compares
-its worst setup and hold slack with sign-off's, and fails where they
-differ by more than 5 ps (``runs/handoff-sdc-1.rst``). The hand-off SPEF is at nominal RC, while
-sign-off scales its capacitance by 1.12 at the slow and by 0.88 at the
-fast corner. Read unscaled, it gave the partition 0.234 ns more setup
-slack at slow than sign-off on build K. With sign-off's SPEF, three of the
-16 figures still differ by more than 5 ps (+5.6 ps on the partition's slow
-setup in both modes, -11.4 ps on the top's fast functional setup), because
-sign-off takes the nearest register of each corner separately.
+the flow, and holds the case analysis of sign-off and propagated clocks.
+Sign-off counts the port budgets of each corner from the register nearest
+the mean register arrival at that corner, and the register differs from
+corner to corner. The hand-off SDC give the budgets against one pin of the
+clock network (``-reference_pin``), a register, clock buffer or clock gate
+pin, whose arrival is nearest to sign-off's register at the slow and the
+fast corner together. The pins on build K are given in the table below,
+each with its arrival less that of sign-off's register at each corner.
+
+=========== ============ ================================================== ======== ======== ========
+Level       Clock        Reference pin                                      Slow     Typical  Fast
+                                                                            (ps)     (ps)     (ps)
+=========== ============ ================================================== ======== ======== ========
+rast_part   ``clk``      ``clkbuf_3_2__f_g_bank[0].u_bank.history_clk_1/X`` -1.2     +1.1     +1.3
+rast_top    ``clk``      ``clkbuf_4_2_0_g_lane[1].u_lane.next_clk/A``       -2.1     -2.9     +0.5
+rast_top    ``ctrl_clk`` ``u_ctrl.u_reset_sync.meta$_DFF_PN0_/CLK``         0.0      0.0      0.0
+=========== ============ ================================================== ======== ======== ========
+
+``make handoff-sdc`` reads each SDC alone in OpenSTA with the hand-off
+netlist, Liberty and SPEF of each corner, compares its worst setup and hold
+slack with sign-off's, and fails where they differ by more than 5 ps. It is
+run by ``make signoff``. On build K all 24 figures (two levels, two modes,
+three corners, setup and hold) were within 3.1 ps of sign-off, and hold
+matched to 0.1 ps (``runs/handoff-sdc-1.rst``).
 
 3. Partition Abstract
 =====================
@@ -400,12 +426,15 @@ The limitations below were found on the views or the runs named with each.
   and 0.27 ns on hold into a partition against flat timing (``top-route-5``).
   Flat timing across both levels must be run again at chip level when the
   top's reset or boundary paths change.
-* The SDC views source the sign-off tool's ``sdc.tcl`` (section 2), so a
-  reader without that file cannot read them. A copy resolved by
-  ``write_sdc`` on build I kept every constraint of ``func`` but is bound to
-  one mode and to one netlist's reference flop (section 2).
-* The SPEF is one nominal extraction. The Liberty views were each written on
-  an extraction of their own session with the same rules.
+* The SDC committed in ``views/`` are still release 1.0's, which source the
+  sign-off tool's ``sdc.tcl``. The hand-off folders' SDC read alone (section
+  2), and ``views/`` takes them when ``make handoff-views`` is run on the
+  release build.
+* The SPEF of the slow and fast corners are the nominal extraction with its
+  capacitance scaled as sign-off scales it, not extractions with the kit's
+  maximum and minimum rule sets, and resistance is not scaled. The Liberty
+  views were each written on an extraction of their own session with the
+  nominal rules.
 * The top's abstract gives each tap as a 20 um pin inside the TopMetal2
   obstruction of the whole die (``views/rast_top/rast_top.lef``). A chip
   router that honours the obstruction must be allowed to reach the pins.

@@ -133,10 +133,10 @@ handoff-views: part-handoff top-handoff
 # Size and SHA-256 of the views that are not committed, for the release
 # notes
 handoff-digests: part-handoff top-handoff
-	@printf "%-12s %-16s %12s  %s\n" level file bytes sha256
+	@printf "%-12s %-20s %12s  %s\n" level file bytes sha256
 	@for file in $(PART_HANDOFF_FILES) $(TOP_HANDOFF_FILES); do \
 	    case $$file in *.gds|*.v|*.spef) ;; *) continue ;; esac; \
-	    printf "%-12s %-16s %12s  %s\n" $$(basename $$(dirname $$file)) $$(basename $$file) \
+	    printf "%-12s %-20s %12s  %s\n" $$(basename $$(dirname $$file)) $$(basename $$file) \
 	        $$(stat -c %s $$file) $$(sha256sum $$file | cut -c1-64); \
 	done
 
