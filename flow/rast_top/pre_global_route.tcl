@@ -173,12 +173,7 @@ puts "Spine junction buffers: $junctions"
 # Every net that crosses a partition edge therefore gets a diode of its own
 # at the gate it protects: beside the partition pin for an input, and beside
 # each top cell that a partition output drives.
-proc add_diode {block master net name x y} {
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $net
-}
+source [file join $::env(PROJECT_ROOT) flow common diodes.tcl]
 
 set diodes 0
 foreach part $partitions {

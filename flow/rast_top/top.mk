@@ -123,7 +123,7 @@ endif
 TOP_CTS_HASH    := $(call stage_hash,$(TOP_PLACE_HASH) $(PART_VIEW_CONTENT),flow/rast_top/backend_config.mk \
                       flow/rast_top/post_cts.tcl flow/common/post_cts.tcl flow/common/views.tcl)
 TOP_GROUTE_HASH := $(call stage_hash,$(TOP_CTS_HASH),flow/rast_top/pre_global_route.tcl \
-                      flow/rast_top/global_route.tcl)
+                      flow/rast_top/global_route.tcl flow/common/diodes.tcl)
 TOP_ROUTE_HASH  := $(call stage_hash,$(TOP_GROUTE_HASH),)
 TOP_FINAL_HASH  := $(call stage_hash,$(TOP_ROUTE_HASH),)
 
