@@ -9,7 +9,7 @@ PART_ECO_RESULTS = $(PART_WORK)/results/ihp-sg13g2/rast_part/eco
 PART_ECO_ORFS    = $(PART_BACKEND_ORFS) FLOW_VARIANT=eco NUM_CORES=8
 
 PART_ECO_HASH   := $(call stage_hash,$(PART_FINAL_HASH),flow/rast_part/eco.tcl flow/common/eco_parasitics.tcl \
-                       flow/common/eco_record.tcl flow/common/eco_finish.tcl)
+                       flow/common/eco_record.tcl flow/common/eco_finish.tcl flow/common/diodes.tcl)
 PART_ECO_STAMP   = $(PART_STAMPS)/9-eco-$(PART_ECO_HASH)
 PART_ECO_ODB     = $(PART_ECO_RESULTS)/6_final.odb
 

@@ -187,6 +187,40 @@ if {[async_slack max] < $recovery_floor || [async_slack min] < $removal_floor} {
     error "The edits miss a recovery floor of $recovery_floor ns or a removal floor of $removal_floor ns"
 }
 
+# ===== SRAM address diodes ====================================================
+
+# The SRAM's LEF gives its address pins no gate area, so the router's antenna
+# check passes nets that the stricter antenna deck finds over the ratio at
+# gates inside the macro. Every address pin gets a diode beside it, on the
+# side of the macro that holds the pin. They are placed after the repairs, so
+# that no buffer comes between a diode and its pin.
+source [file join $::env(PROJECT_ROOT) flow common diodes.tcl]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set row_height   [[[lindex [$block getRows] 0] getSite] getHeight]
+
+set sram_diodes 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        if {![string match {[AB]_ADDR*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        set pin [$iterm getBBox]
+        set x   [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        if {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]} {
+            set y [expr {[$box yMin] - 3 * $row_height}]
+        } else {
+            set y [expr {[$box yMax] + 2 * $row_height}]
+        }
+        add_diode $block $diode_master [$iterm getNet] sram_diode_$sram_diodes $x $y
+        incr sram_diodes
+    }
+}
+puts "ECO SRAM address diodes: $sram_diodes"
+if {$sram_diodes == 0} {
+    error "No SRAM address pin found"
+}
+report_async diodes
+
 # ===== Legalization and routing ===============================================
 
 set eco_displacement {500 100}
