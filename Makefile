@@ -206,14 +206,16 @@ hash-check:
 # partition's report, after it and beside the checks. Flat timing reads the
 # sign-off runs' extraction, so it comes last. Every step runs, and the
 # summary names each one that failed. SIGNOFF_RECORD=--record renews
-# runs/signoff.csv from both runs.
+# runs/signoff.csv from both runs. The stricter antenna deck reads each
+# level's hand-off GDS, the partition's beside the other checks and the top's
+# at the end, once the top's sign-off run has written its hand-off folder.
 SIGNOFF_WORK       = $(PROJECT_ROOT)/build/signoff_all
 SIGNOFF_RECORD    ?=
 SIGNOFF_PART_RUNS  = part-signoff-eco
 SIGNOFF_TOP_RUNS   = top-signoff-eco
 SIGNOFF_CHECKS     = xstate scan-shift-part scan-shift-top floorplan-figures gate-latency \
-                     power-workloads gated-share power-table ir-drop
-SIGNOFF_LATE       = flat-timing
+                     power-workloads gated-share power-table ir-drop antenna-strict-part
+SIGNOFF_LATE       = flat-timing antenna-strict-top
 
 .PHONY: signoff
 signoff:
