@@ -78,6 +78,40 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1 
                     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
 detailed_route {*}$route_args
 
+# Gates near the cumulative ratio limit, where the caller sets
+# eco_antenna_margin (percent) and ECO_MAX_FANOUT is given. Their diodes are
+# legalized with every other cell locked, and their nets routed again.
+if {[info exists eco_antenna_margin]} {
+    global_route -start_incremental
+    set margin_diodes [add_near_limit_diodes $block $eco_antenna_margin $::env(ECO_MAX_FANOUT) \
+                           $::env(REPORTS_DIR)/6_0_eco_antenna_margin.rpt]
+    puts "ECO antenna margin diodes: [llength $margin_diodes]"
+    if {[llength $margin_diodes]} {
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $margin_diodes} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement -max_displacement $eco_displacement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        check_placement -verbose
+        foreach diode $margin_diodes {
+            set wire [[[$diode findITerm A] getNet] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+    }
+    global_route -end_incremental -allow_congestion
+    if {[llength $margin_diodes]} {
+        detailed_route {*}$route_args
+    }
+}
+
 # Rerouted nets, and nets that the flow's antenna rounds left, can break the
 # antenna rules.
 set antenna_rounds 0

@@ -533,4 +533,9 @@ if {[async_slack max] < 0.0} {
 # New buffers can stand on a Steiner point inside a partition, so a cell may
 # move as far as half a partition to the nearest row.
 set eco_displacement {2500 200}
+
+# Gates within 10% under the cumulative antenna limit get a diode, because
+# the stricter deck reads some of them over it.
+source [file join $::env(PROJECT_ROOT) flow common diodes.tcl]
+set eco_antenna_margin 10
 source [file join $::env(PROJECT_ROOT) flow common eco_finish.tcl]

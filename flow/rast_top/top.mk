@@ -185,7 +185,7 @@ TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/rast_top/eco
 TOP_ECO_WORK    = $(TOP_WORK)/eco
 TOP_ECO_ORFS    = $(TOP_BACKEND_ORFS)
 TOP_ECO_HASH   := $(call stage_hash,$(TOP_FINAL_HASH),flow/rast_top/eco.tcl flow/rast_top/eco_shift.tcl \
-                      flow/rast_top/eco_load.tcl flow/rast_top/eco_diodes.tcl \
+                      flow/rast_top/eco_load.tcl flow/rast_top/eco_diodes.tcl flow/common/diodes.tcl \
                       flow/common/eco_parasitics.tcl flow/common/eco_record.tcl flow/common/eco_finish.tcl \
                       constraints/rast_top_shift.sdc)
 TOP_ECO_STAMP   = $(TOP_STAMPS)/9-eco-$(TOP_ECO_HASH)
@@ -199,7 +199,7 @@ top_eco_env = ECO_SOURCE_ODB=$(2) ECO_SOURCE_SDC=$(TOP_RESULTS)/6_final.sdc ECO_
               ECO_SETUP_MARGIN=$(4) ECO_CAPTURE_SLACK=$(5) \
               ECO_SLOW_SPEF=$(TOP_ECO_WORK)/$(1)/slow.spef ECO_FAST_SPEF=$(TOP_ECO_WORK)/$(1)/fast.spef \
               ECO_SHIFT_ENDPOINTS=$(TOP_ECO_WORK)/$(1)/shift_endpoints.txt ECO_HOLD_MARGIN=0.05 ECO_SHIFT_MARGIN=0.15 \
-              ECO_ANTENNA_ROUNDS=5 SHIFT_SDC=$(PROJECT_ROOT)/constraints/rast_top_shift.sdc
+              ECO_ANTENNA_ROUNDS=5 ECO_MAX_FANOUT=8 SHIFT_SDC=$(PROJECT_ROOT)/constraints/rast_top_shift.sdc
 
 # One ECO pass, with the settings above. Its first session takes the diodes
 # off the nets over the fanout limit of the SDC and writes the pass's source.
