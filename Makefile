@@ -207,13 +207,15 @@ hash-check:
 # partition's report, after it and beside the checks. Flat timing reads the
 # sign-off runs' extraction and the hand-off SDC check their figures, so both
 # come last. Every step runs, and the summary names each one that failed.
-# SIGNOFF_RECORD=--record renews runs/signoff.csv from both runs.
+# SIGNOFF_RECORD=--record renews runs/signoff.csv from both runs. The
+# stricter antenna deck reads each level's hand-off GDS, the partition's
+# beside the other checks and the top's beside the top's sign-off run.
 SIGNOFF_WORK       = $(PROJECT_ROOT)/build/signoff_all
 SIGNOFF_RECORD    ?=
 SIGNOFF_PART_RUNS  = part-signoff-eco
-SIGNOFF_TOP_RUNS   = top-signoff-eco
+SIGNOFF_TOP_RUNS   = top-signoff-eco antenna-strict-top
 SIGNOFF_CHECKS     = xstate scan-shift-part scan-shift-top floorplan-figures gate-latency \
-                     power-workloads gated-share power-table ir-drop
+                     power-workloads gated-share power-table ir-drop antenna-strict-part
 SIGNOFF_LATE       = flat-timing handoff-sdc
 
 .PHONY: signoff
@@ -231,12 +233,13 @@ signoff:
 	for step in $(SIGNOFF_PART_RUNS); do run_step $$step & part_jobs="$$part_jobs $$!"; done; \
 	run_step top-views-final; \
 	wait $$part_jobs; \
+	run_step top-handoff; \
 	for step in $(SIGNOFF_TOP_RUNS); do run_step $$step & done; \
 	for step in $(SIGNOFF_CHECKS); do run_step $$step; done; \
 	wait; \
 	for step in $(SIGNOFF_LATE); do run_step $$step; done; \
 	passed=0; failed=0; \
-	for step in part-views-final $(SIGNOFF_PART_RUNS) top-views-final $(SIGNOFF_TOP_RUNS) \
+	for step in part-views-final $(SIGNOFF_PART_RUNS) top-views-final top-handoff $(SIGNOFF_TOP_RUNS) \
 	            $(SIGNOFF_CHECKS) $(SIGNOFF_LATE); do \
 	    status=$$(cat $(SIGNOFF_WORK)/$$step.status 2>/dev/null || echo FAIL); \
 	    echo "$$status  $$step"; \
