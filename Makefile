@@ -204,16 +204,18 @@ hash-check:
 # own targets (part-signoff, top-signoff). The partition's sign-off run goes
 # in the background while the top is built, and the top's, which reads the
 # partition's report, after it and beside the checks. Flat timing reads the
-# sign-off runs' extraction, so it comes last. Every step runs, and the
-# summary names each one that failed. SIGNOFF_RECORD=--record renews
-# runs/signoff.csv from both runs.
+# sign-off runs' extraction, and the proof against release 1.0 the hand-off
+# netlists, so both come last. Every step runs, and the summary names each
+# one that failed. SIGNOFF_RECORD=--record renews runs/signoff.csv from both
+# runs. RELEASE_1_0_BUILD names a release 1.0 build folder for the proof.
+# Without it, release 1.0 is built again from its commit first.
 SIGNOFF_WORK       = $(PROJECT_ROOT)/build/signoff_all
 SIGNOFF_RECORD    ?=
 SIGNOFF_PART_RUNS  = part-signoff-eco
 SIGNOFF_TOP_RUNS   = top-signoff-eco
 SIGNOFF_CHECKS     = xstate scan-shift-part scan-shift-top floorplan-figures gate-latency \
                      power-workloads gated-share power-table ir-drop
-SIGNOFF_LATE       = flat-timing
+SIGNOFF_LATE       = flat-timing equivalence
 
 .PHONY: signoff
 signoff:

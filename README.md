@@ -280,6 +280,7 @@ compares two builds. Other targets are listed in the table below.
 | `make top-block-image`, `make part-image-final` | Layout pictures of the whole top and of the routed partition |
 | `make part-signoff-eco`, `make top-signoff-eco` | Whole sign-off runs of the ECO variants (`part-signoff`, `top-signoff` for the routed bases) |
 | `make flat-timing` | Both levels timed flat in sta, every mode and corner |
+| `make equivalence` | Hand-off netlists of both levels proved equal to release 1.0's (`RELEASE_1_0_BUILD=FOLDER`, else release 1.0 is built from `26a0d82` first) |
 | `make power-workloads`, `make gated-share`, `make power-table` | Power of the three workloads, share of gated flops, and their table |
 | `make gate-latency` | Frame latency from the bench on the routed netlists |
 | `make ir-drop` | Static drop of both levels with the partitions' TopMetal1 as wire, per workload and at 1.25 times full load |
