@@ -186,9 +186,13 @@ check-floorplan: $(PART_PLACE_STAMP) part-settings top-settings
 
 CHECKS_WORK = $(PROJECT_ROOT)/build/checks
 
-.PHONY: xstate scan-shift-part hash-check
+.PHONY: xstate xbar-bound scan-shift-part hash-check
 xstate:
 	python3 scripts/xstate/run.py --out $(CHECKS_WORK)/xstate
+
+# The crossbar alone, since its wait bound does not show at the top's ports
+xbar-bound:
+	python3 scripts/xbar_bound/run.py --out $(CHECKS_WORK)/xbar_bound
 
 scan-shift-part: $(PART_PLACE_STAMP)
 	python3 scripts/scan_shift/run.py $(PART_PLACE_ODB) --top rast_part --out $(CHECKS_WORK)/scan_shift_part
@@ -213,7 +217,7 @@ SIGNOFF_WORK       = $(PROJECT_ROOT)/build/signoff_all
 SIGNOFF_RECORD    ?=
 SIGNOFF_PART_RUNS  = part-signoff-eco
 SIGNOFF_TOP_RUNS   = top-signoff-eco
-SIGNOFF_CHECKS     = xstate scan-shift-part scan-shift-top floorplan-figures gate-latency \
+SIGNOFF_CHECKS     = xstate xbar-bound scan-shift-part scan-shift-top floorplan-figures gate-latency \
                      power-workloads gated-share power-table ir-drop
 SIGNOFF_LATE       = flat-timing equivalence
 
@@ -263,7 +267,7 @@ test:
 	signoff run signoff/rast_part.toml --only lock,design,bench,mutants,coverage --out $(CI_WORK)/part \
 	    > $(CI_WORK)/part.log 2>&1 & part_job=$$!; \
 	passed=0; failed=0; \
-	for step in hash-check xstate ci-flow part-early check-floorplan scan-shift-part top-early-synth; do \
+	for step in hash-check xstate xbar-bound ci-flow part-early check-floorplan scan-shift-part top-early-synth; do \
 	    if $(MAKE) --no-print-directory $$step > $(CI_WORK)/$$step.log 2>&1; then \
 	        echo "PASS  $$step"; passed=$$((passed + 1)); \
 	    else \

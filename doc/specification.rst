@@ -114,11 +114,15 @@ its mask holds the sources above the one granted last. A buffer head that
 requests a destination is therefore passed over at most twice, so it is
 granted no later than the third cycle in which its destination holds a
 credit. Cycles without a credit add to the wait, for example the 4,096
-cycles of a frame. The bound is not visible at the ports. The raster does
-not depend on the order of hits (Interface Specification, section 5.4), and
-no port event that the Interface Specification bounds depends on how long
-one head waits. The testbench does not reach inside the design, as
-sign-off requires, so nothing checks this bound.
+cycles of a frame. The bound is not visible at the top's ports. The raster
+does not depend on the order of hits (Interface Specification, section
+5.4), and no port event that the Interface Specification bounds depends on
+how long one head waits. The top's testbench does not reach inside the
+design, as sign-off requires, so the crossbar has a bench of its own
+(``tb/rast_xbar_tb.sv``, ``make xbar-bound``). It drives every source in
+every cycle, returns credits at rates from 10% to 95% a cycle, first with
+every word sent to partition 0, and fails when a buffer head that requests
+its destination is passed over in a third cycle with a credit.
 
 The frame path runs the other way. The strobe is sampled in the east region,
 the frame start is registered in the spine and reaches all four partitions on

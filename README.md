@@ -181,11 +181,15 @@ Open:
   note: "this is a release of over 10,000 cells") and without the density
   rules ("density was not checked"), at both levels; the project runs no
   own deck for either.
-- The crossbar's round-robin mask mutant survives. The plan now states the
-  wait bound (a waiting head is granted no later than the third cycle in
-  which its destination holds a credit), but no port event depends on it,
-  and a lane offers at most one update every two cycles, so none of four
-  contention cases showed the starvation at a port. A lane's merge flag
+- The crossbar's round-robin mask mutant survives in sign-off's count at
+  the top. The plan states the wait bound (a waiting head is granted no
+  later than the third cycle in which its destination holds a credit), but
+  no port event of the top depends on it, and sign-off's design check
+  fails a bench that reaches inside the design (`bench/inside`). The
+  crossbar's own bench (`make xbar-bound`, in `make test` and `make
+  signoff`) asserts the bound at the crossbar's ports with every source
+  offering, and fails on the same mutation (`runs/xbar-bound-1.rst`), but
+  sign-off's mutant check runs only the top's bench. A lane's merge flag
   without reset (it can add only an update of zero weight) and `frm_data`
   loading outside frame cycles (only read with `frm_valid`) also survive.
 - The placement repair's 500 um cap added about 3,200 buffers to the top
@@ -250,10 +254,11 @@ failing test.
 The test command is `make test`, which CI runs through `.ci/run`. It runs the
 sign-off tool's lock, design, bench, coverage and mutant checks at both
 levels, the hash check of the model, the four-state reset simulation, the
-partition flow through placement with its CI rules, the early sign-off of
+crossbar's wait-bound bench, the partition flow through placement with its CI rules, the early sign-off of
 both levels, the floorplan and scan check, and the scan shift simulation of
 the placed partition. It took 5 min 20 s from a clean clone with an empty
-HOME on this 15-core machine (commit `a28b7bb`, 9 passed, 0 failed).
+HOME on this 15-core machine (commit `a28b7bb`, 9 passed, 0 failed), before
+the crossbar's bench was added, which takes about 15 s.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, both
 levels' ECOs included, runs the whole sign-off of each level's ECO variant
@@ -287,6 +292,7 @@ compares two builds. Other targets are listed in the table below.
 | `make scan-shift-top`, `make scan-shift-part` | Scan chains traced and flushed |
 | `make floorplan-figures` | Partition utilization and channel widths |
 | `make xstate` | Four-state reset simulation |
+| `make xbar-bound` | Crossbar bench of the wait bound, every source offering |
 | `make model` | The two Murphi models (needs the Debian package `rumur`) |
 
 The project needs these installed tools: `signoff` (the project's sign-off
@@ -300,7 +306,7 @@ uses. `build/` holds every generated file and is never committed.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module a file |
-| `tb/` | Self-checking testbench and its reference model |
+| `tb/` | Self-checking testbench and its reference model, and the crossbar's own bench |
 | `model/` | Reference model, hash and throughput figures, Murphi models |
 | `tests/cases/` | Golden trace and images written by the model |
 | `constraints/` | SDC of each level, one file a mode |
