@@ -139,6 +139,11 @@ the release commit ``26a0d82``; each gives its level's whole sign-off run,
 and the release runs at both levels followed on the same build. Its
 databases equal build I's at every stage but the top's global route.
 
+Two records hold checks rather than builds, so they have no row.
+``equivalence-1`` gives the proof of the hand-off netlists against release
+1.0 and its trials, and ``xbar-bound-1`` the crossbar's wait bound and the
+round-robin mask mutant.
+
 The layout pictures are written by make from the build named beside each.
 ``rast_top_block.png`` (``make top-block-image``) and ``rast_part_final.png``
 (``make part-image-final``) are drawn by ``flow/common/block_image.py`` from

@@ -37,7 +37,9 @@ Hardened block   module of the partition's netlist            cut point, matched
 A cut point's outputs become free inputs of the miter and its inputs
 become compared outputs, named ``INSTANCE/PIN``. The flops of the ECO keep
 their names, so a register that is missing, renamed or added on one side
-fails the check before the proof, with the names. Tie cells are logic
+fails the check before the proof, with the names. A cut point may change
+its size but not its behaviour: the pins and the ``ff``, ``latch`` or
+``statetable`` groups of its Liberty cell must be the same on both sides. Tie cells are logic
 (constant outputs) and are compared like any gate. Clock, reset and scan
 pins of every flop and clock gate are compared outputs, so the clock tree,
 the reset tree and the scan chains are covered in both modes. The top
@@ -72,6 +74,7 @@ Build I (``make equivalence``)               partition EQUIVALENCE PASS         
 Build I (``make equivalence``)               top       EQUIVALENCE PASS             33
 Buffered copy                                partition EQUIVALENCE PASS             19
 Buffered copy                                top       EQUIVALENCE PASS             38
+One flop resized to ``sg13g2_sdfrbpq_2``     partition EQUIVALENCE PASS             14
 One gate changed (``_09858_``)               partition EQUIVALENCE FAIL             34
 One gate changed (``_15389_``)               top       EQUIVALENCE FAIL             110
 ============================================ ========= ============================ ========

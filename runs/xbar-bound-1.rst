@@ -101,4 +101,15 @@ Sign-off draws its mutants in the top's RTL and runs only the top's bench
 against them, so its report still lists the mask mutant as a survivor, and
 the README keeps it in the open list. The crossbar bench is not among
 sign-off's benches and adds nothing to its coverage or mutant figures. The
-top's bench, the RTL and the draw are unchanged.
+top's bench, the RTL and the draw are unchanged, and ``signoff run
+signoff/rast_top.toml --only bench,mutants -j 4`` at this commit gave what
+build K gave, in 261 s:
+
+::
+
+    PASS  mutants      2 of 2 items passed, 261 s
+        note: survivor 4 (all): rtl/rast_update_xbar.sv:218: u_xbar.g_destination[2].mask_next[1] stuck at 0 ...
+        note: survivor 31 (all): rtl/rast_lane.sv:322: g_lane[5].u_lane.merge_high_any is never reset
+
+That is 28 of 30 caught over all modules (two more proved equivalent, one
+set aside by rule) and 20 of 20 in control logic.

@@ -65,9 +65,10 @@ def check_digests(digest_file, root, netlists):
 
 def liberty_classes(path):
     """{cell: class}: 'logic' for cells whose every output has a function,
-    'state' for flops, latches and clock gates, 'passive' for cells with no output pin."""
+    'state' for flops, latches and clock gates, 'passive' for cells with no output pin,
+    and {cell: behaviour} of the state cells, their pins and state groups as written."""
     text = Path(path).read_text()
-    classes = {}
+    classes, behaviours = {}, {}
     for match in re.finditer(r"^\s*cell\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", text, re.M):
         depth, start = 1, match.end()
         index = start
@@ -82,11 +83,14 @@ def liberty_classes(path):
             classes[match.group(1)] = "passive"
         elif stateful or re.search(r"clock_gating_integrated_cell", body):
             classes[match.group(1)] = "state"
+            pins = sorted(re.findall(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)", body))
+            groups = re.findall(r"\b(?:ff|latch|ff_bank|latch_bank|statetable)\s*\([^)]*\)\s*\{[^}]*\}", body)
+            behaviours[match.group(1)] = " ".join(pins + [re.sub(r"\s+", " ", group) for group in groups])
         else:
             classes[match.group(1)] = "logic"
     if not classes:
         fail(f"no cell read from {path}")
-    return classes
+    return classes, behaviours
 
 
 def block_modules(netlists):
@@ -175,7 +179,7 @@ def main():
     check_digests(arguments.digests, arguments.reference_root, [arguments.reference, *arguments.reference_block])
 
     # classes of masters
-    classes = liberty_classes(arguments.liberty)
+    classes, behaviours = liberty_classes(arguments.liberty)
     macros = macro_cells(arguments.macro_liberty)
     blocks = block_modules(arguments.reference_block) | block_modules(arguments.revised_block)
     reference = classify(arguments.reference, arguments.level, classes, macros, blocks)
@@ -198,6 +202,13 @@ def main():
     if missing or added:
         fail(f"registers, clock gates or macros differ by name: {len(missing)} only in release 1.0 "
              f"({', '.join(missing[:5])}), {len(added)} only in the revised netlist ({', '.join(added[:5])})")
+
+    # A cut point may change its size, never its behaviour.
+    unlike = [name for name in sorted(cut)
+              if behaviours.get(reference[name][0], reference[name][0]) != behaviours.get(revised[name][0], revised[name][0])]
+    if unlike:
+        fail(f"{len(unlike)} cut points changed behaviour: " +
+             ", ".join(f"{name} {reference[name][0]} to {revised[name][0]}" for name in unlike[:5]))
     print(f"cut points matched by name: {len(cut)}")
 
     state_cells = {cell for cell, kind in classes.items() if kind == "state"}
