@@ -96,8 +96,9 @@ $(VIEW_SCRIPT_STAMP):
 	rm -f $(PROJECT_ROOT)/build/stamps/views-*
 	mkdir -p $(dir $@) && touch $@
 
-# Views of a block with one corner a session: database, stage, SDC, folder
-# and the block's ORFS command, which lists the libraries in settings.txt
+# Views of a block with one corner a session: database, stage, SDC, folder,
+# the block's ORFS command, which lists the libraries in settings.txt, and
+# the view script if not views.tcl
 define block_views
 mkdir -p $(4)
 $(5) print-PLATFORM_DIR print-SLOW_LIB_FILES print-TYP_LIB_FILES print-FAST_LIB_FILES \
@@ -105,7 +106,7 @@ $(5) print-PLATFORM_DIR print-SLOW_LIB_FILES print-TYP_LIB_FILES print-FAST_LIB_
 for corner in slow typ fast; do \
     VIEW_ODB=$(1) VIEW_STAGE=$(2) VIEW_SDC=$(3) VIEW_CORNER=$$corner \
     VIEW_SETTINGS=$(4)/settings.txt VIEW_DIR=$(4) \
-        openroad -no_init -no_splash -exit flow/common/views.tcl > $(4)/$$corner.log 2>&1 \
+        openroad -no_init -no_splash -exit $(or $(6),flow/common/views.tcl) > $(4)/$$corner.log 2>&1 \
         || { tail -n 20 $(4)/$$corner.log; exit 1; }; \
 done
 endef

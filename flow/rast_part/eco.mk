@@ -47,7 +47,15 @@ part-signoff-eco: $(PART_ECO_STAMP)
 
 # Abstract and timing views of the partition after its ECO for the top, one
 # session a corner, because with several corners loaded every view takes the
-# slow clock-to-output.
+# slow clock-to-output. Their script is timing_model.tcl, with a stamp of its
+# own, so the placed views and the top's synthesis keep views.tcl.
+PART_MODEL_SCRIPT_HASH  := $(call stage_hash,model,flow/rast_part/timing_model.tcl flow/common/settings.tcl)
+PART_MODEL_SCRIPT_STAMP  = $(PROJECT_ROOT)/build/stamps/model-$(PART_MODEL_SCRIPT_HASH)
+
+$(PART_MODEL_SCRIPT_STAMP):
+	rm -f $(PROJECT_ROOT)/build/stamps/model-*
+	mkdir -p $(dir $@) && touch $@
+
 PART_FINAL_VIEW_DIR   = $(PART_WORK)/views_final
 PART_FINAL_VIEW_FILES = $(addprefix $(PART_FINAL_VIEW_DIR)/,rast_part.lef rast_part.gds rast_part.v \
                             rast_part.spef rast_part.sdc rast_part_slow.lib rast_part_typ.lib \
@@ -56,8 +64,8 @@ PART_FINAL_VIEW_FILES = $(addprefix $(PART_FINAL_VIEW_DIR)/,rast_part.lef rast_p
 .PHONY: part-views-final
 part-views-final: $(PART_FINAL_VIEW_FILES)
 
-$(PART_FINAL_VIEW_FILES) &: $(PART_ECO_STAMP) $(VIEW_SCRIPT_STAMP)
-	$(call block_views,$(PART_ECO_ODB),routed,constraints/rast_part_func.sdc,$(PART_FINAL_VIEW_DIR),$(PART_BACKEND_ORFS))
+$(PART_FINAL_VIEW_FILES) &: $(PART_ECO_STAMP) $(PART_MODEL_SCRIPT_STAMP)
+	$(call block_views,$(PART_ECO_ODB),routed,constraints/rast_part_func.sdc,$(PART_FINAL_VIEW_DIR),$(PART_BACKEND_ORFS),flow/rast_part/timing_model.tcl)
 	cp $(PART_ECO_RESULTS)/6_final.gds $(PART_FINAL_VIEW_DIR)/rast_part.gds
 	cp $(PART_ECO_RESULTS)/6_final.spef $(PART_FINAL_VIEW_DIR)/rast_part.spef
 	cp constraints/rast_part_func.sdc $(PART_FINAL_VIEW_DIR)/rast_part.sdc
