@@ -132,7 +132,7 @@ part-image: $(PART_PLACE_STAMP) part-settings
 # ===== Flow settings ==========================================================
 
 # The settings that the checks and pictures read, as ORFS evaluates them
-FLOW_SETTINGS = DESIGN_NAME PLATFORM_DIR CORNERS SLOW_LIB_FILES FAST_LIB_FILES TECH_LEF SC_LEF \
+FLOW_SETTINGS = DESIGN_NAME PLATFORM_DIR CORNERS SLOW_LIB_FILES TYP_LIB_FILES FAST_LIB_FILES TECH_LEF SC_LEF \
                 ADDITIONAL_LEFS MIN_ROUTING_LAYER MAX_ROUTING_LAYER DFT_SCAN_CHAINS DFT_SCAN_PORTS SRAM_MASTER
 TOP_CONFIG    = $(PROJECT_ROOT)/flow/rast_top/config.mk
 CHECK_WORK    = $(PART_WORK)/check

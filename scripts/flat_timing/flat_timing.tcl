@@ -195,6 +195,46 @@ set unclocked 0
 regexp {There (?:are|is) (\d+) unclocked} [captured {check_setup -no_clock}] -> unclocked
 result unclocked_registers $unclocked
 
+# ===== Port budget reference ==================================================
+
+# The port budgets count from the register nearest the mean clock arrival.
+# In the flat netlist that mean takes in the partitions' registers, so the
+# session also gives the clock arrival at the register that the top with the
+# partition's model chose (FLAT_MODEL_REFERENCE, clock and pin pairs), and
+# the script moves the flat slack of paths at the top's ports by the
+# difference.
+proc clock_arrivals {clock name} {
+    sta::worst_slack_cmd max
+    sta::worst_slack_cmd min
+    set vertex [lindex [[get_pins $name] vertices] 0]
+    set found {}
+    foreach side {min max} {
+        set times [::clock_arrival::edges $vertex rise $side]
+        set time ""
+        dict for {key value} $times {
+            if {[lindex $key 0] eq $clock} {
+                set time $value
+            }
+        }
+        if {$time eq ""} {
+            error "no $side arrival of $clock at $name"
+        }
+        lappend found [expr {$time * 1e9}]
+    }
+    return $found
+}
+
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+    set clock [lindex [split $key ,] 0]
+    set name  [string range $key [string length $clock,] end]
+    result reference $clock $name {*}[clock_arrivals $clock $name]
+}
+if {[info exists ::env(FLAT_MODEL_REFERENCE)]} {
+    foreach {clock name} $::env(FLAT_MODEL_REFERENCE) {
+        result model_reference $clock $name {*}[clock_arrivals $clock $name]
+    }
+}
+
 # ===== Slack ==================================================================
 
 # The worst path of each path group that matches the filter; prints the
@@ -247,10 +287,84 @@ foreach side {max min} {
         }
     }
 
+    # Boundary paths by port group of each copy: through the partition's
+    # pins in the flat netlist, to or from the model's pins otherwise
+    if {$view ne "alone"} {
+        foreach instance $instances {
+            set groups [dict create]
+            foreach pin [get_pins $instance/*] {
+                set port [get_property $pin lib_pin_name]
+                if {$view eq "flat"} {
+                    set port [lindex [split [get_full_name $pin] /] end]
+                }
+                regsub {\[\d+\]$} $port {} group
+                set direction [get_property $pin direction]
+                if {$group in {clk VDD VSS} || $direction ni {input output}} {
+                    continue
+                }
+                dict lappend groups "$group $direction" $pin
+            }
+            dict for {key pins} $groups {
+                lassign $key group direction
+                if {$view eq "model" && $direction eq "input"} {
+                    set found [find_timing_paths -path_delay $side -to $pins -group_path_count 1 \
+                                   -endpoint_path_count 1 -sort_by_slack]
+                } else {
+                    set found [find_timing_paths -path_delay $side -through $pins -group_path_count 1 \
+                                   -endpoint_path_count 1 -sort_by_slack]
+                }
+                set worst ""
+                foreach end $found {
+                    set slack [get_property $end slack]
+                    if {[string is double -strict $slack] && ($worst eq "" || $slack < [lindex $worst 0])} {
+                        set worst [list $slack [get_full_name [get_property $end startpoint]] \
+                                       [get_full_name [get_property $end endpoint]]]
+                    }
+                }
+                if {$worst eq ""} {
+                    result class $instance $group $direction $check none
+                } else {
+                    result class $instance $group $direction $check {*}$worst
+                }
+            }
+        }
+    }
+
     # Worst paths of the session for the record
     report_checks -path_delay $side -group_path_count 20 -endpoint_path_count 1 \
         -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 3 \
         > [file join $reports ${label}_$check.rpt]
+}
+
+# ===== Conditions of use ======================================================
+
+# Slew at each partition pin, and the load on each output, as the top drives
+# them, against the model's limits
+if {$view eq "model"} {
+    foreach instance $instances {
+        foreach pin [get_pins $instance/*] {
+            set port [get_property $pin lib_pin_name]
+            set direction [get_property $pin direction]
+            if {$direction eq "input" && $port ni {VDD VSS}} {
+                set slews {}
+                foreach edge {rise fall} {
+                    lappend slews [get_property $pin slew_min_$edge] [get_property $pin slew_max_$edge]
+                }
+                result slew $instance $port [tcl::mathfunc::min {*}$slews] [tcl::mathfunc::max {*}$slews]
+            } elseif {$direction eq "output"} {
+                set net [get_nets -of_objects $pin]
+                set text [captured {report_net -digits 4 [get_full_name $net]}]
+                if {![regexp {Total capacitance:\s*([0-9.e]+)(?:-([0-9.e]+))?} $text -> low high]} {
+                    puts $text
+                    error "no total capacitance for [get_full_name $net]"
+                }
+                if {$high eq ""} {
+                    set high $low
+                }
+                result load $instance $port $high
+            }
+        }
+    }
 }
 
 result done

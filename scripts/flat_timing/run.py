@@ -19,13 +19,11 @@ VIEWS = ("flat", "model", "alone")
 CHECKS = ("setup", "hold")
 OCV_EARLY = 0.95
 OCV_LATE = 1.05
+MODEL_OPTIMISM = 0.020
 
 NOT_CHECKED = [
-    "the typical corner",
     "slew, capacitance and fanout limits, pulse width and minimum period",
     "crosstalk (OpenSTA has no signal integrity analysis)",
-    "port budgets count from the mean clock arrival over the registers of both levels, "
-    "where the top's own sign-off counts the top's registers alone",
     "whether a boundary path starts or ends outside: a path through a partition pin counts as boundary, "
     "one that leaves a partition and enters it again or runs between two partitions (none are expected) too",
 ]
@@ -70,6 +68,7 @@ class Session:
         self.label = f"{view}_{mode}_{corner}"
         self.results = []
         self.error = None
+        self.reference = []
 
     def values(self, key):
         return [fields[1:] for fields in self.results if fields[0] == key]
@@ -124,7 +123,36 @@ def session_environment(arguments, session, files):
     environment["FLAT_LIBERTY"] = " ".join(libraries)
     sdc = arguments.part_sdc if session.view == "alone" else arguments.top_sdc
     environment["FLAT_SDC"] = sdc.format(mode=session.mode)
+    if session.view == "flat" and session.reference:
+        environment["FLAT_MODEL_REFERENCE"] = " ".join(session.reference)
     return environment
+
+
+# ===== Partition model ========================================================
+
+def model_limits(path):
+    """Slew limit of each input pin, the clock pin's slew range and the largest load of the output tables."""
+    text = Path(path).read_text(errors="replace")
+    limits = {}
+    pin = None
+    for line in text.splitlines():
+        found = re.match(r'\s*pin\("([^"]+)"\)', line)
+        if found:
+            pin = found.group(1)
+        found = re.match(r"\s*max_transition : ([0-9.]+);", line)
+        if found and pin:
+            limits[pin] = float(found.group(1))
+    clock = re.search(r"clk slew ([0-9.]+) to ([0-9.]+) ns", text)
+    loads = [float(value) for value in re.findall(r'index_1\("[^"]*?([0-9.]+)"\)', text)]
+    return limits, (float(clock.group(1)), float(clock.group(2))) if clock else None, max(loads, default=None)
+
+
+def group_of(pin):
+    return re.sub(r"\[\d+\]$", "", pin)
+
+
+def is_port(name):
+    return "/" not in name
 
 
 # ===== Figures ================================================================
@@ -244,14 +272,23 @@ def main():
 
     # ===== Runs ===============================================================
 
+    # The flat sessions come second, since they take the port budget
+    # reference register of the model session of their mode and corner.
     sessions = [Session(view, mode, corner) for mode in modes for corner in corners for view in VIEWS]
-    with ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
-        jobs = [pool.submit(run_session, session, session_environment(arguments, session, files),
-                            logs, arguments.timeout) for session in sessions]
-        for job in jobs:
-            session = job.result()
-            print(f"  session {session.label:24} {'failed: ' + session.error if session.error else 'done'}")
     by_label = {session.label: session for session in sessions}
+    for wave in (("model", "alone"), ("flat",)):
+        batch = [session for session in sessions if session.view in wave]
+        for session in batch:
+            if session.view == "flat":
+                model = by_label[f"model_{session.mode}_{session.corner}"]
+                for fields in model.values("reference"):
+                    session.reference += fields[:2]
+        with ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
+            jobs = [pool.submit(run_session, session, session_environment(arguments, session, files),
+                                logs, arguments.timeout) for session in batch]
+            for job in jobs:
+                session = job.result()
+                print(f"  session {session.label:24} {'failed: ' + session.error if session.error else 'done'}")
 
     for session in sessions:
         if session.error:
@@ -306,7 +343,6 @@ def main():
     boundary_prefixes = [f"{direction}/{instance}" for direction in ("in", "out") for instance in instances]
     inside_prefixes = [f"inside/{instance}" for instance in instances]
     flat_lines = []
-    boundary_lines = []
     inside_lines = []
     negative = []
     for mode in modes:
@@ -335,28 +371,6 @@ def main():
                     if tns < 0 or violating:
                         negative.append(f"{mode} {corner} {check}: TNS {tns:.3f} ns, {violating} endpoints")
 
-                # Boundary flat against the top's view of the partition, at
-                # the copy with the worst flat slack each way
-                if not flat.error and not model.error:
-                    for direction in ("in", "out"):
-                        pairs = []
-                        for instance in instances:
-                            try:
-                                pairs.append((slack(flat, check, f"{direction}/{instance}"),
-                                              slack(model, check, f"{direction}/{instance}"), instance))
-                            except KeyError as error:
-                                fail(str(error))
-                        pairs = [pair for pair in pairs if pair[0] is not None]
-                        if not pairs:
-                            boundary_lines.append(f"{mode:6} {corner:6} {check:6} {'none':10} {direction:4}")
-                            continue
-                        seen_flat, seen_model, instance = min(pairs, key=lambda pair: pair[0][0])
-                        difference = (seen_flat[0] - seen_model[0]) if seen_model else None
-                        boundary_lines.append(
-                            f"{mode:6} {corner:6} {check:6} {instance:10} {direction:4} "
-                            f"{text(seen_flat[0]):>9} {text(seen_model and seen_model[0]):>9} {text(difference):>9}  "
-                            f"{seen_flat[2] if direction == 'in' else seen_flat[1]}")
-
                 # Inside flat against the partition alone
                 if not flat.error and not alone.error:
                     try:
@@ -369,6 +383,107 @@ def main():
                     inside_lines.append(f"{mode:6} {corner:6} {check:6} {text(seen_flat and seen_flat[0]):>9} "
                                         f"{text(seen_alone and seen_alone[0]):>9} {text(difference):>9}")
 
+    # ===== Partition model against flat =======================================
+
+    # Each port group of each copy, flat against the top with the model. Flat
+    # slack of a path that starts or ends at a top port is moved to the
+    # model session's reference register. The row of a group is that of the
+    # copy where the model reads most optimistic.
+    class_lines = []
+    condition_lines = []
+    optimistic = []
+    for mode in modes:
+        for corner in corners:
+            flat, model = (by_label[f"{view}_{mode}_{corner}"] for view in ("flat", "model"))
+            if flat.error or model.error:
+                continue
+            try:
+                limits, clock_range, load_limit = model_limits(files["part_view"][corner][0])
+            except (OSError, ValueError) as error:
+                fail(f"{model.label}: model limits unreadable ({error})")
+                continue
+            if clock_range is None or not limits or load_limit is None:
+                fail(f"{model.label}: the model states no slew limits or clock slew range")
+                continue
+            shift = {}
+            own = {fields[0]: fields[2:] for fields in flat.values("reference")}
+            other = {fields[0]: fields[2:] for fields in flat.values("model_reference")}
+            if "clk" not in own or "clk" not in other:
+                fail(f"{flat.label}: no clk reference register to compare")
+                continue
+            shift["min"] = float(own["clk"][0]) - float(other["clk"][0])
+            shift["max"] = float(own["clk"][1]) - float(other["clk"][1])
+
+            def classes(session):
+                found = {}
+                for fields in session.values("class"):
+                    instance, group, direction, check = fields[:4]
+                    figure = None if fields[4] == "none" else (float(fields[4]), fields[5], fields[6])
+                    found[(instance, group, direction, check)] = figure
+                return found
+
+            flat_classes, model_classes = classes(flat), classes(model)
+            if set(flat_classes) != set(model_classes):
+                fail(f"{flat.label}: port groups differ from the model session's")
+            rows = {}
+            for key, seen_flat in flat_classes.items():
+                seen_model = model_classes.get(key)
+                if seen_flat is None or seen_model is None:
+                    if (seen_flat is None) != (seen_model is None):
+                        fail(f"{flat.label}: {' '.join(key)} timed in one view only")
+                    continue
+                instance, group, direction, check = key
+                corrected = seen_flat[0]
+                if is_port(seen_flat[1]):
+                    corrected += shift["max"] if check == "setup" else -shift["min"]
+                if is_port(seen_flat[2]):
+                    corrected += -shift["min"] if check == "setup" else shift["max"]
+                difference = seen_model[0] - corrected
+                row = (group, direction, check)
+                if row not in rows or difference > rows[row][0]:
+                    rows[row] = (difference, instance, seen_model[0], corrected,
+                                 seen_flat[2] if direction == "input" else seen_flat[1])
+            for (group, direction, check), (difference, instance, seen_model, seen_flat, pin) in sorted(rows.items()):
+                kind = check
+                if group == "rst_n":
+                    kind = "recovery" if check == "setup" else "removal"
+                verdict = "met" if difference <= MODEL_OPTIMISM else "optimistic"
+                if verdict != "met":
+                    optimistic.append(f"{mode} {corner} {kind} {group} at {instance}: model {seen_model:+.3f} ns, "
+                                      f"flat {seen_flat:+.3f} ns")
+                class_lines.append(f"{mode:6} {corner:6} {kind:9} {group:16} {direction[:3]:4} {instance:10} "
+                                   f"{seen_model:>+9.3f} {seen_flat:>+9.3f} {difference:>+9.3f}  {verdict}")
+
+            # Conditions of use, as the top drives the pins
+            worst_slew = {}
+            for fields in model.values("slew"):
+                instance, port, low, high = fields[0], fields[1], float(fields[2]), float(fields[3])
+                if port == "clk":
+                    inside = clock_range[0] <= low and high <= clock_range[1]
+                    key = ("clk", f"{clock_range[0]:.3f} to {clock_range[1]:.3f}")
+                    figure = (f"{low:.3f} to {high:.3f}", inside)
+                elif port in limits:
+                    inside = high <= limits[port]
+                    key = (group_of(port), f"at most {limits[port]:.3f}")
+                    figure = (f"{high:.3f}", inside)
+                else:
+                    fail(f"{model.label}: no slew limit in the model for {port}")
+                    continue
+                worst_slew.setdefault(key, []).append((instance, port, figure))
+            for fields in model.values("load"):
+                instance, port, load = fields[0], fields[1], float(fields[2])
+                key = (group_of(port), f"load at most {load_limit:.3f} pF")
+                worst_slew.setdefault(key, []).append((instance, port, (f"{load:.4f} pF", load <= load_limit)))
+            for (group, limit), seen in sorted(worst_slew.items()):
+                broken = [entry for entry in seen if not entry[2][1]]
+                shown = broken[0] if broken else max(seen, key=lambda entry: entry[2][0])
+                verdict = "met" if not broken else f"broken at {len(broken)} pins"
+                condition_lines.append(f"{mode:6} {corner:6} {group:16} {limit:24} {shown[0]:10} "
+                                       f"{shown[2][0]:>14}  {verdict}")
+                if broken:
+                    fail(f"{model.label}: {group} outside the model's condition ({limit}) at "
+                         f"{len(broken)} pins, {shown[0]}/{shown[1]} {shown[2][0]}")
+
     # ===== Report =============================================================
 
     summary = []
@@ -378,13 +493,18 @@ def main():
     summary.append(f"{'mode':6} {'corner':6} {'check':6} {'overall':>9} {'boundary':>9} {'inside':>9} {'TNS':>9} {'violating':>9}")
     summary += flat_lines
     summary.append("")
-    summary.append("Boundary paths, flat against the top with the partition's Liberty view, at the copy")
-    summary.append("with the worst flat slack (in: into the partition, out: from it; a negative difference")
-    summary.append("means that the view is optimistic):")
+    summary.append("Partition model against flat timing by port group, in ns: the model's slack (the top")
+    summary.append("with the partition's Liberty), the flat slack counted from the same reference register,")
+    summary.append(f"and their difference at the copy where the model reads most optimistic (limit +{MODEL_OPTIMISM:.3f}):")
     summary.append("")
-    summary.append(f"{'mode':6} {'corner':6} {'check':6} {'instance':10} {'way':4} {'flat':>9} {'view':>9} {'flat-view':>9}  "
-                   "flat path pin inside")
-    summary += boundary_lines
+    summary.append(f"{'mode':6} {'corner':6} {'check':9} {'group':16} {'way':4} {'copy':10} {'model':>9} {'flat':>9} "
+                   f"{'model-flat':>9}  verdict")
+    summary += class_lines
+    summary.append("")
+    summary.append("Conditions of use that the model states, against the top's drive of the pins (worst pin):")
+    summary.append("")
+    summary.append(f"{'mode':6} {'corner':6} {'group':16} {'condition':24} {'copy':10} {'seen':>14}  verdict")
+    summary += condition_lines
     summary.append("")
     summary.append("Paths inside the partitions, flat against the partition alone with its own SDC:")
     summary.append("")
@@ -402,8 +522,11 @@ def main():
         for line in negative:
             print(f"FLAT FAIL: negative slack {line}")
         print(f"Worst paths: {reports}/flat_MODE_CORNER_setup.rpt and _hold.rpt")
-    if failures or negative:
-        print(f"FLAT FAIL: {len(failures)} failures, {len(negative)} negative figures")
+    for line in optimistic:
+        print(f"FLAT FAIL: model optimistic by more than {MODEL_OPTIMISM * 1000:.0f} ps: {line}")
+    if failures or negative or optimistic:
+        print(f"FLAT FAIL: {len(failures)} failures, {len(negative)} negative figures, "
+              f"{len(optimistic)} optimistic model rows")
         return 1
     print("FLAT PASS")
     return 0
