@@ -170,22 +170,57 @@ typ     1.448, 1.166      2.047, 1.686
 fast    0.955, 0.776      1.363, 1.123
 ======= ================= =================
 
-The model leaves out the paths that stay inside the partition, and it is
-timed in ``func`` only. Three of its simplifications matter to the top:
+The model leaves out the paths that stay inside the partition. It is written
+from ``func`` with ``dft_scan_en`` free, so its arcs cover ``shift`` too.
+Its check arcs carry the partition's own 5% OCV, measured again after
+``write_timing_model``, which leaves the derates out, and every corner is
+extracted at sign-off's capacitance (1.12 times nominal at slow, 0.88 at
+fast). The clock-to-output arcs are nominal, since the top derates them.
 
-* The recovery of the registers on ``rst_n`` is held as a scalar setup arc
-  on the rising edge (0.784 ns at the slow corner, build I), with no
-  dependence on the input slew. Flat timing gave the worst recovery path into
-  a partition 0.44 ns less slack than the model (``top-route-5``, section 5).
-  The top's ECO budgets the path from its reset synchronizer to each
-  partition pin by that margin.
-* Hold into a partition is 0.27 ns optimistic against flat timing on the
-  same path (``top-route-5``, section 5).
-* ``upd_valid`` and ``frm_start`` reach the root gate, which sees the clock
-  about 3 ns before the registers. They keep 6.5 ns of the 10 ns boundary
-  path in the partition, and the top must launch them within 3.5 ns of its
-  mean register arrival. Every other input lands in a flop and every output
-  leaves one, so the partition and the top each take 5.0 ns.
+The model holds under the conditions of use in the table below, which
+``flow/rast_part/timing_model.tcl`` writes into each view. Each data input
+carries its limit as ``max_transition``. Outputs are characterized up to
+0.3 pF.
+
+======= ============================ =================================
+Corner  Slew at data inputs (ns)     Slew at ``clk`` (ns)
+======= ============================ =================================
+slow    at most 0.30                 0.030 to 0.25
+typ     at most 0.20                 0.020 to 0.20
+fast    at most 0.12                 0.015 to 0.17
+======= ============================ =================================
+
+Against flat timing on build K's top netlist and SPEF (``model-1``, the top
+not yet rebuilt on these views), the worst rows are given in the table
+below, as the model's slack less the flat slack (positive: the model is
+optimistic).
+
+===================== ============ ============================== ==========
+Port group            Check        Corner, copy                   Difference
+===================== ============ ============================== ==========
+``dft_scan_out``      hold         slow, ``u_part_ne``            +0.177 ns
+``upd_credit``        hold         slow, ``u_part_ne``            +0.146 ns
+``upd_credit``        hold         fast, ``u_part_ne``            +0.065 ns
+``upd_weight``        setup        slow, ``u_part_sw``            +0.064 ns
+``upd_valid``         setup        slow, ``u_part_sw``            +0.034 ns
+``rst_n``             recovery     slow, ``u_part_nw``            -0.036 ns
+every other input     setup, hold  any                            -0.015 to
+                                                                  -0.100 ns
+===================== ============ ============================== ==========
+
+The two setup rows come from pins that build K's top drives above the
+0.30 ns limit (up to 0.705 ns). The hold rows of every output come from the
+clock-to-output table, which is taken at the upper end of the ``clk`` range
+and on a lumped load, while the top drives ``u_part_ne``'s clock at 0.04 ns
+and ``u_part_se``'s at 0.22 ns. Hold from a partition output must therefore
+keep 0.18 ns more than the model gives at slow and 0.07 ns at fast, until
+the top drives the four clock pins at one slew.
+
+``upd_valid`` and ``frm_start`` reach the root gate, which sees the clock
+about 3 ns before the registers. They keep 6.5 ns of the 10 ns boundary
+path in the partition, and the top must launch them within 3.5 ns of its
+mean register arrival. Every other input lands in a flop and every output
+leaves one, so the partition and the top each take 5.0 ns.
 
 5. How the Top Uses the Partition
 =================================
@@ -391,10 +426,10 @@ Idle             VSS  0.469 (5.63)  0.001 (0.01)     0.470 (5.64)  1.2 / 0.4 / 1
 
 The limitations below were found on the views or the runs named with each.
 
-* The partition's Liberty is 0.44 ns optimistic on the recovery of ``rst_n``
-  and 0.27 ns on hold into a partition against flat timing (``top-route-5``).
-  Flat timing across both levels must be run again at chip level when the
-  top's reset or boundary paths change.
+* The partition's Liberty is up to 0.18 ns optimistic on hold from its
+  outputs and holds its inputs only within the slew limits of section 4
+  (``model-1``). Flat timing across both levels must be run again at chip
+  level when the top's reset or boundary paths change.
 * The SDC views source the sign-off tool's ``sdc.tcl`` (section 2), so a
   reader without that file cannot read them. A copy resolved by
   ``write_sdc`` on build I kept every constraint of ``func`` but is bound to

@@ -401,10 +401,10 @@ def main():
                 limits, clock_range, load_limit = model_limits(files["part_view"][corner][0])
             except (OSError, ValueError) as error:
                 fail(f"{model.label}: model limits unreadable ({error})")
-                continue
-            if clock_range is None or not limits or load_limit is None:
+                limits, clock_range, load_limit = {}, None, None
+            stated = clock_range is not None and limits and load_limit is not None
+            if not stated:
                 fail(f"{model.label}: the model states no slew limits or clock slew range")
-                continue
             shift = {}
             own = {fields[0]: fields[2:] for fields in flat.values("reference")}
             other = {fields[0]: fields[2:] for fields in flat.values("model_reference")}
@@ -455,6 +455,8 @@ def main():
                                    f"{seen_model:>+9.3f} {seen_flat:>+9.3f} {difference:>+9.3f}  {verdict}")
 
             # Conditions of use, as the top drives the pins
+            if not stated:
+                continue
             worst_slew = {}
             for fields in model.values("slew"):
                 instance, port, low, high = fields[0], fields[1], float(fields[2]), float(fields[3])

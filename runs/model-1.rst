@@ -1,0 +1,169 @@
+.. ----------------------------------------------------------------------------
+.. model-1.rst
+.. Partition timing model against flat timing
+.. ----------------------------------------------------------------------------
+
+=================================================
+model-1: Partition Timing Model against Flat Time
+=================================================
+
+The partition's Liberty views of release 1.0 read up to 0.49 ns more slack
+than flat timing on boundary paths. The run compared them port group by port
+group, traced each difference to its cause, and wrote new final views from
+build K's partition ECO database (``release-1``) with the causes removed.
+The top was not rebuilt: every figure below is build K's top netlist and
+sign-off SPEF, timed once with the views of release 1.0 and once with the
+new ones.
+
+1. Method
+=========
+
+``make flat-timing`` now times each port group of each partition copy in
+three sessions a mode and corner (slow, typical and fast, ``func`` and
+``shift``): the flat netlist of both levels, the top with the partition's
+Liberty, and the partition alone. A group's row is the copy where the model
+reads most optimistic. Paths that start or end at a top port count their
+budget from the register that the model session picked, as the top's
+sign-off does, where the flat session picks it among the registers of both
+levels (``u_part_nw/g_bank[2].u_bank.array_word[10]`` against
+``u_xbar.g_destination[7].valid_q`` at slow, 0.24 ns apart). A row fails
+above 20 ps of optimism, and a pin that the top drives outside the model's
+limits fails too.
+
+The views were written by ``make part-views-final`` on a copy of build K's
+partition ECO database (``flow/rast_part/timing_model.tcl``, one corner a
+session), and the comparison ran as ``make flat-timing FLAT_JOBS=3`` on the
+copies of build K's sign-off netlists and SPEF. The same comparison with the
+release 1.0 views (``FLAT_PART_VIEWS`` set to their copy) gives the
+"before" column. It failed on those views as it should: they state no slew
+limits, and 75 of the 102 rows of ``func`` read more than 20 ps optimistic.
+
+2. Causes
+=========
+
+The four differences that release 1.0 listed were read path by path with
+``report_checks -format full_clock_expanded`` in both views. Four causes
+add up.
+
+* No OCV inside the check arcs. ``write_timing_model`` sets the SDC's
+  derates aside while it measures, so every setup, hold, recovery and
+  removal arc is nominal, while flat timing derates the partition's own
+  capture clock and data by 5%. On ``rst_n`` at slow the arc read 0.784 ns
+  without derates and 0.883 ns with them, in the same session.
+* Nominal capacitance. The views were extracted at nominal RC at every
+  corner, where sign-off and flat timing scale capacitance by 1.12 at slow
+  and 0.88 at fast. The reset tree of ``u_part_se`` (five ``sg13g2_buf_1``
+  stages, up to 0.16 pF each) took 3.52 ns from the pin in flat timing.
+* No slew at the pins. The model was written with ideal slew at every
+  input and at ``clk``. The top drives ``clk`` at 0.04 ns (``u_part_ne``)
+  to 0.22 ns (``u_part_se``) at slow, and the root gate's delay grows by
+  about 0.08 ns over that range. Data inputs arrive at up to 0.72 ns
+  (``upd_weight`` of ``u_part_nw``).
+* The flat script's port reference (above), which moved only the rows at
+  the top's scan ports. The 0.424 ns of release 1.0 on "the setup of the
+  outputs" was ``dft_scan_out[15]`` of ``u_part_ne`` to its top port, and
+  0.24 ns of it was this reference.
+
+The lines below give ``rst_n`` recovery into ``u_part_se`` at slow in the
+two views of release 1.0 (the pin, the capture clock pin and the check):
+
+::
+
+    flat   11.524 ^ u_part_se/input3377/A    16.058 clk   -0.373 recovery   slack 0.345
+    model  11.521 ^ u_part_se/rst_n          13.347 clk   -0.784 setup      slack 0.742
+
+3. Fix
+======
+
+``flow/rast_part/timing_model.tcl`` writes the final views of the partition.
+It extracts at the corner's capacitance (``adjust_rc``), sets the slew of
+each data input to a stated limit for setup arcs and to none for hold arcs,
+gives ``clk`` a range (its lower end for setup, its upper end for hold and
+clock-to-output), and then measures every check arc again with the
+derates, as ``write_timing_model`` measures it (data delay from the pin,
+less the capture clock's delay, plus the register's check). Each input pin
+carries its limit as ``max_transition``, which the top's repair and its
+sign-off hold it to, and the library comment gives the clock range. The
+clock-to-output arcs stay nominal, because the top derates them. The LEF
+and netlist came out byte-equal to release 1.0's. The placed views and
+``flow/common/views.tcl`` are unchanged, so the top's synthesis keeps its
+stamp.
+
+The limits are given in the table below.
+
+======= ===================== =============
+Corner  Data inputs (ns)      ``clk`` (ns)
+======= ===================== =============
+slow    at most 0.30          0.030 to 0.25
+typ     at most 0.20          0.020 to 0.20
+fast    at most 0.12          0.015 to 0.17
+======= ===================== =============
+
+4. Results
+==========
+
+The worst rows of ``func`` are given in the table below, as model slack,
+flat slack and their difference in ns (positive: the model is optimistic).
+``shift`` gives the same differences on hold and on every input, with
+30 ns more setup slack. ``dft_scan_en`` is held by case analysis in both
+modes and ``frm_valid`` has no constrained path in either view, so neither
+has a row.
+
+================== ====== ========= =================== ===================
+Group              Corner Check     Release 1.0 views   New views
+================== ====== ========= =================== ===================
+``rst_n``          slow   recovery  1.642 1.151 +0.490  1.116 1.151 -0.036
+``rst_n``          slow   removal   5.522 5.291 +0.232  5.218 5.291 -0.072
+``upd_valid``      slow   setup     3.253 2.878 +0.375  2.913 2.878 +0.034
+``upd_weight``     slow   setup     6.871 6.527 +0.344  6.591 6.527 +0.064
+``dft_scan_in``    slow   setup     0.780 0.492 +0.288  0.466 0.493 -0.027
+``upd_valid``      slow   hold      2.628 2.346 +0.282  2.270 2.346 -0.076
+``upd_weight``     slow   hold      1.317 1.073 +0.244  0.998 1.073 -0.075
+``dft_scan_out``   slow   setup     2.266 1.982 +0.284  1.894 1.981 -0.087
+``dft_scan_out``   slow   hold      1.989 2.020 -0.031  2.626 2.449 +0.177
+``upd_credit``     slow   hold      0.506 0.572 -0.066  0.718 0.572 +0.146
+``upd_credit``     fast   hold      0.149 0.078 +0.071  0.143 0.078 +0.065
+``frm_data``       fast   hold      0.473 0.389 +0.084  0.461 0.389 +0.072
+``upd_addr``       fast   setup     8.759 8.640 +0.119  8.619 8.640 -0.021
+================== ====== ========= =================== ===================
+
+Every input row and every output setup row now meets 20 ps, with the model
+20 to 100 ps pessimistic, except ``upd_valid`` and ``upd_weight`` setup at
+slow (+0.034 and +0.064 ns at ``u_part_sw``). Those two rest on the slew
+limit: build K's top drives 7 pins of each group above 0.30 ns (up to
+0.705 ns), as it also does on ``upd_addr``, ``rst_n``, ``dft_scan_in`` and
+``dft_scan_en``, since it was built against views without limits. The
+check lists each such pin as a broken condition.
+
+The output hold rows still fail, by 65 to 177 ps at ``u_part_ne``, in every
+mode and corner. One clock-to-output table serves both setup and hold. It is
+built from the maximum path at the upper end of the ``clk`` range (0.25 ns
+at slow), and ``u_part_ne`` is driven at 0.04 ns. Its output driver's delay
+is also taken on a lumped load, which adds about 0.07 ns at slow against
+the extracted net. Release 1.0's views, written at ideal clock slew and
+nominal capacitance, read the same hold rows 31 to 120 ps pessimistic at
+slow and 65 to 99 ps optimistic at fast.
+
+5. Open
+=======
+
+``make flat-timing`` fails on build K with the new views: 34 optimistic
+rows (the output hold rows of both modes and three corners, and the two
+setup rows above) and the broken slew conditions. No figure of the top
+rebuilt on these views exists. The next steps are:
+
+* The top's clock tree should drive each partition's ``clk`` pin at nearly
+  the same slew (``u_part_sw`` and ``u_part_se`` are fed at 0.19 to
+  0.22 ns through a 0.235 pF wire, the north pair at 0.04 to 0.07 ns), so
+  that the ``clk`` range can be narrowed. The output hold rows cannot meet
+  20 ps while one table serves copies 0.18 ns apart in clock slew.
+* The clock-to-output tables could be measured on the extracted net rather
+  than on the lumped driver load.
+* The slew limits are taken off the boundary's setup at the top: the
+  ``rst_n`` recovery arc at slow rose from 0.784 to 1.306 ns, and the
+  top's sign-off slack into the partitions falls by as much. The top's
+  repair must hold the input pins to 0.30 ns at slow, or its sign-off fails
+  on the ``max_transition`` of the pins listed above.
+
+The typical corner and the hand-off netlist with its single SPEF
+(``FLAT_INPUTS=flow``) were not timed separately beyond the rows above.
