@@ -57,19 +57,17 @@ report_clock_latency
 
 # ===== Conditions of use ======================================================
 
-# Slew at the pins in ns. Setup and recovery arcs are taken at the largest
-# slew, hold and removal arcs at none, so the model is never optimistic below
-# the limit. The clock pin takes its range at both ends: the earliest clock
-# for setup, the latest for hold and for the clock-to-output arcs. The limits
-# stand about 20% above the largest slews that the top of the release 1.0
-# build drives.
+# Slew at the pins in ns. Setup and recovery arcs are taken at the limit,
+# hold and removal arcs at no slew, so the model is never optimistic below
+# the limit, and the top's repair holds each input to it (max_transition).
+# The limit is one value for every data input, about a third above what most
+# of the top's drivers give, since every ns of slew allowed is taken off the
+# boundary's setup. The clock pin takes its range at both ends: the earliest
+# clock for setup, the latest for hold and for the clock-to-output arcs.
 set slew_limits {
-    slow {clk {0.03 0.25} rst_n 0.45 upd_valid 0.75 upd_bank 0.30 upd_addr 0.40 upd_weight 0.85
-          cfg_ 0.25 frm_start 0.25 dft_scan_en 0.70 dft_scan_in 0.60}
-    typ  {clk {0.02 0.20} rst_n 0.30 upd_valid 0.45 upd_bank 0.18 upd_addr 0.25 upd_weight 0.50
-          cfg_ 0.15 frm_start 0.16 dft_scan_en 0.45 dft_scan_in 0.40}
-    fast {clk {0.015 0.17} rst_n 0.18 upd_valid 0.28 upd_bank 0.11 upd_addr 0.16 upd_weight 0.30
-          cfg_ 0.10 frm_start 0.12 dft_scan_en 0.30 dft_scan_in 0.25}
+    slow {clk {0.030 0.25} data 0.30}
+    typ  {clk {0.020 0.20} data 0.20}
+    fast {clk {0.015 0.17} data 0.12}
 }
 set limits [dict get $slew_limits $corner]
 
@@ -78,22 +76,9 @@ set_input_transition -min $clock_slew_min [get_ports clk]
 set_input_transition -max $clock_slew_max [get_ports clk]
 
 set data_inputs [delete_from_list [all_inputs] [get_ports clk]]
-set input_limit [dict create]
-foreach port $data_inputs {
-    set name [get_full_name $port]
-    set limit ""
-    dict for {prefix value} $limits {
-        if {$prefix ne "clk" && [string match $prefix* $name]} {
-            set limit $value
-        }
-    }
-    if {$limit eq ""} {
-        error "No slew limit for input $name"
-    }
-    dict set input_limit $name $limit
-    set_input_transition -min 0.0 $port
-    set_input_transition -max $limit $port
-}
+set data_limit  [dict get $limits data]
+set_input_transition -min 0.0 $data_inputs
+set_input_transition -max $data_limit $data_inputs
 
 # ===== Timing model ===========================================================
 
@@ -168,8 +153,8 @@ foreach line [split [read $input] \n] {
         set line [format {%svalues("%.5f");} $indent [dict get $margins $pin $check $edge]]
         incr replaced
     }
-    if {[regexp {^(\s*)direction : input;} $line -> indent] && [dict exists $input_limit $pin]} {
-        append line "\n${indent}max_transition : [dict get $input_limit $pin];"
+    if {[regexp {^(\s*)direction : input;} $line -> indent] && $pin ni {"" clk VDD VSS}} {
+        append line "\n${indent}max_transition : $data_limit;"
     }
     if {[regexp {^(\s*)comment\s+: "";} $line -> indent]} {
         set line "${indent}comment : \"checks with 5% OCV, capacitance x$capacitance_scale, clk slew\
