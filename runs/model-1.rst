@@ -167,3 +167,72 @@ rebuilt on these views exists. The next steps are:
 
 The typical corner and the hand-off netlist with its single SPEF
 (``FLAT_INPUTS=flow``) were not timed separately beyond the rows above.
+
+6. Clock-to-output Tables
+=========================
+
+A second run measured each clock-to-output arc in the partition's own
+session and wrote it as a table of the ``clk`` pin's transition and the
+output load, so that the top's timer takes the delay at the slew that it
+drives into each copy. Each arc was timed without derates on the extracted
+net at five ``clk`` slews over the stated range and at seven loads beyond the
+port. The load axis adds the pin's own capacitance, because the top's delay
+calculation counts it in the net. The minimum and maximum paths to each
+output agreed within 0.6 ps, so one table serves setup and hold.
+
+Note that OpenSTA does not see a ``set_load`` on a port once the net's
+parasitics have been reduced. The measurement read the SPEF again at every
+load, since without it the delay stayed at its first value up to 0.065 pF.
+
+The delays of ``upd_credit[0]`` (fall, no load beyond the pin) at each
+``clk`` slew are given in the table below.
+
+======= ================================ ==================================
+Corner  ``clk`` slew (ns)                Delay (ns)
+======= ================================ ==================================
+slow    0.030 0.085 0.140 0.195 0.250    3.786 3.811 3.833 3.852 3.870
+typ     0.020 0.065 0.110 0.155 0.200    2.282 2.299 2.316 2.329 2.340
+fast    0.015 0.054 0.093 0.131 0.170    1.464 1.475 1.487 1.495 1.503
+======= ================================ ==================================
+
+The views were written from a copy of build K's partition ECO database and
+compared on build K's top netlist and sign-off SPEF by
+``scripts/flat_timing/run.py`` with the arguments of ``make flat-timing
+FLAT_JOBS=3``, once with the views of section 3 and once with the new ones.
+The output rows of ``func`` are given in the table below (model slack, flat
+slack and their difference in ns). ``shift`` gives the same differences.
+
+================== ====== ====== =================== ===================
+Group              Corner Check  Section 3 views     Tables by clk slew
+================== ====== ====== =================== ===================
+``upd_credit``     slow   hold   0.718 0.572 +0.146  0.571 0.572 -0.001
+``frm_data``       slow   hold   1.587 1.427 +0.160  2.815 2.816 -0.001
+``part_busy``      slow   hold   4.168 4.006 +0.162  3.708 3.709 -0.001
+``dft_scan_out``   slow   hold   2.626 2.449 +0.177  2.042 2.021 +0.022
+``dft_scan_out``   slow   setup  1.894 1.981 -0.087  2.302 2.277 +0.025
+``frm_data``       slow   setup  5.890 5.989 -0.099  4.266 4.265 +0.000
+``upd_credit``     typ    hold   0.372 0.276 +0.095  0.276 0.276 -0.001
+``dft_scan_out``   typ    hold   1.576 1.458 +0.118  1.192 1.176 +0.016
+``dft_scan_out``   typ    setup  3.379 3.431 -0.052  3.449 3.431 +0.018
+``upd_credit``     fast   hold   0.143 0.078 +0.065  0.186 0.186 -0.000
+``frm_data``       fast   hold   0.461 0.389 +0.072  0.388 0.389 -0.001
+``dft_scan_out``   fast   hold   0.942 0.857 +0.085  0.783 0.768 +0.015
+``dft_scan_out``   fast   setup  4.310 4.341 -0.030  4.585 4.568 +0.016
+================== ====== ====== =================== ===================
+
+Every output row of ``upd_credit``, ``frm_data``, ``part_busy`` and
+``part_clear_done`` now reads within 2 ps of flat timing at every corner,
+and the input rows are unchanged. The optimistic rows fell from 36 to 10.
+``dft_scan_out`` still fails at slow, by 22 ps on hold and 25 ps on setup,
+where its setup row was 87 ps pessimistic before. At its top port the two
+views differ by only 7 ps in arrival on setup (11.175 against 11.182 ns) and
+4 ps on hold (9.138 against 9.134 ns). The rest lies in the reference
+register that the comparison uses for paths ending at a top port (section 1),
+which was not traced further.
+
+The change was therefore not adopted, and the views of section 3 stand. The
+``clk`` ranges were not narrowed as a condition of use, because the tables
+follow the slew at each pin. The other misses of section 5 (the two setup
+rows of ``u_part_sw`` and the broken slew conditions) are untouched, and the
+``dft_scan_en`` setup rows of ``shift`` (+0.059 ns at slow, +0.031 ns at
+typical), which the timed scan enable added, read the same with both views.
