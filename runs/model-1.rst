@@ -224,11 +224,14 @@ Every output row of ``upd_credit``, ``frm_data``, ``part_busy`` and
 ``part_clear_done`` now reads within 2 ps of flat timing at every corner,
 and the input rows are unchanged. The optimistic rows fell from 36 to 10.
 ``dft_scan_out`` still fails at slow, by 22 ps on hold and 25 ps on setup,
-where its setup row was 87 ps pessimistic before. At its top port the two
-views differ by only 7 ps in arrival on setup (11.175 against 11.182 ns) and
-4 ps on hold (9.138 against 9.134 ns). The rest lies in the reference
-register that the comparison uses for paths ending at a top port (section 1),
-which was not traced further.
+where its setup row was 87 ps pessimistic before. Bit by bit the two views
+agree at the top ports within 2.4 ps in arrival (11.180 against 11.183 ns on
+``dft_scan_out[3]`` of ``u_part_sw``). The residue is the comparison's
+correction for paths that end at a top port, which moves a setup row by the
+difference of the reference registers' early clock arrivals (0.215 ns at
+slow) where the required time at the port moves by the late one (0.238 ns),
+and a hold row the other way round. The two differ by 23 ps, which is the
+miss. The comparison script was left as it is.
 
 The change was therefore not adopted, and the views of section 3 stand. The
 ``clk`` ranges were not narrowed as a condition of use, because the tables
