@@ -127,10 +127,104 @@ foreach port $data_inputs {
     }
 }
 
+# ===== Clock to output ========================================================
+
+# write_timing_model takes each clock-to-output delay from the maximum path at
+# the upper end of the clk range, on the driver's lumped load, so the north
+# copies (clk at 0.04 ns at slow) read up to 0.18 ns optimistic on output
+# hold. Each arc is measured again here, without derates, on the extracted
+# net with the top's load at the port, at several clk slews over the range,
+# and written as a table of clk slew and load.
+unset_timing_derate
+set outputs [all_outputs]
+set clock_slews {}
+foreach step {0 1 2 3 4} {
+    lappend clock_slews [expr {$clock_slew_min + $step * ($clock_slew_max - $clock_slew_min) / 4.0}]
+}
+# Loads are set beyond the port. The table's load axis adds the pin's own
+# capacitance, because the top's delay calculation counts it in the net.
+set loads {0.00100 0.02340 0.03900 0.06480 0.10800 0.18000 0.30000}
+
+proc output_arrival {port side edge} {
+    set path_ends [find_timing_paths -path_delay $side -${edge}_to $port -unconstrained \
+                       -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $path_ends] == 0} {
+        return ""
+    }
+    return [expr {[[lindex $path_ends 0] data_arrival_time] * 1e9}]
+}
+
+# A load set on a port after its net was reduced is not seen by the delay
+# calculation, so the parasitics are read again at every load.
+set measured [dict create]
+foreach load $loads {
+    set_load -pin_load $load $outputs
+    read_spef $extracted
+    foreach clock_slew $clock_slews {
+        set_input_transition $clock_slew [get_ports clk]
+        foreach port $outputs {
+            set pin [get_full_name $port]
+            foreach side {max min} {
+                foreach edge {rise fall} {
+                    dict set measured $pin $side $edge $clock_slew $load [output_arrival $port $side $edge]
+                }
+            }
+        }
+    }
+}
+set_load -pin_load 0.020 $outputs
+read_spef $extracted
+
+set arrivals [dict create]
+foreach port $outputs {
+    set pin [get_full_name $port]
+    foreach side {max min} {
+        foreach edge {rise fall} {
+            foreach clock_slew $clock_slews {
+                foreach load $loads {
+                    dict lappend arrivals [list $pin $side $edge] [dict get $measured $pin $side $edge $clock_slew $load]
+                }
+            }
+        }
+    }
+}
+foreach port $outputs {
+    set pin [get_full_name $port]
+    foreach side {max min} {
+        foreach edge {rise fall} {
+            set values [dict get $arrivals [list $pin $side $edge]]
+            puts [format "Clock to output %-16s %s %s at clk %.3f, %.3f ns: %.4f, %.4f ns (load %.4f pF)" \
+                      $pin $side $edge $clock_slew_min $clock_slew_max [lindex $values 1] \
+                      [lindex $values end-5] [lindex $loads 1]]
+        }
+    }
+}
+
+proc delay_table {indent values pin_capacitance} {
+    upvar #0 clock_slews clock_slews loads loads
+    set rows {}
+    for {set row 0} {$row < [llength $clock_slews]} {incr row} {
+        set row_values {}
+        foreach value [lrange $values [expr {$row * [llength $loads]}] \
+                           [expr {($row + 1) * [llength $loads] - 1}]] {
+            if {$value eq ""} {
+                return ""
+            }
+            lappend row_values [format %.5f $value]
+        }
+        lappend rows "\"[join $row_values ,]\""
+    }
+    set slews  [lmap slew $clock_slews {format %.5f $slew}]
+    set totals [lmap load $loads {format %.5f [expr {$pin_capacitance + $load}]}]
+    return [join [list "${indent}index_1(\"[join $slews ,]\");" \
+                      "${indent}index_2(\"[join $totals ,]\");" \
+                      "${indent}values([join $rows ", \\\n${indent}       "]);"] \n]
+}
+
 # The measured values replace the scalar constraints of each input pin, and
 # each input pin gets its slew limit.
 set input  [open $plain]
-set output [open $model w]
+set lines  {}
 set pin    ""
 set check  ""
 set edge   ""
@@ -160,14 +254,83 @@ foreach line [split [read $input] \n] {
         set line "${indent}comment : \"checks with 5% OCV, capacitance x$capacitance_scale, clk slew\
                   $clock_slew_min to $clock_slew_max ns\";"
     }
-    puts $output $line
+    lappend lines $line
 }
 close $input
-close $output
-file delete $plain
 puts "Timing model: $replaced check values measured with derates"
 if {$replaced == 0} {
     error "No check arc of $model was replaced"
+}
+
+# Each clock-to-output group takes the measured tables. The same table serves
+# setup and hold, so the spread between the minimum and maximum paths to each
+# output is logged.
+proc clock_arcs {pin pin_capacitance group} {
+    upvar #0 arrivals arrivals
+    if {[lsearch -regexp $group {timing_type : rising_edge}] < 0} {
+        return $group
+    }
+    set arc {}
+    set skip 0
+    foreach line $group {
+        if {$skip} {
+            set skip [expr {![regexp {^\s*\}\s*$} $line]}]
+            if {$skip} {
+                continue
+            }
+        } elseif {[regexp {^(\s*)cell_(rise|fall)\(\w+\) \{} $line -> indent edge]} {
+            set table [delay_table "$indent  " [dict get $arrivals [list $pin max $edge]] $pin_capacitance]
+            if {$table eq ""} {
+                error "No clock-to-output path measured for $pin, $edge"
+            }
+            lappend arc "${indent}cell_$edge\(clock_to_output) \{" $table
+            set skip 1
+            continue
+        }
+        lappend arc $line
+    }
+    foreach edge {rise fall} {
+        foreach early [dict get $arrivals [list $pin min $edge]] late [dict get $arrivals [list $pin max $edge]] {
+            set ::path_spread [expr {max($::path_spread, $late - $early)}]
+        }
+    }
+    incr ::clock_arcs
+    return $arc
+}
+
+set output [open $model w]
+set group {}
+set clock_arcs 0
+set path_spread 0.0
+foreach line $lines {
+    if {[regexp {^(\s*)lu_table_template\(template_1\)} $line -> indent]} {
+        puts $output "${indent}lu_table_template(clock_to_output) \{"
+        puts $output "${indent}  variable_1 : input_net_transition;"
+        puts $output "${indent}  variable_2 : total_output_net_capacitance;"
+        puts $output "${indent}\}"
+    }
+    if {[llength $group] == 0} {
+        regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+        regexp {^\s*capacitance : ([0-9.]+);} $line -> pin_capacitance
+        if {![regexp {^\s*timing\(\)} $line]} {
+            puts $output $line
+            continue
+        }
+        set depth 0
+    }
+    lappend group $line
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$depth == 0} {
+        puts $output [join [clock_arcs $pin $pin_capacitance $group] \n]
+        set group {}
+    }
+}
+close $output
+file delete $plain
+puts [format "Timing model: %d clock-to-output arcs measured, minimum paths up to %.4f ns earlier" \
+          $clock_arcs $path_spread]
+if {$clock_arcs != [llength $outputs]} {
+    error "Clock-to-output arcs measured for $clock_arcs of [llength $outputs] outputs"
 }
 
 if {$corner eq "slow"} {
