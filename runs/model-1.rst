@@ -239,3 +239,73 @@ follow the slew at each pin. The other misses of section 5 (the two setup
 rows of ``u_part_sw`` and the broken slew conditions) are untouched, and the
 ``dft_scan_en`` setup rows of ``shift`` (+0.059 ns at slow, +0.031 ns at
 typical), which the timed scan enable added, read the same with both views.
+
+7. Port Reference of the Comparison
+===================================
+
+The comparison moves the flat slack of a path that starts or ends at a top
+port from the flat session's reference register to the one that the model
+session chose. It took the late arrival for a setup path's input port and
+the early one for its output port, and the reverse for hold. The timer
+counts both kinds of port delay from the reference register's arrival on the
+check's own side, which the path ``u_part_sw/dft_scan_out[3]`` to its port
+at slow in ``func`` shows in both sessions (``report_checks -format
+full_clock_expanded``, the reference register's clock pin and the slack).
+
+::
+
+    setup flat   u_part_nw/g_bank[2].u_bank.array_word[10]/CLK   17.544   slack 2.062
+    setup model  u_xbar.g_destination[13].priority_mask[2]/CLK   17.782   slack 2.302
+    hold  flat   u_part_nw/g_bank[2].u_bank.array_word[10]/CLK    6.826   slack 3.029
+    hold  model  u_xbar.g_destination[13].priority_mask[2]/CLK    7.041   slack 2.812
+
+The late arrivals are 7.544 and 7.782 ns, the early ones 6.826 and
+7.041 ns. The data arrival at the port is 11.182 ns flat and 11.180 ns with
+the model. ``scripts/flat_timing/run.py`` now moves a setup row by the late
+difference (0.238 ns) and a hold row by the early one (0.215 ns) at both
+ends, and takes the difference of the path's own clock, which
+``flat_timing.tcl`` now reports with each port group's worst path. A port
+path on a clock without a reference register in both sessions fails the
+check. Only the rows that end at a top port change, because the input side
+was already counted this way.
+
+The comparison ran on copies of build K's sign-off netlists and SPEF with
+the arguments of ``make flat-timing FLAT_JOBS=3``, once with the views of
+section 6 and once with those of release 1.0. The ``dft_scan_out`` rows of
+the section 6 views are given in the table below (model slack, flat slack
+and their difference in ns). ``shift`` gives the same differences.
+
+====== ====== =================== ===================
+Corner Check  Before              After
+====== ====== =================== ===================
+slow   hold   2.042 2.021 +0.022  2.042 2.044 -0.001
+slow   setup  2.302 2.277 +0.025  2.302 2.299 +0.002
+typ    hold   1.192 1.176 +0.016  1.192 1.193 -0.001
+typ    setup  3.449 3.431 +0.018  3.449 3.447 +0.002
+fast   hold   0.783 0.768 +0.015  0.783 0.783 -0.001
+fast   setup  4.585 4.568 +0.016  4.585 4.584 +0.001
+====== ====== =================== ===================
+
+Every output row of the section 6 views now reads within 2 ps of flat
+timing. The rows still over 20 ps are given in the table below, and none of
+them ends at a top port.
+
+====== ====== ============= ========= ======== ======== ==========
+Mode   Corner Group         Copy      Model    Flat     Difference
+====== ====== ============= ========= ======== ======== ==========
+func   slow   upd_valid     u_part_sw  2.913    2.878   +0.034
+func   slow   upd_weight    u_part_sw  6.591    6.527   +0.064
+shift  slow   upd_valid     u_part_sw 32.913   32.878   +0.034
+shift  slow   upd_weight    u_part_sw 36.591   36.527   +0.064
+shift  slow   dft_scan_en   u_part_nw 12.655   12.595   +0.059
+shift  typ    dft_scan_en   u_part_nw 17.022   16.991   +0.031
+====== ====== ============= ========= ======== ======== ==========
+
+All six are setup rows of inputs. ``make flat-timing`` still fails on build
+K with the section 6 views, on these rows and on 32 slew conditions that
+build K's top breaks (section 5).
+
+With the release 1.0 views the check still fails, with 155 optimistic rows
+(75 in ``func``) and no stated slew limits in any session. Their
+``dft_scan_out`` setup row at slow reads +0.261 ns optimistic at
+``u_part_se``, and ``rst_n`` recovery still reads +0.490 ns.

@@ -237,6 +237,13 @@ if {[info exists ::env(FLAT_MODEL_REFERENCE)]} {
 
 # ===== Slack ==================================================================
 
+proc clock_name {clock} {
+    if {$clock eq ""} {
+        return none
+    }
+    return [get_name $clock]
+}
+
 # The worst path of each path group that matches the filter; prints the
 # slack in ns with its start and end, or none.
 proc worst {category side args} {
@@ -318,7 +325,9 @@ foreach side {max min} {
                     set slack [get_property $end slack]
                     if {[string is double -strict $slack] && ($worst eq "" || $slack < [lindex $worst 0])} {
                         set worst [list $slack [get_full_name [get_property $end startpoint]] \
-                                       [get_full_name [get_property $end endpoint]]]
+                                       [get_full_name [get_property $end endpoint]] \
+                                       [clock_name [get_property $end startpoint_clock]] \
+                                       [clock_name [get_property $end endpoint_clock]]]
                     }
                 }
                 if {$worst eq ""} {

@@ -405,24 +405,34 @@ def main():
             stated = clock_range is not None and limits and load_limit is not None
             if not stated:
                 fail(f"{model.label}: the model states no slew limits or clock slew range")
-            shift = {}
+            # The timer counts a port delay from its reference register's
+            # late clock arrival in a setup check and from its early one in a
+            # hold check, at the launching and the capturing port alike.
             own = {fields[0]: fields[2:] for fields in flat.values("reference")}
             other = {fields[0]: fields[2:] for fields in flat.values("model_reference")}
-            if "clk" not in own or "clk" not in other:
-                fail(f"{flat.label}: no clk reference register to compare")
-                continue
-            shift["min"] = float(own["clk"][0]) - float(other["clk"][0])
-            shift["max"] = float(own["clk"][1]) - float(other["clk"][1])
+            shift = {}
+            for clock in set(own) | set(other):
+                if clock not in own or clock not in other:
+                    fail(f"{flat.label}: no {clock} reference register to compare")
+                    continue
+                shift[clock] = {"hold": float(own[clock][0]) - float(other[clock][0]),
+                                "setup": float(own[clock][1]) - float(other[clock][1])}
 
             def classes(session):
                 found = {}
                 for fields in session.values("class"):
                     instance, group, direction, check = fields[:4]
-                    figure = None if fields[4] == "none" else (float(fields[4]), fields[5], fields[6])
+                    if fields[4] != "none" and len(fields) != 9:
+                        raise ValueError(f"class line without both clocks: {' '.join(fields)}")
+                    figure = None if fields[4] == "none" else (float(fields[4]), *fields[5:9])
                     found[(instance, group, direction, check)] = figure
                 return found
 
-            flat_classes, model_classes = classes(flat), classes(model)
+            try:
+                flat_classes, model_classes = classes(flat), classes(model)
+            except ValueError as error:
+                fail(f"{flat.label}: {error}")
+                continue
             if set(flat_classes) != set(model_classes):
                 fail(f"{flat.label}: port groups differ from the model session's")
             rows = {}
@@ -434,10 +444,15 @@ def main():
                     continue
                 instance, group, direction, check = key
                 corrected = seen_flat[0]
-                if is_port(seen_flat[1]):
-                    corrected += shift["max"] if check == "setup" else -shift["min"]
-                if is_port(seen_flat[2]):
-                    corrected += -shift["min"] if check == "setup" else shift["max"]
+                sign = 1 if check == "setup" else -1
+                for end, clock, way in ((seen_flat[1], seen_flat[3], sign), (seen_flat[2], seen_flat[4], -sign)):
+                    if not is_port(end):
+                        continue
+                    if clock not in shift:
+                        fail(f"{flat.label}: {' '.join(key)} ends at port {end} on clock {clock}, "
+                             f"which has no reference register to compare")
+                        continue
+                    corrected += way * shift[clock][check]
                 difference = seen_model[0] - corrected
                 row = (group, direction, check)
                 if row not in rows or difference > rows[row][0]:
