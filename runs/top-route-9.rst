@@ -1,0 +1,113 @@
+.. ----------------------------------------------------------------------------
+.. top-route-9.rst
+.. First builds toward release 1.1
+.. ----------------------------------------------------------------------------
+
+=====================================
+top-route-9: First Builds Toward 1.1
+=====================================
+
+Builds L and M took release 1.0's build K forward with the changes of
+release 1.1 on main: the SRAM address diodes in the partition's ECO, the
+rewritten partition timing model, the near-limit diodes and the new shift
+constraints in the top's ECO, and the repeatable GDS and SPEF. Both started
+from a copy of build K's folder, so only the stages whose inputs changed ran
+again. Neither is a release build, and no view in ``views/`` comes from
+them.
+
+1. Stages Run Again
+===================
+
+The stage digests of build M are compared with build K's in the table
+below. Each stage named as equal wrote the same databases byte for byte.
+
+=================== ================================= ======================================
+Level               Equal to build K                  Run again, and why
+=================== ================================= ======================================
+``rast_part``       synthesis to final (stages 1-8)   ECO (9): 80 ``sg13g2_antennanp`` at the
+                                                      SRAM address pins, in ``eco.tcl``
+``rast_top``        synthesis to placement (1-4)      clock tree to ECO (5-9): the
+                                                      partition's final views changed
+                                                      (timing model), and the ECO's diodes
+                                                      and shift constraints
+=================== ================================= ======================================
+
+2. Partition
+============
+
+Build L ran the partition's ECO alone (5 minutes on 8 threads) and its
+whole sign-off run on the result
+(``signoff run signoff/rast_part.toml -D variant=eco``). Every check
+passed but two that were expected to fail: ``rebuilt``, since ``views/``
+holds release 1.0's views, and ``record``, since the new shift
+constraints time 13,464 endpoints (10,916 in release 1.0) with one
+exception in place of two. DRC took 15 minutes and passed, LVS passed.
+
+====================== ================ =================
+Figure                 Build K          Build L
+====================== ================ =================
+Setup, slow            +0.355 ns        +0.348 ns
+Hold, fast             +0.046 ns        +0.046 ns
+Shift setup, slow      +18.079 ns       +16.352 ns
+Utilization            53.27%           53.28%
+IR drop                0.043%           0.043%
+DRC                    0                0
+====================== ================ =================
+
+The stricter antenna deck found no item in build L's partition GDS, where
+it found six gate shapes in build K's (``make antenna-strict-part``).
+
+3. Top
+======
+
+Build L's top ECO stopped in its first pass:
+
+::
+
+    ECO reset path to the partitions held to 4.477 ns
+    u_part_nw/rst_n (rast_part)             3.16    4.38   -1.22 (VIOLATED)
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+    Error: eco.tcl, 374 GRT-0703
+
+The ECO holds the path from the reset synchronizer to each partition's
+``rst_n`` to the partition's 5.0 ns budget, and the timer takes the
+model's recovery arc off that budget. The new model gives that arc with
+the partition's OCV and the slow corner's capacitance (1.343 ns at slow,
+against 0.784 ns), so the same path now reads 1.22 ns short, although it
+reaches the pin at 4.70 ns after the mean arrival, inside the budget. The
+setup repair then rebuffered the reset net, and the incremental global
+route stopped on a pin it could not find. The constraint now counts the
+recovery twice and should be dropped, since the model carries it.
+
+Build M ran with the final clock-to-output tables of the model, which
+changed the partition's views again, and so its top ran from the clock
+tree once more. Its ECO passed without the error, with the figures below
+from the ECO's own session (extracted parasitics, slow and fast corners).
+
+====== ============ =========== ============ ============
+Pass   Setup (ns)   Hold (ns)   Recovery     Slew misses
+====== ============ =========== ============ ============
+eco_1  -0.008       +0.050      +1.524       125
+eco_2  +0.052       +0.051      +1.588       125
+eco    +0.061       +0.055      +1.670       125
+====== ============ =========== ============ ============
+
+The last pass reached +0.061 ns of setup, where build K's reached
++0.230 ns with the same 0.2 ns target, and 125 nets stayed over a slew
+limit in every pass, where build K's had none. Each of these ends at a
+partition input whose new ``max_transition`` (0.30 ns at slow) the
+spine's long nets exceed; the group and the driver were not read further.
+``repair_design`` finds them at every pass and mends none. The top's
+sign-off run on build M was started at the end of this session, and its
+verdict is recorded in the README.
+
+4. What Follows
+===============
+
+The next build must first settle the partition inputs' slew limit: either
+the top buffers each partition input as it buffers each output (a
+``sg13g2_buf_8`` beside the pin, placed by the floorplan), or the model is
+characterized at the slews the top drives and states that limit instead.
+The ECO's reset budget is then dropped. Only after a build that passes
+both sign-off runs are the views committed, and the release build made
+from an empty folder at that commit.

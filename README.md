@@ -28,6 +28,33 @@ global route database, whose difference reaches no later stage, and the
 `rebuilt` check passed at both levels. The release notes are in
 `doc/release.rst` and the integration notes in `doc/integration.rst`.
 
+**Release 1.1 is not made yet.** Main holds the changes for it since
+`26a0d82`, each with its run record, but no build of them has passed
+both sign-off runs, so no release build was started and `views/` still
+holds release 1.0's views. The table below and the power and IR tables
+give release 1.0's figures. Release 1.0 rebuilds from its commit with
+`git worktree add ../rast-1.0 26a0d82` and `make signoff` there.
+
+The changes on main toward release 1.1 are listed in the table below.
+
+| Change | Where | Shown on | Record |
+|---|---|---|---|
+| A diode at each of the 80 SRAM address pins, placed in the partition's ECO on the routed database, with one diode procedure for both levels | `flow/rast_part/eco.tcl`, `flow/common/diodes.tcl` | build L: no item by the stricter deck (six in release 1.0) | `runs/top-route-9.rst` |
+| A diode beside each gate within 10% under the cumulative antenna limit, in the top's ECO | `flow/rast_top/eco.tcl`, `flow/common/eco_finish.tcl` | a session on build K's top database only | `runs/top-route-9.rst` |
+| The stricter antenna deck, made at run time from the kit's, on both hand-off GDS (`make antenna-strict`) | `scripts/antenna/` | fails on release 1.0's GDS (six partition and two top gate shapes) | `runs/top-route-9.rst` |
+| The partition's routed model written by its own script: OCV inside its check arcs, sign-off's capacitance per corner, input slew limits, clock-to-output tables of clk slew and load | `flow/rast_part/timing_model.tcl` | flat comparison on build K's top | `runs/model-1.rst` |
+| Flat timing compares the model with flat paths for every port group, mode and corner, and fails above 20 ps | `scripts/flat_timing/` | fails on release 1.0's views (155 rows) | `runs/model-1.rst` |
+| SDC per level and mode resolved to numbers and a reference pin, read alone by OpenSTA with per-corner SPEF (`make handoff-sdc`) | `flow/common/handoff_sdc.tcl`, `scripts/handoff_sdc/` | build K: all 24 rows within 3.1 ps of sign-off | `runs/handoff-sdc-1.rst` |
+| The top's LEF cut clear of every pin, GDS and SPEF without dates, the merged GDS with each library cell once | `flow/common/lef_obstruction.tcl`, `gds_fixed_date.py`, `gds_block_cells.py` | build K's databases; the checks fail on release 1.0's views | `runs/handoff-1.rst` |
+| `dft_scan_en` timed as a data input in `shift` at both levels | `constraints/*_shift.sdc` | build K: timing checks pass at both levels | `runs/scan-enable-1.rst` |
+| The crossbar's wait bound asserted at the crossbar's ports (`make xbar-bound`) | `tb/rast_xbar_tb.sv` | fails on the mask mutation | `runs/xbar-bound-1.rst` |
+| Hand-off netlists proved equal to release 1.0's (`make equivalence`) | `scripts/equivalence/` | passes on build I, fails on one gate changed | `runs/equivalence-1.rst` |
+
+What stops the release is recorded in `runs/top-route-9.rst`: in build
+M the top's ECO leaves 125 partition inputs over the model's new slew
+limit, and its last pass reaches +0.061 ns of setup against +0.229 ns in
+release 1.0.
+
 ## Targets and results
 
 The targets of the requirements are compared in the table below with what
@@ -212,26 +239,37 @@ Open:
 - The shift-mode margin put 205 delay cells in front of scan data
   and reset pins over build I's ECO passes, cells that serve only
   shift-mode hold.
-- The switch of `dft_scan_en` between shift and capture is timed in no mode
-  at either level, since both modes hold it by case analysis. The
-  partition's flow keeps a four-cycle multicycle path on it that sign-off
-  does not read.
+- In release 1.0 the switch of `dft_scan_en` between shift and capture is
+  timed in no mode. On main it is a data input in `shift` at both levels
+  (`runs/scan-enable-1.rst`). The partition's flow keeps its four-cycle
+  multicycle path on it, which sign-off does not read and which `shift`
+  now bounds with 11 ns less slack.
 - The top's global route database has a different digest in each of
   builds I, J and K of the same inputs (172 bytes between I and J), while
   the detailed route after it is equal in all three. It was not traced
   further.
-- The partition's view is 0.44 ns optimistic on the recovery of `rst_n`;
-  the top's ECO holds the reset path to the partition's budget less the
-  view's arc, and flat timing checks the whole path.
+- Release 1.0's partition view is 0.44 ns optimistic on the recovery of
+  `rst_n`. On main the rewritten model reads it 0.036 ns pessimistic on
+  build K's top, and no row is more than 20 ps optimistic but the setup of
+  `upd_valid` and `upd_weight` (slow, 0.034 and 0.064 ns, pins above the
+  new slew limit) and of `dft_scan_en` in `shift` (0.059 ns)
+  (`runs/model-1.rst`, sections 6 and 7). The top's ECO still holds the
+  reset path to the partition's budget less the model's arc, which the
+  new arc makes 1.22 ns too strict (`runs/top-route-9.rst`).
 - The flat sessions count the top's port budgets from a mean arrival over
   both levels' registers, where sign-off counts the top's registers alone.
 - The partition's root gate sees the clock about 3 ns before the registers,
   so `upd_valid` and `frm_start` keep 6.5 ns of the boundary in the
   partition and 3.5 ns at the top (Design Plan, section 10).
-- The hand-off SDC sources the sign-off tool's `sdc.tcl`; the merged top
-  GDS holds the shapes of library cells that both levels use twice; the
-  top's LEF gives its supply taps inside a TopMetal2 obstruction over the
-  whole die (Integration Notes, section 11).
+- In release 1.0 the hand-off SDC sources the sign-off tool's `sdc.tcl`,
+  the merged top GDS holds the shapes of library cells that both levels
+  use twice, and the top's LEF gives its supply taps inside a TopMetal2
+  obstruction over the whole die. Main fixes all three. Each tap still
+  sits inside its own 30 um edge strap, so a chip router can land on it
+  but not run TopMetal2 to it, and the partition's LEF has its pins
+  under its obstruction too (`runs/handoff-1.rst`). The resolved SDC name
+  a clock buffer pin of one netlist, so they hold for that build only
+  (`runs/handoff-sdc-1.rst`).
 - The two-word queue is written twice, in each lane slot and each crossbar
   source (Design Plan, section 14).
 - Left as signed off, since each change reruns the ECO of both levels:
