@@ -65,6 +65,10 @@ Run                         Level     Stage      WNS (ns)   TNS (ns)   Hold   Ov
 ``release-1`` K ECO         top       ECO        +0.229     0.00       +0.051 0        0     5,738 x 2,884 um die   26a0d82
 ``scan-enable-1`` partition partition shift STA  +16.355    0.00       +0.046 n/a      n/a   53.3% of 1,974 x 1,327  4a57cef
 ``scan-enable-1`` top       top       shift STA  +1.602     0.00       +0.051 n/a      n/a   5,738 x 2,884 um die   4a57cef
+``top-route-9`` L partition partition ECO        +0.348     0.00       +0.046 0        0     53.3% of 1,974 x 1,327  8d91035
+``top-route-9`` L ECO       top       ECO        -1.217     n/r        n/r    n/r      n/r   5,738 x 2,884 um die   8d91035
+``top-route-9`` M routed    top       GDS        -0.31      -0.31      n/r    0        0     5,738 x 2,884 um die   1113fec
+``top-route-9`` M ECO       top       ECO        +0.061     0.00       +0.055 0        n/r   5,738 x 2,884 um die   1113fec
 =========================== ========= ========== ========== ========== ====== ======== ===== ====================== ========
 
 The figures of ``part-route-1``, ``part-route-2`` and ``part-eco-1`` are
@@ -140,6 +144,11 @@ SIGNOFF_RECORD=--record`` from an empty build folder in a clean clone at
 the release commit ``26a0d82``; each gives its level's whole sign-off run,
 and the release runs at both levels followed on the same build. Its
 databases equal build I's at every stage but the top's global route.
+
+The ``top-route-9`` rows start from build K's folder. Build L's
+partition row is its sign-off run, its top ECO row the first pass's
+figure before it stopped (GRT-0703). Build M's routed row is the flow's
+final report and its ECO row the last pass's own session.
 
 The ``scan-enable-1`` rows are sign-off's timing checks alone on build K's
 ECO databases with the shift constraints of commit ``4a57cef``. Their
