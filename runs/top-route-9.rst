@@ -84,30 +84,31 @@ changed the partition's views again, and so its top ran from the clock
 tree once more. Its ECO passed without the error, with the figures below
 from the ECO's own session (extracted parasitics, slow and fast corners).
 
-====== ============ =========== ============ ============
-Pass   Setup (ns)   Hold (ns)   Recovery     Slew misses
-====== ============ =========== ============ ============
+====== ============ =========== ============ ===================
+Pass   Setup (ns)   Hold (ns)   Recovery     Within 10% of slew
+====== ============ =========== ============ ===================
 eco_1  -0.008       +0.050      +1.524       125
 eco_2  +0.052       +0.051      +1.588       125
 eco    +0.061       +0.055      +1.670       125
-====== ============ =========== ============ ============
+====== ============ =========== ============ ===================
 
 The last pass reached +0.061 ns of setup, where build K's reached
-+0.230 ns with the same 0.2 ns target, and 125 nets stayed over a slew
-limit in every pass, where build K's had none. Each of these ends at a
-partition input whose new ``max_transition`` (0.30 ns at slow) the
-spine's long nets exceed; the group and the driver were not read further.
-``repair_design`` finds them at every pass and mends none. The top's
++0.230 ns with the same 0.2 ns target. Its setup figure includes the
+reset budget above, which counts the recovery twice. In every pass
+``repair_design`` found 125 nets within its 10% slew margin and mended
+none, where build K's found none. No pin was over its limit:
+``report_check_types -max_slew -violators`` on the last pass's database
+with its source extraction gave nothing at the slow or the fast corner.
+The new ``max_transition`` of the partition's inputs (0.30 ns at slow,
+0.12 ns at fast) is the likely source; the nets were not listed. The top's
 sign-off run on build M was started at the end of this session, and its
 verdict is recorded in the README.
 
 4. What Follows
 ===============
 
-The next build must first settle the partition inputs' slew limit: either
-the top buffers each partition input as it buffers each output (a
-``sg13g2_buf_8`` beside the pin, placed by the floorplan), or the model is
-characterized at the slews the top drives and states that limit instead.
-The ECO's reset budget is then dropped. Only after a build that passes
+The next build drops the ECO's reset budget, which the model now covers,
+and lists the 125 nets near the slew limit to see whether the model's
+input limit binds the top's repairs. Only after a build that passes
 both sign-off runs are the views committed, and the release build made
 from an empty folder at that commit.

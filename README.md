@@ -51,9 +51,10 @@ The changes on main toward release 1.1 are listed in the table below.
 | Hand-off netlists proved equal to release 1.0's (`make equivalence`) | `scripts/equivalence/` | passes on build I, fails on one gate changed | `runs/equivalence-1.rst` |
 
 What stops the release is recorded in `runs/top-route-9.rst`: in build
-M the top's ECO leaves 125 partition inputs over the model's new slew
-limit, and its last pass reaches +0.061 ns of setup against +0.229 ns in
-release 1.0.
+M the top's last ECO pass reaches +0.061 ns of setup in its own session
+against +0.229 ns in release 1.0, with the ECO's reset budget now
+counting the partition's recovery twice, and no build has yet passed
+both sign-off runs.
 
 ## Targets and results
 
