@@ -206,7 +206,8 @@ from ``func`` with ``dft_scan_en`` free, so its arcs cover ``shift`` too.
 Its check arcs carry the partition's own 5% OCV, measured again after
 ``write_timing_model``, which leaves the derates out, and every corner is
 extracted at sign-off's capacitance (1.12 times nominal at slow, 0.88 at
-fast). The clock-to-output arcs are nominal, since the top derates them.
+fast). The clock-to-output arcs are nominal, since the top derates them, and
+each is a table of ``clk`` slew and load.
 
 The model holds under the conditions of use in the table below, which
 ``flow/rast_part/timing_model.tcl`` writes into each view. Each data input
@@ -221,31 +222,26 @@ typ     at most 0.20                 0.020 to 0.20
 fast    at most 0.12                 0.015 to 0.17
 ======= ============================ =================================
 
-Against flat timing on build K's top netlist and SPEF (``model-1``, the top
-not yet rebuilt on these views), the worst rows are given in the table
-below, as the model's slack less the flat slack (positive: the model is
-optimistic).
+Against flat timing on build K's top netlist and SPEF (``model-1``,
+sections 6 and 7, the top not yet rebuilt on these views), every output
+row reads within 2 ps of flat timing, because each clock-to-output arc is
+a table of ``clk`` slew and load measured on the extracted net. The rows
+over the 20 ps limit are given in the table below, as the model's slack
+less the flat slack (positive: the model is optimistic).
 
 ===================== ============ ============================== ==========
-Port group            Check        Corner, copy                   Difference
+Port group            Check        Mode, corner, copy             Difference
 ===================== ============ ============================== ==========
-``dft_scan_out``      hold         slow, ``u_part_ne``            +0.177 ns
-``upd_credit``        hold         slow, ``u_part_ne``            +0.146 ns
-``upd_credit``        hold         fast, ``u_part_ne``            +0.065 ns
-``upd_weight``        setup        slow, ``u_part_sw``            +0.064 ns
-``upd_valid``         setup        slow, ``u_part_sw``            +0.034 ns
-``rst_n``             recovery     slow, ``u_part_nw``            -0.036 ns
-every other input     setup, hold  any                            -0.015 to
-                                                                  -0.100 ns
+``upd_weight``        setup        ``func``, slow, ``u_part_sw``  +0.064 ns
+``dft_scan_en``       setup        ``shift``, slow, ``u_part_nw`` +0.059 ns
+``upd_valid``         setup        ``func``, slow, ``u_part_sw``  +0.034 ns
+``dft_scan_en``       setup        ``shift``, typ, ``u_part_nw``  +0.031 ns
+``rst_n``             recovery     ``func``, slow, ``u_part_nw``  -0.036 ns
 ===================== ============ ============================== ==========
 
-The two setup rows come from pins that build K's top drives above the
-0.30 ns limit (up to 0.705 ns). The hold rows of every output come from the
-clock-to-output table, which is taken at the upper end of the ``clk`` range
-and on a lumped load, while the top drives ``u_part_ne``'s clock at 0.04 ns
-and ``u_part_se``'s at 0.22 ns. Hold from a partition output must therefore
-keep 0.18 ns more than the model gives at slow and 0.07 ns at fast, until
-the top drives the four clock pins at one slew.
+The ``upd_valid`` and ``upd_weight`` rows come from pins that build K's top
+drives above the 0.30 ns limit (up to 0.705 ns), so they are outside the
+model's conditions of use. The ``dft_scan_en`` rows are not explained yet.
 
 ``upd_valid`` and ``frm_start`` reach the root gate, which sees the clock
 about 3 ns before the registers. They keep 6.5 ns of the 10 ns boundary
@@ -482,9 +478,9 @@ Idle             VSS  0.469 (5.63)  0.001 (0.01)     0.470 (5.64)  1.2 / 0.4 / 1
 
 The limitations below were found on the views or the runs named with each.
 
-* The partition's Liberty is up to 0.18 ns optimistic on hold from its
-  outputs and holds its inputs only within the slew limits of section 4
-  (``model-1``). Flat timing across both levels must be run again at chip
+* The partition's Liberty holds its inputs only within the slew limits of
+  section 4, and reads up to 0.064 ns optimistic on input setup where
+  build K's top exceeds them (``model-1``). Flat timing across both levels must be run again at chip
   level when the top's reset or boundary paths change.
 * The SDC committed in ``views/`` are still release 1.0's, which source the
   sign-off tool's ``sdc.tcl``. The hand-off folders' SDC read alone (section
