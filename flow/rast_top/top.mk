@@ -115,7 +115,7 @@ TOP_BACKEND_ORFS   = $(ORFS) DESIGN_CONFIG=$(TOP_BACKEND_CONFIG)
 # top's stamps valid.
 TOP_FRONT_GOALS = all test hash-check xstate ci-flow check-floorplan scan-shift-part part-% model model-% \
                   top-synth top-floorplan top-place top-early top-early-synth top-image top-grt \
-                  part-settings top-settings lef-pins gds-merged
+                  part-settings top-settings lef-pins gds-merged xbar-bound
 ifneq ($(filter-out $(TOP_FRONT_GOALS),$(or $(MAKECMDGOALS),all)),)
 include $(PART_VIEW_DIGEST)
 endif
