@@ -100,9 +100,27 @@ none, where build K's found none. No pin was over its limit:
 ``report_check_types -max_slew -violators`` on the last pass's database
 with its source extraction gave nothing at the slow or the fast corner.
 The new ``max_transition`` of the partition's inputs (0.30 ns at slow,
-0.12 ns at fast) is the likely source; the nets were not listed. The top's
-sign-off run on build M was started at the end of this session, and its
-verdict is recorded in the README.
+0.12 ns at fast) is the likely source; the nets were not listed. 
+
+The top's sign-off run on build M (``make top-signoff-eco``) passed 26
+checks, among them slack, electrical, constrained, exceptions, sdc,
+clocks, antenna, routing, frozen, equiv and gatesim. It failed
+``rebuilt`` and ``record`` as expected, and power, ir, drc, lvs and
+levels stopped at once, because the partition's sign-off report of build
+M did not exist yet:
+
+::
+
+    error run: macro.report: there is no file build/rast_part/signoff_eco/report.json
+    figures: ... setup_slack_ns=0.21033 hold_slack_ns=0.051218 timed_endpoints=42671 exceptions=13
+
+Setup is +0.210 ns against +0.229 ns in release 1.0, and hold +0.051 ns
+as before. The hand-off SDC of build M, read alone with the per-corner
+SPEF (``make handoff-sdc``), gave every row of the top within 3.8 ps of
+that run; the partition's rows wait for its report too. The merged GDS
+held each of its 227 library cells once and the partition four times, and
+the top's LEF had no pin under an obstruction (``make top-handoff``). The
+stricter antenna deck found no item in build M's partition GDS.
 
 4. What Follows
 ===============

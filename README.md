@@ -50,11 +50,13 @@ The changes on main toward release 1.1 are listed in the table below.
 | The crossbar's wait bound asserted at the crossbar's ports (`make xbar-bound`) | `tb/rast_xbar_tb.sv` | fails on the mask mutation | `runs/xbar-bound-1.rst` |
 | Hand-off netlists proved equal to release 1.0's (`make equivalence`) | `scripts/equivalence/` | passes on build I, fails on one gate changed | `runs/equivalence-1.rst` |
 
-What stops the release is recorded in `runs/top-route-9.rst`: in build
-M the top's last ECO pass reaches +0.061 ns of setup in its own session
-against +0.229 ns in release 1.0, with the ECO's reset budget now
-counting the partition's recovery twice, and no build has yet passed
-both sign-off runs.
+What stops the release is recorded in `runs/top-route-9.rst`. Build M
+took build K's folder forward: its partition passed every sign-off check
+but `rebuilt` and `record` (build L, the same partition), and its top
+passed 26 checks with setup +0.210 ns and hold +0.051 ns, against +0.229
+and +0.051 ns in release 1.0. The top's power, IR, DRC, LVS and levels
+checks had not run on it when this was written, so no build has yet
+passed both sign-off runs, and none was made from an empty folder.
 
 ## Targets and results
 
