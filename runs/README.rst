@@ -69,6 +69,7 @@ Run                         Level     Stage      WNS (ns)   TNS (ns)   Hold   Ov
 ``top-route-9`` L ECO       top       ECO        -1.217     n/r        n/r    n/r      n/r   5,738 x 2,884 um die   8d91035
 ``top-route-9`` M routed    top       GDS        -0.31      -0.31      n/r    0        0     5,738 x 2,884 um die   1113fec
 ``top-route-9`` M ECO       top       ECO        +0.061     0.00       +0.055 0        n/r   5,738 x 2,884 um die   1113fec
+``top-route-9`` N ECO       top       ECO        +0.193     0.00       +0.053 0        n/r   5,738 x 2,884 um die   1113fec
 =========================== ========= ========== ========== ========== ====== ======== ===== ====================== ========
 
 The figures of ``part-route-1``, ``part-route-2`` and ``part-eco-1`` are
@@ -148,7 +149,9 @@ databases equal build I's at every stage but the top's global route.
 The ``top-route-9`` rows start from build K's folder. Build L's
 partition row is its sign-off run, its top ECO row the first pass's
 figure before it stopped (GRT-0703). Build M's routed row is the flow's
-final report and its ECO row the last pass's own session.
+final report and its ECO row the last pass's own session. Build N's row
+is sign-off timing of its ECO, without the ECO's reset budget, which was
+not kept.
 
 The ``scan-enable-1`` rows are sign-off's timing checks alone on build K's
 ECO databases with the shift constraints of commit ``4a57cef``. Their

@@ -7,10 +7,10 @@
 top-route-9: First Builds Toward 1.1
 =====================================
 
-Builds L and M took release 1.0's build K forward with the changes of
+Builds L, M and N took release 1.0's build K forward with the changes of
 release 1.1 on main: the SRAM address diodes in the partition's ECO, the
 rewritten partition timing model, the near-limit diodes and the new shift
-constraints in the top's ECO, and the repeatable GDS and SPEF. Both started
+constraints in the top's ECO, and the repeatable GDS and SPEF. Each started
 from a copy of build K's folder, so only the stages whose inputs changed ran
 again. Neither is a release build, and no view in ``views/`` comes from
 them.
@@ -120,13 +120,22 @@ SPEF (``make handoff-sdc``), gave every row of the top within 3.8 ps of
 that run; the partition's rows wait for its report too. The merged GDS
 held each of its 227 library cells once and the partition four times, and
 the top's LEF had no pin under an obstruction (``make top-handoff``). The
-stricter antenna deck found no item in build M's partition GDS.
+stricter antenna deck found no item in build M's partition GDS nor in its
+top GDS (``make antenna-strict``), where it found two top gate shapes at
+200.4 in build K's: the near-limit diodes of the top's ECO cover them.
+
+Build N repeated build M's top ECO from the same routed database with the
+ECO's reset budget taken out, as the reasoning above suggests. Its passes
+ended at +0.058, +0.068 and +0.057 ns in the ECO's session, and sign-off
+timing (``--only slack,electrical,constrained``) gave setup +0.193 ns and
+hold +0.053 ns, against +0.210 and +0.051 ns for build M. The budget
+costs nothing that sign-off sees, so it was left in the flow.
 
 4. What Follows
-===============
+================
 
-The next build drops the ECO's reset budget, which the model now covers,
-and lists the 125 nets near the slew limit to see whether the model's
-input limit binds the top's repairs. Only after a build that passes
+The next session lists the 125 nets near the slew limit, to see whether
+the model's input limit binds the top's repairs and costs the top's setup
+(+0.210 ns against +0.229 ns), and then makes the release build. Only after a build that passes
 both sign-off runs are the views committed, and the release build made
 from an empty folder at that commit.
