@@ -115,7 +115,10 @@ M did not exist yet:
     figures: ... setup_slack_ns=0.21033 hold_slack_ns=0.051218 timed_endpoints=42671 exceptions=13
 
 Setup is +0.210 ns against +0.229 ns in release 1.0, and hold +0.051 ns
-as before. The hand-off SDC of build M, read alone with the per-corner
+as before. Once the partition's own run had written its report (30 checks
+passed, ``rebuilt`` and ``record`` failed as in build L), the five checks
+ran again (``--only power,ir,drc,lvs,levels``): power, ir and lvs passed,
+and drc and levels were still running when this record was written. The hand-off SDC of build M, read alone with the per-corner
 SPEF (``make handoff-sdc``), gave every row of the top within 3.8 ps of
 that run; the partition's rows wait for its report too. The merged GDS
 held each of its 227 library cells once and the partition four times, and

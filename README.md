@@ -54,9 +54,10 @@ What stops the release is recorded in `runs/top-route-9.rst`. Build M
 took build K's folder forward: its partition passed every sign-off check
 but `rebuilt` and `record` (build L, the same partition), and its top
 passed 26 checks with setup +0.210 ns and hold +0.051 ns, against +0.229
-and +0.051 ns in release 1.0. The top's power, IR, DRC, LVS and levels
-checks had not run on it when this was written, so no build has yet
-passed both sign-off runs, and none was made from an empty folder.
+and +0.051 ns in release 1.0. Run again after the partition's report
+existed, the top's power, IR and LVS checks passed, and DRC and levels
+were still running when this was written. No build has yet passed both
+sign-off runs, and none was made from an empty folder.
 
 ## Targets and results
 
