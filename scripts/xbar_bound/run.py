@@ -6,12 +6,12 @@
 
 import argparse
 import os
-import re
-import subprocess
 import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "scripts" / "common"))
+import icarus  # noqa: E402
 BENCH = ROOT / "tb" / "rast_xbar_tb.sv"
 SOURCES = ["rtl/rast_clock_gate.sv", "rtl/rast_update_xbar.sv"]
 
@@ -44,34 +44,12 @@ def main():
         if not path.is_file():
             fail(f"missing {path}")
 
-    # Icarus 12 leaves the kit models' delayed_* nets undriven, so no cell works
-    version = subprocess.run(["iverilog", "-V"], capture_output=True, text=True).stdout
-    found = re.search(r"Icarus Verilog version (\d+)", version)
-    if not found or int(found.group(1)) < 13:
-        fail(f"Icarus Verilog 13 or later is needed, found: {version.splitlines()[0] if version else 'none'}")
-
-    # Build
-    out = Path(args.out)
-    out.mkdir(parents=True, exist_ok=True)
-    image = out / "rast_xbar_tb.vvp"
-    compile_log = out / "compile.log"
-    command = ["iverilog", "-g2012", "-s", "rast_xbar_tb", "-o", str(image), str(BENCH)]
-    command += [str(path) for path in sources + models]
-    with compile_log.open("w") as log:
-        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=ROOT)
-    if result.returncode != 0 or not image.is_file():
-        messages = [line for line in compile_log.read_text().splitlines() if "sorry:" not in line]
-        print("\n".join(messages[-20:]))
-        fail(f"iverilog returned {result.returncode}, see {compile_log}")
-
-    # Simulation
-    run_log = out / "run.log"
-    command = ["vvp", "-n", str(image)]
+    # Build and simulation
     try:
-        result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT, timeout=args.timeout)
-    except subprocess.TimeoutExpired:
-        fail(f"simulation did not end within {args.timeout} s")
-    run_log.write_text(result.stdout + result.stderr)
+        result, run_log = icarus.simulate("rast_xbar_tb", [BENCH] + sources + models, args.out, ROOT,
+                                          args.timeout, ())
+    except icarus.IcarusError as error:
+        fail(str(error))
 
     # Verdict from the bench's own lines
     lines = [line for line in result.stdout.splitlines() if line.startswith(("XBAR", "ERROR"))]
