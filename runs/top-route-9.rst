@@ -117,8 +117,18 @@ M did not exist yet:
 Setup is +0.210 ns against +0.229 ns in release 1.0, and hold +0.051 ns
 as before. Once the partition's own run had written its report (30 checks
 passed, ``rebuilt`` and ``record`` failed as in build L), the five checks
-ran again (``--only power,ir,drc,lvs,levels``): power, ir and lvs passed,
-and drc and levels were still running when this record was written. The hand-off SDC of build M, read alone with the per-corner
+ran again (``--only power,ir,drc,lvs,levels``): power, ir, lvs and drc
+passed (DRC in 38 minutes), and levels failed only because the
+partition's run fails ``rebuilt`` and ``record``:
+
+::
+
+    PASS  drc          3 of 3 items passed, 2263 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail rast_part: build/rast_part/signoff_eco/report.json says FAIL
+
+Every check of both levels on build M therefore passes but ``rebuilt``,
+``record`` and, through them, ``levels``. The hand-off SDC of build M, read alone with the per-corner
 SPEF (``make handoff-sdc``), gave every row of the top within 3.8 ps of
 that run; the partition's rows wait for its report too. The merged GDS
 held each of its 227 library cells once and the partition four times, and

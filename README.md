@@ -55,9 +55,10 @@ took build K's folder forward: its partition passed every sign-off check
 but `rebuilt` and `record` (build L, the same partition), and its top
 passed 26 checks with setup +0.210 ns and hold +0.051 ns, against +0.229
 and +0.051 ns in release 1.0. Run again after the partition's report
-existed, the top's power, IR and LVS checks passed, and DRC and levels
-were still running when this was written. No build has yet passed both
-sign-off runs, and none was made from an empty folder.
+existed, the top's power, IR, LVS and DRC checks passed. Every check of
+both levels on build M passes but `rebuilt`, `record` and, through them,
+`levels`, which wait for views and figures committed from a build. No
+build was made from an empty folder.
 
 ## Targets and results
 
