@@ -144,6 +144,9 @@ timing (``--only slack,electrical,constrained``) gave setup +0.193 ns and
 hold +0.053 ns, against +0.210 and +0.051 ns for build M. The budget
 costs nothing that sign-off sees, so it was left in the flow.
 
+No layout picture was made of builds L to N; the pictures in ``runs/``
+are release 1.0's.
+
 4. What Follows
 ================
 
