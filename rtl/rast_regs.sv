@@ -115,7 +115,7 @@ module rast_regs #(
   assign counter_clear = write_access & (hold_addr == INDEX_CONTROL) & hold_wdata[8];
 
   // ---------------------------------------------------------------------------
-  // Configuration registers and read holding register
+  // Configuration registers
   // ---------------------------------------------------------------------------
 
   // Gates stay open while the reset is asserted, so every flop is clocked
@@ -287,8 +287,19 @@ module rast_regs #(
     endcase
   end
 
-  // No reset here, because the ctrl_clk domain may be sampling it.
-  always_ff @(posedge access_clk) begin
+  // The ctrl_clk domain may be sampling this register at any time, so it has
+  // no reset and a gate of its own that opens only on a performed access,
+  // never in reset.
+  logic read_clk;
+
+  rast_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (access),
+    .test_enable (dft_scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (hold_write) begin
       read_data <= '0;
     end else begin
