@@ -65,6 +65,7 @@
       "+test=frame_latency",
       "+test=hazards",
       "+test=core_reset",
+      "+test=core_reset_read",
       "+test=ctrl_reset",
       "+test=registers",
       "+test=backpressure",
