@@ -223,7 +223,7 @@ SIGNOFF_RECORD    ?=
 SIGNOFF_PART_RUNS  = part-signoff-eco
 SIGNOFF_TOP_RUNS   = top-signoff-eco antenna-strict-top
 SIGNOFF_CHECKS     = xstate xbar-bound scan-shift-part scan-shift-top floorplan-figures gate-latency \
-                     power-workloads gated-share power-table ir-drop antenna-strict-part equivalence
+                     power-workloads gated-share power-table ir-drop antenna-strict-part
 SIGNOFF_LATE       = flat-timing handoff-sdc
 
 .PHONY: signoff

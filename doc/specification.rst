@@ -375,7 +375,8 @@ The control port uses a four-phase handshake. The ``ctrl_clk`` side holds a
 request level, which reaches ``clk`` through a ``rast_sync``. The ``clk`` side
 performs the access in one cycle and raises an acknowledge level, which
 returns through another ``rast_sync``. The address, write-data and read-data
-holding registers have no reset, so a reset never moves a bus that the other
+holding registers have no reset and are loaded only by a transfer, never while
+their own domain is in reset, so a reset never moves a bus that the other
 domain may be sampling.
 
 Each handshake synchronizer is reset only by its own domain's reset. A clear

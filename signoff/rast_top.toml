@@ -124,7 +124,7 @@ reason = "held from the request edge until the acknowledge returns, and read in 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.read_data"]
-reason = "loaded before ack_level rises and captured into ctrl_rdata only after u_ctrl.u_ack_sync"
+reason = "loaded only by a performed access, before ack_level rises, never in reset, and captured into ctrl_rdata only after u_ctrl.u_ack_sync"
 
 [[crossing]]
 scheme = "reset"
