@@ -362,9 +362,9 @@ Ports               Edge   Clock        Mode     Input     Output
 all ports           any    40 ns clock  shift    16.0 ns   16.0 ns
 =================== ====== ============ ======== ========= =========
 
-In ``func`` the scan data ports carry no function and have four cycles
-(multicycle paths). ``dft_test_mode`` is held at 0 in ``func`` and at 1 in
-``shift`` by case analysis, and ``dft_scan_en`` at 0 in ``func``. In
+In ``func`` the scan data ports carry no function and are timed in one
+cycle with the budgets above. ``dft_test_mode`` is held at 0 in ``func`` and
+at 1 in ``shift`` by case analysis, and ``dft_scan_en`` at 0 in ``func``. In
 ``shift`` ``dft_scan_en`` is an input with the shift budget against each
 clock (section 9). The resets have no hold
 check in ``func``, and the two clocks have no hold check between them.

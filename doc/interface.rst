@@ -82,8 +82,9 @@ the following:
 * The raster is cleared to 0. The clear starts when the core leaves reset,
   writes every word of all 16 banks in parallel, and takes 1,024 cycles.
   ``smp_ready`` rises on the 1,025th rising edge of ``clk`` after the edge on
-  which the core leaves reset, and strobes are accepted from then on. A strobe
-  during the clear is ignored and counted in ``STROBE_DROPS``. A strobe while
+  which the core leaves reset. A strobe sampled on the edge on which
+  ``smp_ready`` rises starts a frame, and one sampled on an earlier edge of
+  the clear is ignored and counted in ``STROBE_DROPS``. A strobe while
   ``rst_n`` holds the core in reset is not counted, and whether one sampled on
   the edge on which the core leaves reset is counted is free.
 * The first sample after the clear starts a new trace (section 5.1).
@@ -202,7 +203,10 @@ through throughput.
 A strobe is a cycle in which ``disp_strobe`` is sampled high. A strobe starts a
 frame if the core is out of reset and clear, no frame is in progress and
 ``CONTROL.DISPLAY`` is 1. Every other strobe is ignored and counted in
-``STROBE_DROPS``.
+``STROBE_DROPS``. A frame is in progress, and ``STATUS.FRAME`` is 1, from the
+edge after the one that samples its strobe through the cycle in which
+``disp_last`` is high. A strobe sampled on the edge that ends that cycle
+starts the next frame.
 
 A frame sends the raster in 4,096 consecutive cycles. ``disp_valid`` is high in
 each of them, and ``disp_last`` in the last one only. In frame cycle ``f``
@@ -244,7 +248,9 @@ holds all four until ``ctrl_ack`` is high. The port performs the access in the
 core domain and raises ``ctrl_ack``, with ``ctrl_rdata`` valid for a read. The
 host then lowers ``ctrl_req``, and the port lowers ``ctrl_ack``. A new request
 is taken only when ``ctrl_ack`` is low. When the core is ready, ``ctrl_ack``
-rises within 10 ``ctrl_clk`` cycles of ``ctrl_req``.
+rises within 10 ``ctrl_clk`` cycles of ``ctrl_req``. A request raised before
+the clear ends is acknowledged within 10 ``ctrl_clk`` cycles of the edge on
+which ``smp_ready`` rises.
 ``ctrl_rdata`` is 0 after a write.
 
 7.2 Registers
@@ -253,7 +259,9 @@ rises within 10 ``ctrl_clk`` cycles of ``ctrl_req``.
 Registers are 32 bits wide and addressed by index. Bits not listed read 0 and
 ignore writes. A write to a read-only register or to an unused index does
 nothing, and a read of an unused index returns 0. Counters are 32 bits, count
-in the core domain and wrap.
+in the core domain and wrap. A counter read includes every event before the
+first ``ctrl_clk`` edge that samples ``ctrl_req`` high and none after the edge
+on which ``ctrl_ack`` rises.
 
 ===== ================= ====== ============ ==============================================
 Index Name              Access Reset        Fields
@@ -271,15 +279,17 @@ Index Name              Access Reset        Fields
 7     ``UPDATES``       RO     0            word updates sent to the raster
 8     ``FRAMES``        RO     0            frames started
 9     ``STROBE_DROPS``  RO     0            strobes that started no frame
-10    ``ID``            RO     0x5241LL01   ``LL`` is the lane count (6)
+10    ``ID``            RO     0x5241LL01   ``LL`` is the lane count in binary (0x06
+                                            for the 6 lanes built, 0x0A for 10)
 ===== ================= ====== ============ ==============================================
 
-``STATUS.FRAME`` is 1 from the strobe that starts a frame to the cycle of
-``disp_last``. ``STATUS.BUSY`` is 1 while a frame runs or any sample, segment
+``STATUS.FRAME`` is 1 while a frame is in progress (section 6.2).
+``STATUS.BUSY`` is 1 while a frame runs or any sample, segment
 or update is held anywhere in the core, and is read 0 only when all accepted
 samples have been drawn into the raster and no frame runs. Every word update counted in ``UPDATES`` carries at least one pixel of
-nonzero weight inside the raster. A lane that steps in a cycle counts one
-step, so
+nonzero weight inside the raster. Hits of one segment on one word make one
+update, and hits of different segments are never merged. A lane that steps
+in a cycle counts one step, so
 ``STEPS`` divided by the lane count and the cycles of a window gives the lane
 step rate.
 
@@ -300,7 +310,8 @@ one edge and a read returns one consistent value.
   ``ctrl_ack`` is low. An access already taken by the core domain completes
   there (a write is applied), and no acknowledge is given for it. After the
   control reset ends, the port takes no new request until the core domain has
-  seen the end of the old one, a few ``clk`` cycles.
+  seen the end of the old one, a few ``clk`` cycles. A request still high
+  when the control reset ends is then taken as a new one.
 * Neither reset moves the address, write-data or read-data holding registers,
   so a reset in one domain never changes a bus that the other may be sampling.
   The handshake synchronizers are cleared only by their own domain's reset, and

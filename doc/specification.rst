@@ -291,9 +291,11 @@ One port alone must also keep a bank busy every cycle. In a stationary
 input every sample repeats the one before, so each sample draws a one-step
 segment. At (252.5, 198.0) the step hits word (63, 197) on bank 2 of
 ``u_part_sw`` and word (63, 198) on bank 2 of ``u_part_nw``. In the
-testbench's case, segments of 250 steps first hold lanes 0, 2 and 4, so the
-input is drawn by lanes 1, 3 and 5, and the lower word reaches ``u_part_sw``
-on port 2 alone. A frame taken 20 cycles after the first sample fills the
+testbench's case, (2.5, 200.5), (252.5, 200.5), (252.5, 196.5), (2.5, 196.5),
+(2.5, 192.5) and (252.5, 192.5) precede the stationary input, so segments of
+250 steps on rows 200, 196 and 192 first hold lanes 0, 2 and 4. The input is
+then drawn by lanes 1, 3 and 5, and the lower word reaches ``u_part_sw`` on
+port 2 alone. A frame taken 20 cycles after the first sample fills the
 sample FIFO. From then on the design must take one sample a cycle, because
 setup gives one segment a cycle and each bank retires one update a cycle.
 The testbench requires at least 90 samples accepted in the 100 cycles that
