@@ -43,7 +43,7 @@ table below with its severity, its fix and the test or run that covers it.
      - ``ctrl_rst_n`` after a request reached ``clk`` zeroed the address and data, so register 0 was written with 0. ``rst_n`` with the acknowledge in flight raised ``ctrl_ack`` during core reset with a cleared bus.
      - serious
      - The holding registers have no reset, and the specification states which transfers complete. The synchronizer clears first chosen were replaced (S3).
-     - ``ctrl_reset`` and ``core_reset`` with the reset edge swept across the synchronizer window
+     - ``ctrl_reset`` and ``core_reset`` with the reset edge swept across the synchronizer window, ``core_reset_read`` with ``rst_n`` swept across a read's acknowledge
    * - R5
      - Current from the north and south taps reaches the spine only on the partitions' TopMetal1. With default straps one south VDD tap (about 35 mA) was estimated at 27 mV, against a top share then of 13.2 mV.
      - serious
@@ -108,7 +108,7 @@ plan and fixed as the table gives.
      - A clear of a handshake synchronizer from the other domain's reset is unsafe either way. An asynchronous clear can hit the setup window of the register write enable, and a synchronized one comes too late, so ``ctrl_ack`` rises in core reset.
      - serious
      - Each synchronizer is reset by its own domain only, and the four-phase protocol returns each side to idle. A new request is taken only when the request level and the synchronized acknowledge are low and the core is ready. Holding registers have no reset. The late acknowledge and the transfer performed after the clear are specified (section 7.3).
-     - ``ctrl_reset`` and ``core_reset`` with the reset edge swept across the synchronizer window, crossing check of the sign-off
+     - ``ctrl_reset`` and ``core_reset`` with the reset edge swept across the synchronizer window, ``core_reset_read``, crossing check of the sign-off
    * - S4
      - A ``PERSIST`` write during scan-out scaled one frame with two factors.
      - serious

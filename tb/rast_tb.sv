@@ -1490,6 +1490,107 @@ module rast_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // core_reset_read: rst_n swept across the acknowledge of a read
+  // ---------------------------------------------------------------------------
+
+  localparam int SWEEP_POINTS = 76;
+
+  // A read acknowledged before the clear ends returns the value from before
+  // the reset, and one acknowledged after it the reset value. The host raises
+  // ctrl_req on a falling edge of ctrl_clk and the port takes it on a rising
+  // one, so a reset ahead of that edge comes before any access.
+  function automatic void check_reset_read(int index, real offset, logic [31:0] value,
+                                           logic [31:0] value_before, logic [31:0] value_after);
+    string transfer;
+    transfer = $sformatf("read of register %0d with rst_n %0.1f ns after ctrl_req", index, offset);
+    if (!last_completed) begin
+      fail($sformatf("%s not completed", transfer));
+    end else if (last_straddled && last_ack_up) begin
+      if (value !== value_after) begin
+        fail($sformatf("%s, acknowledged after the clear, reads 0x%08x, expected 0x%08x", transfer, value,
+                       value_after));
+      end
+    end else if (offset < ctrl_period_ns / 2.0) begin
+      fail($sformatf("%s acknowledged before the clear ended", transfer));
+    end else if (value !== value_before) begin
+      fail($sformatf("%s, acknowledged %s, reads 0x%08x, expected 0x%08x from before the reset", transfer,
+                     last_straddled ? "in reset or clear" : "before the reset", value, value_before));
+    end
+  endfunction
+
+  // Each point reads the next register of the list, at a new ctrl_clk phase
+  // and reset length.
+  task automatic run_core_reset_read();
+    int    registers [5]     = '{REG_PERSIST, REG_GAIN, REG_CONTROL, REG_STATUS, REG_SAMPLES};
+    string names [5]         = '{"PERSIST", "GAIN", "CONTROL", "STATUS", "SAMPLES"};
+    real   phases [7]        = '{2.2, 6.7, 9.1, 4.4, 0.8, 7.3, 3.6};
+    string outcome_names [3] = '{"before the reset", "in reset or clear", "after the clear"};
+    int    outcomes [5][3]   = '{default: '{default: 0}};
+    watchdog_cycles = 120000;
+    power_up();
+
+    for (int point = 0; point < SWEEP_POINTS; point++) begin
+      int          slot;
+      int          index;
+      int          outcome;
+      real         offset;
+      logic [31:0] value_before;
+      logic [31:0] value_after;
+      logic [31:0] value;
+      slot   = point % 5;
+      index  = registers[slot];
+      offset = 1.3 + 2.5 * point;
+
+      // a value other than the reset value
+      case (index)
+        REG_PERSIST: write_register(REG_PERSIST, 32'he0);
+        REG_GAIN:    write_register(REG_GAIN, 32'ha);
+        REG_CONTROL: write_register(REG_CONTROL, 32'h2);
+        REG_STATUS: begin
+          read_register(REG_STATUS, value);
+          if (value != 0) fail($sformatf("STATUS reads 0x%08x at rest, expected 0", value));
+        end
+        default: begin
+          for (int i = 0; i < 3; i++) add_sample(20.5 + 10.0 * i, 40.5 + real'(point));
+          send_list(1);
+        end
+      endcase
+      value_before = (index == REG_SAMPLES) ? 32'(model.count.samples) : expected_register(index);
+      value_after  = (index == REG_CONTROL) ? 32'h7 :
+                     (index == REG_GAIN)    ? 32'h1 :
+                     (index == REG_PERSIST) ? 32'hff : 32'h0;
+      move_ctrl_phase(phases[point % 7]);
+      @(posedge ctrl_clk);
+
+      // read with the reset at the swept time
+      fork
+        ctrl_transfer(1'b0, index, 32'd0, value);
+        begin
+          @(posedge ctrl_req);
+          #(offset);
+          core_reset_assert();
+          #(10.0 + 8.0 * (point % 11));
+          core_reset_release();
+        end
+      join
+      check_reset_read(index, offset, value, value_before, value_after);
+      outcome = !last_straddled ? 0 : (last_ack_up ? 2 : 1);
+      outcomes[slot][outcome]++;
+      note($sformatf("rst_n %0.1f ns after ctrl_req: %s reads 0x%08x, acknowledged %s", offset, names[slot], value,
+                     outcome_names[outcome]));
+
+      // first read after the clear
+      wait_core_up();
+      read_check(index);
+    end
+
+    foreach (names[slot]) begin
+      note($sformatf("%s: %0d reads acknowledged before the reset, %0d in reset or clear, %0d after the clear",
+                     names[slot], outcomes[slot][0], outcomes[slot][1], outcomes[slot][2]));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // ctrl_reset: ctrl_rst_n alone across the handshake synchronizers
   // ---------------------------------------------------------------------------
 
@@ -1856,18 +1957,19 @@ module rast_tb;
     if ($value$plusargs("watchdog_cycles=%d", watchdog_limit)) note($sformatf("watchdog at %0d cycles", watchdog_limit));
     note($sformatf("run %s, clk period %0.2f ns", test_name, clk_period_ns));
     case (test_name)
-      "full_load":     run_full_load();
-      "partial_load":  run_partial_load();
-      "idle":          run_idle();
-      "random_trace":  run_random_trace();
-      "frame_latency": run_frame_latency();
-      "hazards":       run_hazards();
-      "core_reset":    run_core_reset();
-      "ctrl_reset":    run_ctrl_reset();
-      "registers":     run_registers();
-      "backpressure":  run_backpressure();
-      "golden":        run_golden();
-      default:         fail($sformatf("unknown run %s", test_name));
+      "full_load":       run_full_load();
+      "partial_load":    run_partial_load();
+      "idle":            run_idle();
+      "random_trace":    run_random_trace();
+      "frame_latency":   run_frame_latency();
+      "hazards":         run_hazards();
+      "core_reset":      run_core_reset();
+      "core_reset_read": run_core_reset_read();
+      "ctrl_reset":      run_ctrl_reset();
+      "registers":       run_registers();
+      "backpressure":    run_backpressure();
+      "golden":          run_golden();
+      default:           fail($sformatf("unknown run %s", test_name));
     endcase
     cycles(10);
     if (frame_active) wait_frame_end();
