@@ -157,10 +157,12 @@ The ``scan-enable-1`` rows are sign-off's timing checks alone on build K's
 ECO databases with the shift constraints of commit ``4a57cef``. Their
 figures are those of mode ``shift``, worst over the corners.
 
-Two records hold checks rather than builds, so they have no row.
+Three records hold checks rather than builds, so they have no row.
 ``equivalence-1`` gives the proof of the hand-off netlists against release
-1.0 and its trials, and ``xbar-bound-1`` the crossbar's wait bound and the
-round-robin mask mutant.
+1.0 and its trials, ``xbar-bound-1`` the crossbar's wait bound and the
+round-robin mask mutant, and ``core-reset-read-1`` the bench run of a
+control read across a core reset, before and after the read holding
+register's fix.
 
 The layout pictures are written by make from the build named beside each.
 ``rast_top_block.png`` (``make top-block-image``) and ``rast_part_final.png``

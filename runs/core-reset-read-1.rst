@@ -14,7 +14,7 @@ reset-state value. A read whose acknowledge was already on its way then
 rose during the reset with that value instead of the one read. The bench
 could not see it, because ``core_reset`` puts only a write in flight, whose
 read data is 0 either way. The bench run ``core_reset_read`` was added at
-commit ``65fd292`` to cover it.
+commit ``5b3a420`` to cover it.
 
 1. Sweep
 ========
@@ -83,7 +83,7 @@ The other 10 reads acknowledged in reset or clear passed on it. At 136.3
 and 138.8 ns no ``clk`` edge falls between ``rst_n`` and the
 ``ctrl_clk`` edge that captures ``ctrl_rdata``, and from 141.3 ns the data
 was captured before the reset. The sign-off run of the bench at
-``65fd292`` (``signoff run signoff/rast_top.toml --only lock,design,bench``)
+``5b3a420`` (``signoff run signoff/rast_top.toml --only lock,design,bench``)
 passed every run, ``core_reset_read`` in 85,432 cycles and 1.9 s:
 
 ::
