@@ -5,18 +5,18 @@ rast_part-eco,bench_lane_step_pct,99.3
 rast_part-eco,bench_single_port_samples,95
 rast_part-eco,bench_window_end_ns,453554
 rast_part-eco,bench_window_start_ns,10634
-rast_part-eco,cell_area_um2,300408
+rast_part-eco,cell_area_um2,300844
 rast_part-eco,core_area_um2,2.54769e+06
 rast_part-eco,die_area_um2,2.61875e+06
 rast_part-eco,excepted_endpoints,0
-rast_part-eco,exceptions,2
-rast_part-eco,hold_slack_ns,0.046341
+rast_part-eco,exceptions,1
+rast_part-eco,hold_slack_ns,0.046066
 rast_part-eco,period_ns,10
-rast_part-eco,power_mw,14.4922
-rast_part-eco,setup_slack_ns,0.354649
+rast_part-eco,power_mw,14.4968
+rast_part-eco,setup_slack_ns,0.34802
 rast_part-eco,synth_cells,12884
-rast_part-eco,timed_endpoints,10916
-rast_part-eco,wire_length_um,1.07622e+06
+rast_part-eco,timed_endpoints,13464
+rast_part-eco,wire_length_um,1.07667e+06
 rast_top,bench_cycles,45365
 rast_top,bench_frame_latency_cycles,7
 rast_top,bench_lane_step_pct,99.3

@@ -258,21 +258,9 @@ dict for {net pins} $slow_clock_pins {
 
 # ===== Reset into the partitions ==============================================
 
-# The partition budgets rst_n at 5.0 ns from the mean register arrival. This
-# session holds the path from the reset synchronizer to each partition pin to
-# that budget, less the synchronizer's own lateness against the mean and
-# 0.2 ns, so that the setup repair below rebuffers it. The constraint was
-# added when the partition's view had no wire delay and flat timing found
-# recovery 0.517 ns short behind a chain of sg13g2_buf_1. The corrected view
-# carries the registers' recovery as a setup arc on rst_n (0.78 ns at the slow
-# corner), which the timer takes off this budget too, so the budget is now
-# stricter than the flat path needs. The constraint lives only in this
-# session.
-set reset_flop [get_cells u_core_reset_sync.held*]
-set reset_late [expr {[dict get $arrivals [get_full_name $reset_flop]/CLK] - $mean}]
-set reset_budget [expr {5.0 - $reset_late - 0.2}]
-set_max_delay $reset_budget -ignore_clock_latency -from $reset_flop -to [get_pins u_part_*/rst_n]
-puts [format "ECO reset path to the partitions held to %.3f ns" $reset_budget]
+# The partition's view carries its registers' recovery on rst_n, with the
+# partition's OCV, so the reset path into each partition is timed like any
+# other input and needs no budget of its own here.
 report_checks -path_delay max -to [get_pins u_part_*/rst_n] -format end
 
 # ===== Repairs ================================================================
