@@ -260,7 +260,35 @@ dict for {net pins} $slow_clock_pins {
 
 # The partition's view carries its registers' recovery on rst_n, with the
 # partition's OCV, so the reset path into each partition is timed like any
-# other input and needs no budget of its own here.
+# other input and needs no budget of its own here. The setup repair's
+# rebuffering of these nets stopped the incremental global route (GRT-0703),
+# so their buffers are sized up here and the nets are kept from the repairs.
+report_checks -path_delay max -to [get_pins u_part_*/rst_n] -format end
+set reset_nets  {}
+set reset_sized 0
+foreach pin [get_pins u_part_*/rst_n] {
+    set net [get_nets -of_objects $pin]
+    while {[lsearch -exact $reset_nets [get_full_name $net]] < 0} {
+        lappend reset_nets [get_full_name $net]
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            break
+        }
+        set instance [get_cells -of_objects $driver]
+        if {![regexp {^sg13g2_buf_(\d+)$} [get_property $instance ref_name] -> strength]} {
+            break
+        }
+        if {$strength < 8} {
+            replace_cell $instance sg13g2_buf_8
+            incr reset_sized
+        }
+        set net [get_nets -of_objects [get_pins -of_objects $instance -filter "direction == input"]]
+    }
+}
+foreach name $reset_nets {
+    set_dont_touch [get_nets $name]
+}
+puts "ECO reset nets into the partitions: [llength $reset_nets], $reset_sized buffers sized to sg13g2_buf_8"
 report_checks -path_delay max -to [get_pins u_part_*/rst_n] -format end
 
 # ===== Repairs ================================================================
@@ -514,6 +542,10 @@ report_check_types -max_slew -max_capacitance -violators
 
 if {[async_slack max] < 0.0} {
     error "The edits leave a recovery miss"
+}
+
+foreach name $reset_nets {
+    unset_dont_touch [get_nets $name]
 }
 
 # ===== Legalization ===========================================================
