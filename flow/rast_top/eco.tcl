@@ -378,7 +378,11 @@ report_state split
 # parasitics, and in the third pass a pin swap read +0.086 ns where the
 # extraction after its reroute gave -0.110 ns. The last two passes therefore
 # only resize, which leaves every net's connections as they were.
-set setup_moves {}
+# The first move of the first pass stopped the incremental global route
+# (GRT-0703) in build O of release-1.1, once on the reset path and once on
+# u_frame.lead[1]. Buffer removal, which merges two routed nets into one, is
+# left out of every pass.
+set setup_moves {-skip_buffer_removal}
 if {$::env(ECO_SIZING_ONLY)} {
     set setup_moves {-skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal}
 }
