@@ -247,10 +247,18 @@ foreach line $written {
 }
 
 # Nothing of the helper, the build machine or the flow's switches may remain.
+# A source command is matched as a command, since a net or pin name can hold
+# the word (u_xbar.g_source[3]).
 set output [join $output \n]
-foreach forbidden {source at_mean_arrival mean_clock_arrival clock_arrival ::env SIGNOFF_ /opt/ /work/ /var/ /tmp/ /home/} {
-    foreach line [split $output \n] {
-        if {![string match #* [string trim $line]] && [string first $forbidden $line] >= 0} {
+foreach line [split $output \n] {
+    if {[string match #* [string trim $line]]} {
+        continue
+    }
+    if {[regexp {(^|[[;\{])\s*source\s} $line]} {
+        error "$source: source command left in the resolved SDC: $line"
+    }
+    foreach forbidden {at_mean_arrival mean_clock_arrival clock_arrival ::env SIGNOFF_ /opt/ /work/ /var/ /tmp/ /home/} {
+        if {[string first $forbidden $line] >= 0} {
             error "$source: $forbidden left in the resolved SDC: $line"
         }
     }
