@@ -19,7 +19,7 @@ ROOT = Path(__file__).resolve().parents[2]
 HERE = Path(__file__).resolve().parent
 sys.path.insert(0, str(ROOT / "scripts" / "common"))
 from kit import TYPICAL_LIBERTY  # noqa: E402
-from files import file_record  # noqa: E402
+from files import file_record, spef_record  # noqa: E402
 
 PART_RESULTS = ROOT / "build/rast_part/results/ihp-sg13g2/rast_part/base"
 TOP_RESULTS = ROOT / "build/rast_top/results/ihp-sg13g2/rast_top/base"
@@ -537,7 +537,7 @@ def describe_inputs(top_db, part_db, rules, power_work, workloads):
         inputs["databases"].append(file_record(database))
         spef = parasitics(database, rules)["IR_SPEF"]
         if spef:
-            inputs["spef"].append(file_record(spef))
+            inputs["spef"].append(spef_record(spef))
     for name, workload in workloads.items():
         power_file = Path(power_work) / name / "power.json"
         entry = {"activity": workload["activity"] or None,
