@@ -17,16 +17,17 @@ the hardened partition ``rast_part`` (1,973.76 x 1,326.78 um) and 17 SRAMs.
 Its ports and behaviour are given in the Interface Specification, and its
 floorplan in the Design Plan, section 13.
 
-These notes describe release 1.0, commit ``26a0d82``. The views committed
-in ``views/`` were written by build I of ``top-route-8`` (commit
-``d827680``), and the release build, build K of ``release-1`` at
-``26a0d82``, wrote views equal to them (its sign-off runs' ``rebuilt``
-check) from databases equal to build I's. The partition's timing model,
-the top's pin positions and the clock insertion delays of sections 4, 6
-and 7 were read from these views. The merge check, the placement of the
-partitions, the scan chain lengths and the power and IR tables of sections
-2, 5, 9 and 10 are build K's. Every other figure is fixed by the scripts or
-the constraints, or names the run it comes from.
+These notes describe release 1.1, commit ``23cfc42``. The views in
+``views/`` were written by build O of ``release-1.1`` and committed at
+``23cfc42``, and the release build, build P of ``release-1.1``, wrote views
+equal to them from an empty build folder at that commit (the ``rebuilt``
+check of its sign-off runs). The partition's timing model, the top's pins
+and the clock insertion delays of sections 4, 6 and 7 are read from these
+views. The digests, the merge check, the hand-off SDC figures, the flat
+timing comparison, the placement of the partitions, the scan chains and
+the power and IR tables of sections 2, 4, 5, 9 and 10 are build P's. Every
+other figure is fixed by the scripts or the constraints, or names the run
+it comes from.
 
 2. Hand-off Views
 =================
@@ -54,53 +55,51 @@ SDC, one per mode           ``LEVEL_func.sdc``,           ``constraints/``, port
                                                           ``flow/common/handoff_sdc.tcl``
 =========================== ============================= ====================================
 
-``make top-handoff`` runs ``flow/common/gds_merged.py`` before it writes the
-top's folder. The check fails unless the top's GDS places ``rast_part``
-four times and its partition cell holds the same shapes per layer and the
-same instances as the partition's signed-off GDS. On build K it passed with
-143,275 shapes and 249,593 instances, as on build I. Given the GDS of the
-partition's
-routed base variant in place of its ECO variant, it failed, because the ECO
-changed the routing (86,149 Metal2 shapes in the base variant against 86,393
-in the top's GDS).
+``make top-handoff`` runs two checks before it writes the top's folder.
+``flow/common/gds_merged.py`` fails unless the top's GDS places ``rast_part``
+four times, its partition cell holds the same shapes per layer and the same
+instances as the partition's signed-off GDS, and every library cell holds
+the same shapes as the kit's GDS of that cell, so each is present once. On
+build P it passed with 143,639 shapes and 249,818 instances in the
+partition and all 227 library cells equal to the kit's.
+``flow/common/lef_pins.py`` fails where an obstruction of the top's abstract
+covers a pin shape on its layer, and none of the 286 pin shapes of build P
+was covered.
 
 The LEF, Liberty and SDC views are committed in ``views/rast_part`` and
 ``views/rast_top`` by ``make handoff-views``. Each starts with a comment line
-that names ``flow/handoff.mk`` and the build, and the same line is written
-into the built copy, so the two are equal. The sign-off run of each level
-compares them (``[[rebuilt]]``). GDS, netlist and SPEF are not committed.
-``make handoff-digests`` prints the size and SHA-256 digest of each, as in
-the table below for the release build (build K of ``release-1``, commit
-``26a0d82``). The SPEF rows were written by the per-corner SPEF step of
-``flow/handoff.mk`` from build K's final views, which release 1.0 handed off
-as one nominal ``LEVEL.spef``.
+that names the script that wrote it and the digest of the level's ECO
+database, and the same line is written into the built copy, so the two are
+equal. The sign-off run of each level compares them (``[[rebuilt]]``). GDS,
+netlist and SPEF are not committed. ``make handoff-digests`` prints the size
+and SHA-256 digest of each, as in the table below for the release build
+(build P of ``release-1.1``, commit ``23cfc42``).
 
 ============= ======================= ============ ==================================================================
 Level         File                    Size (bytes) SHA-256
 ============= ======================= ============ ==================================================================
-``rast_part`` ``rast_part.gds``       25,368,098   ``3d23ad7fd15d29ff34b6f00362f811aa8b9e2157e21234ca90c9cd351f74d3b4``
-``rast_part`` ``rast_part.v``         2,502,509    ``b574ec2fc219441c78f8bb5807837f84b1e03958129722aadc11f994b3f76d5c``
-``rast_part`` ``rast_part_slow.spef`` 18,409,260   ``da7a0ee62cb2ef18a24ff469550df2c880a647b3cc8d5b43b07192dbc1c6c54c``
-``rast_part`` ``rast_part_typ.spef``  18,409,257   ``6112cf0ed3b8b0fc966a0d425d248ad5837ddb2e0d958a9454c197e3c6ec0968``
-``rast_part`` ``rast_part_fast.spef`` 18,409,260   ``229e4162e05ff295db010a8f6a12e2b245fef24b1ec708c0743f0f81fc62bde0``
-``rast_top``  ``rast_top.gds``        97,167,160   ``ad2d186b83127b84141013fc491b46cf46d6f29312a7bf7a8ddc85c45bb69123``
-``rast_top``  ``rast_top.v``          5,068,601    ``d915fc532101a873ad3cee1338d1ce325328e4ceca630ffb71f7b92b73d7b248``
-``rast_top``  ``rast_top_slow.spef``  43,439,855   ``7ec5b1bd7a6f294691588c836c285a67fa42a853cb38e2419a8da534755e70a2``
-``rast_top``  ``rast_top_typ.spef``   43,439,852   ``49d3ab8a72b79321c23453f3ee72a562d5359c2345f248d4cef5503d3366d76b``
-``rast_top``  ``rast_top_fast.spef``  43,439,855   ``f26d6bfce6dc2c41994cd7a7e1112d297dd8c687ee2689503f16a0f017774237``
+``rast_part`` ``rast_part.gds``       25,405,524   ``4ee30416f090ffe5f7844c2c780ea3a56f275137688d5649eb18ad15b54144c3``
+``rast_part`` ``rast_part.v``         2,506,259    ``9b10c8fbeada02468ece9931e663a5a2038acc6695828bd89fe701d53c41839c``
+``rast_part`` ``rast_part_slow.spef`` 18,443,702   ``957ea4a805e511c98e86282a83cbee1950abe3767f307f72d1602a591bacd9a5``
+``rast_part`` ``rast_part_typ.spef``  18,443,699   ``b401deaab3ff2c8905233baf7b6c50fdd7b5aa70e71d0d3632afd6912255693a``
+``rast_part`` ``rast_part_fast.spef`` 18,443,702   ``0ae044f5ef0c48f35cdcbaa42f2a42f0e6f0031872ca79534fa13ab6c0a86b72``
+``rast_top``  ``rast_top.gds``        98,158,790   ``f979aededd8b9f7de053853f90bab9d4062da460d5e1774ba51eb90ba3400cec``
+``rast_top``  ``rast_top.v``          5,093,530    ``f6bba7ffd426a6287406fa88b7e3c295832d66c7e51bdf7989c13e902b64d277``
+``rast_top``  ``rast_top_slow.spef``  43,662,402   ``4ac01e17785ae20eb232a045e18bc962d1686aed6e4687d885bf416783a390ee``
+``rast_top``  ``rast_top_typ.spef``   43,662,399   ``f6a3e10ed807b882c551da0723e36264bf93f98c638caba745829532d2a30fca``
+``rast_top``  ``rast_top_fast.spef``  43,662,402   ``fac935e0685d452a9993ad36fe9eefd0cef6be1da7e4b2cda591ca8866099ecc``
 ============= ======================= ============ ==================================================================
 
-The SPEF are written with a blank ``*DATE``, so they repeat from the same
-database, and so do the netlists. The GDS carry the date they were written,
-so a rebuild of the same databases gives other digests for them.
+The GDS carry no date (the date words of every library and structure header
+are cleared) and the SPEF have a blank ``*DATE``, so a rebuild of the same
+databases gives the same digests for every file of the table.
 
 Sign-off extracts each corner with the kit's nominal OpenRCX rules and
 scales the capacitance (``*C_UNIT``) by 1.12 at the slow corner and by 0.88
 at the fast corner, the spread that the sign-off tool takes for the kit's
 maximum and minimum rule sets. The hand-off SPEF of each corner carries the
-same scale, and the slow and fast files of build K are equal to sign-off's
-own but for the date line. Timed without the scale, the partition read
-0.234 ns more setup slack at the slow corner than sign-off did.
+same scale, and build P's three SPEF of each level are equal to sign-off's
+own but for the date line.
 
 Each Liberty view is written in a session with one corner loaded, because
 with several corners loaded every view takes the slow clock-to-output, which
@@ -113,24 +112,28 @@ the mean register arrival at that corner, and the register differs from
 corner to corner. The hand-off SDC give the budgets against one pin of the
 clock network (``-reference_pin``), a register, clock buffer or clock gate
 pin, whose arrival is nearest to sign-off's register at the slow and the
-fast corner together. The pins on build K are given in the table below,
+fast corner together. The pins of build P are given in the table below,
 each with its arrival less that of sign-off's register at each corner.
 
 =========== ============ ================================================== ======== ======== ========
 Level       Clock        Reference pin                                      Slow     Typical  Fast
                                                                             (ps)     (ps)     (ps)
 =========== ============ ================================================== ======== ======== ========
-rast_part   ``clk``      ``clkbuf_3_2__f_g_bank[0].u_bank.history_clk_1/X`` -1.2     +1.1     +1.3
-rast_top    ``clk``      ``clkbuf_4_2_0_g_lane[1].u_lane.next_clk/A``       -2.1     -2.9     +0.5
-rast_top    ``ctrl_clk`` ``u_ctrl.u_reset_sync.meta$_DFF_PN0_/CLK``         0.0      0.0      0.0
+rast_part   ``clk``      ``clkbuf_3_0__f_g_bank[0].u_bank.history_clk_1/X`` -0.2     +1.9     +1.5
+rast_top    ``clk``      ``clkbuf_0_u_xbar.g_source[3].head_clk/X``         +7.4     +1.2     +0.7
+rast_top    ``ctrl_clk`` ``u_ctrl.ctrl_rdata[8]$_DFF_PN0_/CLK``             0.0      0.0      0.0
 =========== ============ ================================================== ======== ======== ========
 
 ``make handoff-sdc`` reads each SDC alone in OpenSTA with the hand-off
 netlist, Liberty and SPEF of each corner, compares its worst setup and hold
 slack with sign-off's, and fails where they differ by more than 5 ps. It is
-run by ``make signoff``. On build K all 24 figures (two levels, two modes,
-three corners, setup and hold) were within 3.1 ps of sign-off, and hold
-matched to 0.1 ps (``runs/handoff-sdc-1.rst``).
+run by ``make signoff``. On build P, 23 of the 24 figures (two levels, two
+modes, three corners, setup and hold) were within 2.0 ps of sign-off, and
+hold matched to 0.1 ps. The top's functional setup at the slow corner read
++0.2569 ns against sign-off's +0.2647 ns (-7.8 ps), so the check failed
+(section 11). The top's ``clk`` reference pin lies 7.4 ps from sign-off's
+register at that corner, the nearest that the search found at slow and
+fast together.
 
 3. Partition Abstract
 =====================
@@ -139,7 +142,7 @@ The partition's LEF is a ``CLASS BLOCK`` of 1,973.76 x 1,326.78 um. All 180
 signal pins are on the north edge, in one row of about 304 um from x = 834.6
 to 1,138.4 um, centred on the edge. Pins alternate between Metal2 and
 Metal4, 1.44 um apart. The pin groups are listed in the table below from
-west to east (builds H and I, whose abstracts are equal).
+west to east.
 
 ======================================= ========== ================== ===================
 Pins                                    Direction  Layers             x (um)
@@ -190,15 +193,15 @@ Clock tree path on ``clk``    2     minimum and maximum insertion delay
 
 The clock pin carries the partition's own insertion delay, from the pin
 through the root gate and the tree to its registers, as given in the table
-below (build I's views, rise and fall). The top's clock tree
-balances the latest of these against its own registers.
+below (rise, fall). The top's clock tree balances the latest of these
+against its own registers.
 
 ======= ================= =================
 Corner  Minimum (ns)      Maximum (ns)
 ======= ================= =================
-slow    2.292, 1.874      3.248, 2.671
-typ     1.448, 1.166      2.047, 1.686
-fast    0.955, 0.776      1.363, 1.123
+slow    2.418, 1.984      3.462, 2.883
+typ     1.453, 1.174      2.113, 1.764
+fast    0.911, 0.742      1.360, 1.138
 ======= ================= =================
 
 The model leaves out the paths that stay inside the partition. It is written
@@ -222,26 +225,30 @@ typ     at most 0.20                 0.020 to 0.20
 fast    at most 0.12                 0.015 to 0.17
 ======= ============================ =================================
 
-Against flat timing on build K's top netlist and SPEF (``model-1``,
-sections 6 and 7, the top not yet rebuilt on these views), every output
-row reads within 2 ps of flat timing, because each clock-to-output arc is
-a table of ``clk`` slew and load measured on the extracted net. The rows
-over the 20 ps limit are given in the table below, as the model's slack
-less the flat slack (positive: the model is optimistic).
+``make flat-timing`` compares the model with flat timing of both levels for
+every port group of every copy, in both modes at the three corners, and
+fails on a row more than 20 ps optimistic. On build P's top every pin that
+the top drives is within these conditions (at slow the worst data input is
+``upd_weight`` of ``u_part_nw`` at 0.204 ns, and ``clk`` of ``u_part_se``
+is driven at 0.177 to 0.182 ns). Every input row reads the model 19 to
+128 ps pessimistic, and every output setup row reads within 3 ps of flat
+timing. The output hold rows over the 20 ps limit are given in the table
+below, as the model's slack less the flat slack (positive: the model is
+optimistic). ``shift`` gives the same rows.
 
-===================== ============ ============================== ==========
-Port group            Check        Mode, corner, copy             Difference
-===================== ============ ============================== ==========
-``upd_weight``        setup        ``func``, slow, ``u_part_sw``  +0.064 ns
-``dft_scan_en``       setup        ``shift``, slow, ``u_part_nw`` +0.059 ns
-``upd_valid``         setup        ``func``, slow, ``u_part_sw``  +0.034 ns
-``dft_scan_en``       setup        ``shift``, typ, ``u_part_nw``  +0.031 ns
-``rst_n``             recovery     ``func``, slow, ``u_part_nw``  -0.036 ns
-===================== ============ ============================== ==========
+============== ===== ===================== ==========
+Port group     Check Corner, copy          Difference
+============== ===== ===================== ==========
+``upd_credit`` hold  slow, ``u_part_ne``   +0.100 ns
+``frm_data``   hold  slow, ``u_part_nw``   +0.082 ns
+``upd_credit`` hold  typ, ``u_part_ne``    +0.052 ns
+``frm_data``   hold  typ, ``u_part_nw``    +0.042 ns
+``upd_credit`` hold  fast, ``u_part_ne``   +0.030 ns
+============== ===== ===================== ==========
 
-The ``upd_valid`` and ``upd_weight`` rows come from pins that build K's top
-drives above the 0.30 ns limit (up to 0.705 ns), so they are outside the
-model's conditions of use. The ``dft_scan_en`` rows are not explained yet.
+The other output hold rows, of ``dft_scan_out``, ``part_busy`` and
+``part_clear_done``, read within 2 ps, and ``frm_data`` reads +0.019 ns at
+the fast corner.
 
 ``upd_valid`` and ``frm_start`` reach the root gate, which sees the clock
 about 3 ns before the registers. They keep 6.5 ns of the 10 ns boundary
@@ -267,10 +274,9 @@ Sign-off              LEF, GDS and Liberty per corner as a hardened block, and t
 Flat timing           netlists and SPEF of both levels, boundary paths included
 ===================== ===================================================================
 
-The four copies are placed as the table below gives (build K's top ECO
-database, read by an odb query; the same in build I). Each is tied
-to its index through ``part_id`` and owns four bits of ``dft_scan_in`` and
-``dft_scan_out``.
+The four copies are placed as the table below gives (build P's top ECO
+database, read by an odb query). Each is tied to its index through
+``part_id`` and owns four bits of ``dft_scan_in`` and ``dft_scan_out``.
 
 ============= =========== =========== ====================== ==================
 Instance      ``part_id`` Orientation Lower left (um)        ``dft_scan_*`` bits
@@ -291,34 +297,35 @@ east region is 500.64 um wide and holds the frame output.
 6. Pins of the Top
 ==================
 
-The top's signal pins are listed by edge in the table below (build I). West
-and east pins are on Metal3, south pins on Metal2, and no pin is on the north
-edge.
+The top's signal pins are listed by edge in the table below. West and east
+pins are on Metal3, south pins on Metal2, and no pin is on the north edge.
 
 ====== =============================================================== ============================
 Edge   Pins                                                            Position (um)
 ====== =============================================================== ============================
 west   ``clk``                                                         y = 1,591.4
-west   ``rst_n``, ``smp_valid``, ``smp_ready``, ``smp_x``, ``smp_y``   y = 1,292.3 to 1,367.1
-east   ``disp_strobe``, ``disp_valid``, ``disp_last``, ``disp_data``   y = 1,242.8 to 1,503.2
+west   ``rst_n``, ``smp_valid``, ``smp_ready``, ``smp_x``, ``smp_y``   y = 1,292.3 to 1,357.0
+east   ``disp_strobe``, ``disp_valid``, ``disp_last``, ``disp_data``   y = 1,242.8 to 1,504.0
 south  ``ctrl_``, ``dft_``                                             x = 100.3 to 1,149.6
 ====== =============================================================== ============================
 
-The abstract obstructs Metal1 to TopMetal2 over the die, so nothing is
-routed over the block.
+The abstract obstructs Metal1 to TopMetal1 over the die and TopMetal2 where
+the block's own straps run (section 10), and every pin shape is cut out of
+the obstruction of its layer. Nothing can be routed over the block below
+TopMetal2.
 
 7. Clocks and Resets
 ====================
 
 The block expects the clocks and resets in the table below. The insertion
 delays are the clock tree paths of the top's Liberty at the slow corner
-(build I, rising edge).
+(rising edge).
 
 ============== ================================= ==================================
 Input          Requirement                       Insertion delay (ns)
 ============== ================================= ==================================
-``clk``        100 MHz, from the west edge       3.117 minimum, 7.491 maximum
-``ctrl_clk``   25 MHz, from the south edge,      0.652 minimum, 0.764 maximum
+``clk``        100 MHz, from the west edge       3.134 minimum, 7.784 maximum
+``ctrl_clk``   25 MHz, from the south edge,      0.655 minimum, 0.760 maximum
                asynchronous to ``clk``
 ``rst_n``      active low, any time
 ``ctrl_rst_n`` active low, any time
@@ -375,8 +382,8 @@ check in ``func``, and the two clocks have no hold check between them.
 The block has 20 scan chains, each on one pair of ``dft_scan_in`` and
 ``dft_scan_out`` bits, as the table below gives. Shift runs at 25 MHz with
 ``dft_scan_en`` and ``dft_test_mode`` high. The lengths are those of
-``make scan-shift-top`` on build K's routed netlists, which shifted a
-pattern through every chain (SCAN PASS, 9,653 cycles), as on build I's.
+``make scan-shift-top`` on build P's routed netlists, which shifted a
+pattern through every chain (SCAN PASS, 9,653 cycles).
 
 =========== ================== ============ =========================
 Bits        Chains             Clock        Length (flops)
@@ -391,25 +398,26 @@ All 15,769 scan flops are on chains. ``dft_scan_en`` opens every clock gate.
 The switch of ``dft_scan_en`` between shift and capture is timed in
 ``shift``, with the capture paths, at the 40 ns test clock. The tester must
 let it settle within 16 ns of the edge of each clock, counted like every
-shift port from the mean clock arrival. It reaches 5,956 timing endpoints at
+shift port from the mean clock arrival. It reaches 5,957 timing endpoints at
 the top, 57 of them on ``ctrl_clk``. Each endpoint is timed against both
-clocks, without a hold check from the other clock. Its worst slack in ``shift`` is given in the
-table below, from sign-off timing of build K's ECO databases with the
-constraints of ``scan-enable-1``. At the top the worst setup ends at the
-partitions' ``dft_scan_en`` pins, whose Liberty setup time (3.74 ns at the
+clocks, without a hold check from the other clock. The worst slack of the
+paths from ``dft_scan_en`` in ``shift`` is given in the table below, from
+build P's sign-off runs. At the top the worst setup ends at the
+partitions' ``dft_scan_en`` pins, whose Liberty setup time (4.33 ns at the
 slow corner) covers the partition's own scan-enable tree up to its root
 clock gate.
 
 ========== ================ ================ ==================== ====================
 Corner     Top setup (ns)   Top hold (ns)    Partition setup (ns) Partition hold (ns)
 ========== ================ ================ ==================== ====================
-slow       +11.972          +1.048           +16.355              +1.615
-typical    +16.487          +0.614           +19.362              +0.869
-fast       +19.008          +0.320           +21.062              +0.504
+slow       +11.394          +1.045           +16.352              +1.626
+typical    +16.284          +0.611           +19.360              +0.875
+fast       +18.979          +0.362           +21.061              +0.507
 ========== ================ ================ ==================== ====================
 
 Flat timing of the same build reads the path into ``u_part_se`` at
-+11.632 ns at the slow corner, 0.34 ns below the partition's view.
++11.818 ns at the slow corner, and the partition's view of this input is
+pessimistic at every copy (section 4).
 
 10. Power
 =========
@@ -439,7 +447,7 @@ partition 0.4%. The drop of the chip's grid up to the taps is outside this
 budget.
 
 The power of the three workloads at the typical corner, on the routed
-netlists and SPEF of build K of ``release-1`` (commit ``26a0d82``), is
+netlists and SPEF of build P of ``release-1.1`` (commit ``23cfc42``), is
 given in the table below (``make power-workloads``, ``make gated-share``,
 ``make power-table``). The clock tree is the timer's clock group, a part of
 the standard cells.
@@ -447,9 +455,9 @@ the standard cells.
 ============ ========== =================== ========== =============== ===================================== ============ ======
 Workload     Total (mW) Standard cells (mW) SRAMs (mW) Clock tree (mW) Ratio to full load                    Target       Result
 ============ ========== =================== ========== =============== ===================================== ============ ======
-Full load    97.305     76.040              21.265     29.746          reference
-Partial load 38.142     37.156              0.986      20.080          total 39.20%                          at most 45%  met
-Idle         6.683      6.672               0.011      6.541           standard cells 8.77%,                 at most 15%, met,
+Full load    97.866     76.601              21.265     29.894          reference
+Partial load 38.361     37.375              0.986      20.193          total 39.20%                          at most 45%  met
+Idle         6.755      6.744               0.011      6.613           standard cells 8.80%,                 at most 15%, met,
                                                                        SRAMs 0.05%                           at most 5%   met
 Netlists                                                               gated flops 99.73% (15,726 of 15,769) at least 92% met
 ============ ========== =================== ========== =============== ===================================== ============ ======
@@ -463,14 +471,14 @@ cell pin, in the top's die coordinates.
 ================ ==== ============= ================ ============= ============================= ====== ====================== ==========================
 Workload         Rail Top % (mV)    Partition % (mV) Sum % (mV)    Limit top / partition / sum % Result Top worst node (um)    Partition worst node (um)
 ================ ==== ============= ================ ============= ============================= ====== ====================== ==========================
-Full load        VDD  0.867 (10.40) 0.044 (0.52)     0.910 (10.92) 1.2 / 0.4 / 1.6               within (1520.1, 1526.7) spine (2504.2, 1939.1) u_part_nw
-Full load        VSS  0.717 (8.60)  0.021 (0.25)     0.738 (8.85)  1.2 / 0.4 / 1.6               within (1518.2, 1523.0) spine (2449.0, 1935.4) u_part_nw
-Partial load     VDD  0.724 (8.69)  0.041 (0.49)     0.765 (9.18)  1.2 / 0.4 / 1.6               within (1520.1, 1526.7) spine (4517.8, 1939.1) u_part_ne
-Partial load     VSS  0.547 (6.56)  0.019 (0.23)     0.565 (6.79)  1.2 / 0.4 / 1.6               within (1518.2, 1523.0) spine (4465.3, 1935.7) u_part_ne
-Idle             VDD  0.652 (7.82)  0.000 (0.00)     0.652 (7.82)  1.2 / 0.4 / 1.6               within (1520.1, 1526.7) spine (4245.4, 1553.6) u_part_ne
-Idle             VSS  0.469 (5.63)  0.001 (0.01)     0.470 (5.64)  1.2 / 0.4 / 1.6               within (1518.2, 1523.0) spine (4247.8, 1557.4) u_part_ne
-1.25 x full load VDD  1.083 (13.00) 0.055 (0.65)     1.138 (13.65) - / - / 2                     within (1520.1, 1526.7) spine (2504.2, 1939.1) u_part_nw
-1.25 x full load VSS  0.896 (10.75) 0.027 (0.32)     0.922 (11.07) - / - / 2                     within (1518.2, 1523.0) spine (2449.0, 1935.4) u_part_nw
+Full load        VDD  0.983 (11.80) 0.043 (0.51)     1.026 (12.31) 1.2 / 0.4 / 1.6               within (2041.4, 1527.1) spine (2504.2, 1939.1) u_part_nw
+Full load        VSS  0.694 (8.33)  0.021 (0.25)     0.715 (8.58)  1.2 / 0.4 / 1.6               within (1591.6, 1523.0) spine (2449.0, 1935.4) u_part_nw
+Partial load     VDD  0.696 (8.35)  0.040 (0.48)     0.736 (8.83)  1.2 / 0.4 / 1.6               within (2003.0, 1527.1) spine (4517.8, 1939.1) u_part_ne
+Partial load     VSS  0.504 (6.05)  0.019 (0.22)     0.523 (6.27)  1.2 / 0.4 / 1.6               within (1591.6, 1523.0) spine (4465.3, 1935.7) u_part_ne
+Idle             VDD  0.609 (7.31)  0.000 (0.00)     0.610 (7.31)  1.2 / 0.4 / 1.6               within (1585.4, 1526.7) spine (4250.2, 1553.6) u_part_ne
+Idle             VSS  0.422 (5.06)  0.001 (0.01)     0.422 (5.07)  1.2 / 0.4 / 1.6               within (1591.6, 1523.0) spine (4245.4, 1557.4) u_part_ne
+1.25 x full load VDD  1.229 (14.75) 0.054 (0.64)     1.283 (15.39) - / - / 2                     within (2041.4, 1527.1) spine (2504.2, 1939.1) u_part_nw
+1.25 x full load VSS  0.868 (10.41) 0.026 (0.32)     0.894 (10.73) - / - / 2                     within (1591.6, 1523.0) spine (2449.0, 1935.4) u_part_nw
 ================ ==== ============= ================ ============= ============================= ====== ====================== ==========================
 
 11. Known Limitations
@@ -478,36 +486,48 @@ Idle             VSS  0.469 (5.63)  0.001 (0.01)     0.470 (5.64)  1.2 / 0.4 / 1
 
 The limitations below were found on the views or the runs named with each.
 
-* The partition's Liberty holds its inputs only within the slew limits of
-  section 4, and reads up to 0.064 ns optimistic on input setup where
-  build K's top exceeds them (``model-1``). Flat timing across both levels must be run again at chip
-  level when the top's reset or boundary paths change.
-* The SDC committed in ``views/`` are still release 1.0's, which source the
-  sign-off tool's ``sdc.tcl``. The hand-off folders' SDC read alone (section
-  2), and ``views/`` takes them when ``make handoff-views`` is run on the
-  release build.
+* The partition's Liberty reads output hold optimistic at ``upd_credit``
+  and ``frm_data`` against flat timing of build P (section 4), so hold at
+  those outputs must be taken from flat timing. The model also holds only
+  within its conditions of use, and flat timing across both levels must be
+  run again at chip level when the top's reset or boundary paths change.
+* Flat timing of build P reads hold -0.064 ns at the fast corner from
+  ``smp_valid`` to ``u_fifo.event_sample``, in ``func`` and ``shift``.
+  Flat timing counts the top's port budgets from the mean clock arrival of
+  the registers of both levels, where sign-off counts them from the top's
+  registers alone, and sign-off's hold passes (+0.062 ns worst at the
+  fast corner).
+* ``make handoff-sdc`` fails on build P at the top's functional setup at
+  the slow corner (section 2). Each resolved SDC names a pin of one build's
+  clock network, so the SDC of ``views/`` hold for build P's netlists
+  only.
 * The SPEF of the slow and fast corners are the nominal extraction with its
   capacitance scaled as sign-off scales it, not extractions with the kit's
   maximum and minimum rule sets, and resistance is not scaled. The Liberty
   views were each written on an extraction of their own session with the
   nominal rules.
-* The top's abstract gives each tap as a 20 um pin inside the TopMetal2
-  obstruction of the whole die (``views/rast_top/rast_top.lef``). A chip
-  router that honours the obstruction must be allowed to reach the pins.
-* In the merged GDS every library cell that both levels use (the standard
-  cells and the SRAM) holds its shapes twice, one copy from the top's
-  libraries and one from the partition's GDS, laid exactly on each other
-  (``sg13g2_nand2_1`` has 112 shapes against 56 in the partition's GDS,
-  counted with KLayout on build K's hand-off GDS). DRC and LVS passed on
-  that GDS at sign-off. A reader that counts shapes, or a tool that rejects
-  duplicate shapes, will see it.
+* Each supply tap of the top lies inside its own 30 um TopMetal2 edge
+  strap, whose obstruction surrounds the pin on all four sides, and the
+  ``VDD`` taps lie on the inner strap, behind the outer ``VSS`` strap. A
+  chip router can land on a tap from above but cannot bring a TopMetal2
+  wire to it without crossing that obstruction.
+* The partition's abstract gives all 297 of its pin shapes (Metal2, Metal4
+  and TopMetal1) inside its own obstruction of the same layer, as
+  ``make lef-pins`` reports. The top's clock tree stage reads this
+  abstract, so it is left as it is. A chip router that places the partition
+  itself must be allowed to reach the pins.
 * The stricter antenna deck that the sign-off tool's notes give for this
-  kit (diodes under 0.16 um2 not counted) finds, in build K's GDS, three
-  gates inside the partition's SRAMs (banks 0 and 1) at cumulative ratios
-  of 246.8, 210.8 and 206.7 against the rule's 200, each on all four
-  copies, and one input of the top flop ``g_lane[4].u_lane.g_slot[1].tail[26]``
-  at 200.4. The notes let up to 220 stand. Sign-off's antenna check,
-  OpenROAD's and the kit's own deck pass them (``release-1``, section 4).
+  kit (diodes under 0.16 um2 not counted) finds, in build P's top GDS, two
+  gate shapes at (2,131.405, 1,324.015) and (2,131.405, 1,325.980) um,
+  inside ``u_part_sw`` below its pin edge and reached from the top's
+  Metal4, at a cumulative ratio of 205.7 against the rule's 200. The notes
+  let up to 220 stand. The partition's own GDS has no item, and sign-off's
+  antenna check passes at both levels.
+* The partition's hand-off netlist was proven equal to release 1.0's on
+  build O (``scripts/equivalence/run.py``, ``release-1.1``), outside
+  ``make signoff``. The top's netlist differs from release 1.0's by the
+  clock gate of the control port's read holding register, so no proof
+  covers it.
 * The sign-off runs' DRC did not run the kit's extra rules or its density
   rules, so density must be checked on the chip with the block in place.
 * The partition's TopMetal1 straps belong to the top's grid. A partition

@@ -1,11 +1,293 @@
 .. ----------------------------------------------------------------------------
 .. release.rst
-.. Release 1.0 of Lairg-RAST
+.. Release notes of Lairg-RAST 1.1 and 1.0
 .. ----------------------------------------------------------------------------
 
-======================
-Lairg-RAST Release 1.0
-======================
+========================
+Lairg-RAST Release Notes
+========================
+
+Lairg-RAST is the hardened XY-mode rasterizer ``rast_top`` with its four
+copies of the partition ``rast_part``, built in IHP SG13G2 for a 100 MHz
+core clock. Release 1.1 is commit ``23cfc42`` and release 1.0 is commit
+``26a0d82``. Each was built by ``make signoff`` from an empty build folder
+in a clean clone of its commit, and each rebuilds from its commit.
+
+Release 1.1
+===========
+
+Release 1.1 is commit ``23cfc42``. Its release build, build P of
+``runs/release-1.1.rst``, was made by ``make signoff SIGNOFF_RECORD=--record``
+from an empty build folder in a clean clone of that commit, and its summary
+read PVERDICT. ``signoff run --release`` then gave PVERDICT on the same
+build. ``signoff/pending`` lists three open items (section 5). Every figure
+in these notes comes from build P, unless a row names another run.
+
+1. Release
+----------
+
+Release 1.1 holds the RTL of release 1.0 with one fix in the control port
+(commit ``86d900b``), the testbench with the run that covers it, the
+reference model, the constraints of both modes, the flow and ECO scripts of
+both levels, the sign-off configurations, the hand-off views and the
+documents. The hand-off views are described in the Integration Notes, which
+give the sizes and digests of the views that are not committed.
+
+The release build is identified in the table below.
+
+====================== ==============================================
+Item                   Value
+====================== ==============================================
+Release commit         ``23cfc42``
+Build                  build P of ``release-1.1``, a clean clone with an
+                       empty build folder
+Build started          2026-12-24 03:07 UTC
+Build ended            BUILD_P_END
+Build time             BUILD_P_MINUTES minutes on 15 cores
+Views in ``views/``    written by build O of ``release-1.1`` and
+                       committed at ``23cfc42``, equal to build P's
+                       (``rebuilt``)
+====================== ==============================================
+
+Build O ran the flow and the checks of both levels at main before the
+views were committed. It is compared with build P stage by stage in
+``runs/release-1.1.rst``, section 4.
+
+2. Changes from Release 1.0
+---------------------------
+
+The changes are listed in the table below, each with its reason and the run
+record that shows it.
+
+============== ======================================================== ======================================================== =====================
+Area           Change                                                   Reason                                                   Record
+============== ======================================================== ======================================================== =====================
+Control port   The read holding register of ``rast_regs`` is loaded     A core reset reloaded it while ``ctrl_clk`` could        ``core-reset-read-1``
+               only by a performed access, through a clock gate of its  capture it, so a read acknowledged across the reset
+               own. The bench run ``core_reset_read`` sweeps ``rst_n``  returned the reset value. The run fails on release 1.0's
+               across a control read.                                   RTL (30 errors) and passes on 1.1.
+SRAM diodes    A diode at each of the 80 SRAM address pins, placed on   The stricter antenna deck found three SRAM gates of      ``top-route-9``
+               the routed database by the diode procedure that both     banks 0 and 1 over the ratio of 200 in release 1.0.
+               levels share.
+Top diodes     A diode beside every gate within 10% under the           One top flop input read 200.4 by the stricter deck in    ``top-route-9``
+               cumulative antenna limit.                                release 1.0.
+Antenna check  The stricter deck, made at run time from the kit's, on   Sign-off's antenna check does not apply it. It fails on  ``top-route-9``
+               both hand-off GDS (``make antenna-strict``).             release 1.0's GDS.
+Timing model   The partition's routed Liberty written by its own        Release 1.0's views read up to 0.49 ns more slack than   ``model-1``
+               script, with the OCV inside its check arcs, sign-off's   flat timing at the boundary.
+               capacitance per corner, input slew limits and
+               clock-to-output tables of ``clk`` slew and load.
+Flat timing    The model compared with flat paths for every port        Release 1.0's views fail it on 155 rows.                 ``model-1``
+               group, mode and corner, failing above 20 ps.
+Top reset      No budget of its own on the reset into the partitions,   The model's recovery arc made the budget count the       ``release-1.1``
+               the buffers of that reset tree sized to                  recovery twice (-1.20 ns), and the repair of the reset
+               ``sg13g2_buf_8`` and kept from the repairs, and buffer   net stopped the incremental global route (GRT-0703).
+               removal left out of every pass.
+Hand-off SDC   SDC per level and mode resolved to numbers and a         Release 1.0's SDC sourced the sign-off tool's helper by  ``handoff-sdc-1``
+               reference pin, read alone in OpenSTA with per-corner     a path of the build machine, and the nominal SPEF read
+               SPEF (``make handoff-sdc``).                             up to 0.449 ns more slack than sign-off.
+Hand-off views The top's LEF cut clear of every pin, GDS and SPEF       Release 1.0's taps and pins lay under the obstruction,   ``handoff-1``
+               without dates, and the merged GDS with each library      every rebuild gave new GDS and SPEF digests, and the
+               cell once.                                               merged GDS held library cells twice.
+Scan enable    ``dft_scan_en`` timed as a data input in ``shift`` at    Its switch between shift and capture was timed in no     ``scan-enable-1``
+               both levels.                                             mode.
+Crossbar       The wait bound asserted at the crossbar's ports by a     Sign-off's mask mutant survives at the top, and          ``xbar-bound-1``
+               bench of its own (``make xbar-bound``).                  sign-off fails a bench that reaches inside the design.
+Equivalence    A proof of the hand-off netlists against release 1.0's   To show that a change to the netlists keeps their        ``equivalence-1``
+               (``make equivalence``), outside ``make signoff``.        function. The partition's proof passes on build O.
+Documents      Port behaviours at frame edges, the clear, the counters  The Interface Specification must be complete enough to
+               and the control resets, and the timing of the scan
+               ports in ``func``.                                       verify from.
+============== ======================================================== ======================================================== =====================
+
+3. Sign-off
+-----------
+
+The verdicts of build P's ``make signoff SIGNOFF_RECORD=--record`` run and
+of the release runs are given in the table below.
+
+================================ ============================================ ====================================
+Step                             Verdict                                      Command
+================================ ============================================ ====================================
+Partition sign-off               PVERDICT                                     ``make part-signoff-eco``
+Top sign-off                     PVERDICT                                     ``make top-signoff-eco``
+Partition views                  PASS                                         ``make part-views-final``
+Top views                        PASS                                         ``make top-views-final``
+Top hand-off                     PASS, GDS MERGE PASS, LEF PINS PASS          ``make top-handoff``
+Stricter antenna deck, top       FAIL (pending)                               ``make antenna-strict-top``
+Four-state reset                 PVERDICT                                     ``make xstate``
+Crossbar wait bound              PVERDICT                                     ``make xbar-bound``
+Scan shift, partition            SCAN PASS                                    ``make scan-shift-part``
+Scan shift, top                  SCAN PASS, 20 chains                         ``make scan-shift-top``
+Floorplan figures                FLOORPLAN-FIGURES PASS                       ``make floorplan-figures``
+Frame latency, netlists          LATENCY PASS, 7 cycles                       ``make gate-latency``
+Power, three workloads           PASS                                         ``make power-workloads``
+Gated flops                      PASS, 99.73%                                 ``make gated-share``
+Power table                      PASS                                         ``make power-table``
+IR drop, both levels             PASS                                         ``make ir-drop``
+Stricter antenna deck, partition PASS, no item                                ``make antenna-strict-part``
+Flat timing                      FLAT FAIL (pending)                          ``make flat-timing``
+Hand-off SDC                     HANDOFF SDC FAIL, 23 of 24 rows within 5 ps  ``make handoff-sdc``
+Summary                          PVERDICT                                     ``make signoff``
+Partition release run            PVERDICT                                     ``signoff run signoff/rast_part.toml
+                                                                              -D variant=eco --release``
+Top release run                  PVERDICT                                     ``signoff run signoff/rast_top.toml
+                                                                              -D variant=eco --release``
+CI                               10 passed, 0 failed, at ``d761fc0``          ``make test`` through ``.ci/run``
+================================ ============================================ ====================================
+
+The ``rebuilt`` check of both sign-off runs compares build P's LEF,
+Liberty and SDC views with those of build O in ``views/``, and the top's
+``levels`` check reads the partition's report. The proof against release
+1.0 is not part of ``make signoff``, because the top's netlist differs from
+release 1.0's by design.
+
+Two steps fail with a row in ``signoff/pending`` (section 5). The hand-off
+SDC check fails as well, on the top's functional setup at the slow corner,
+which it reads at +0.2569 ns against sign-off's +0.2647 ns, 7.8 ps apart
+where its tolerance is 5 ps.
+
+The sign-off runs note what they left out, as listed below, and these
+notes stand as given.
+
+* DRC ran without the kit's extra rules and without the density rules, at
+  both levels.
+* The top's DRC and LVS treat the partition and the SRAM as black boxes.
+  The partition passed its own run, and the SRAM is the kit's.
+* The top's antenna check leaves out the partition's inputs, for want of
+  ``ANTENNAGATEAREA`` in the partition's LEF.
+* Power activity comes from a run without cell delays, so glitch power is
+  left out.
+
+4. Targets and Results
+----------------------
+
+Every target of the specification is compared in the table below with the
+figure measured on build P.
+
+======================================= ============================= ======================================= ================================
+Target                                  Limit                         Measured                                Run
+======================================= ============================= ======================================= ================================
+Setup, ``func``, slow corner            no negative slack at 10.0 ns  partition +0.348 ns, top +0.265 ns      ``make part-signoff-eco``,
+                                                                                                              ``make top-signoff-eco``
+Hold, slow and fast corners             no negative slack             partition +0.046 ns, top +0.062 ns      the same
+Flat timing across both levels          no negative slack             +0.273 ns setup, -0.064 ns hold at      ``make flat-timing``
+                                                                      the fast corner, not met
+Control clock crossings                 every crossing passes         pass                                    ``make top-signoff-eco``
+Port budgets and skew                   4.0, 5.0 and 16 ns            pass at both levels                     both sign-off runs
+Slew, capacitance and fanout            no violation                  pass at both levels                     both sign-off runs
+First pixel word after the strobe       at most 9 cycles              7 cycles                                ``make gate-latency``
+Lane step rate, random trace            at least 75%                  99.3% (RTL)                             both sign-off runs (bench)
+Lane count                              6 to 10                       6 (fixed in the RTL)                    ``rtl/``
+Partition size                          about 15,000 cells            12,884 synthesized                      ``make part-signoff-eco``
+Top size, own cells                     about 15,000 cells            22,544 synthesized                      ``make top-signoff-eco``
+Partition utilization                   52%                           52.44% placed, 53.28% routed            ``make floorplan-figures``
+Plain channel between partitions        at most 40 um                 39.84 um                                ``make floorplan-figures``
+Die area, partition                     at most 2,640,000 um2         2,618,745 um2                           ``make part-signoff-eco``
+Die area, top                           at most 16,650,000 um2        16,548,965 um2                          ``make top-signoff-eco``
+Static IR drop                          2% at 1.25 x full load        top 0.983% / 0.694% (VDD / VSS),        ``make ir-drop``, both sign-off
+                                        (top 1.2%, partition 0.4%)    partition 0.043% / 0.021%, sum at       runs
+                                                                      1.25 x 1.283% / 0.894%
+Full-load power                         reference                     97.87 mW                                ``make power-workloads``
+Idle power, standard cells              at most 15% of full load      8.80%                                   ``make power-workloads``
+Idle power, SRAMs                       at most 5% of full-load SRAM  0.05%                                   ``make power-workloads``
+Partial-load power                      at most 45% of full load      39.20%                                  ``make power-workloads``
+Flops behind clock gates                at least 92%                  99.73% of 15,769                        ``make gated-share``
+Scan chains                             20, every flop on a chain     20 chains, SCAN PASS                    ``make scan-shift-top``
+DRC and LVS                             no error, no waiver           pass at both levels                     both sign-off runs
+RTL coverage, mutants                   limits of the sign-off        top 99.8% / 99.7%, 28 and 20 caught;    both sign-off runs
+                                        configurations                partition 100% / 100%, 30 and 19
+======================================= ============================= ======================================= ================================
+
+Power is measured at the typical corner on the routed netlists with
+extracted parasitics, as the specification requires. The SRAM power rests
+on the kit's SRAM Liberty, so its figures are estimates. The power and IR
+tables of the three workloads are in the Integration Notes, section 10.
+
+5. Open Items
+-------------
+
+The items below are open in release 1.1. The first three are the rows of
+``signoff/pending``.
+
+* Flat timing misses hold at the fast corner from ``smp_valid`` to
+  ``u_fifo.event_sample``, in ``func`` and ``shift`` (section 4).
+  Sign-off's hold passes on this path, because it counts the top's port
+  budgets from the top's registers alone, where flat timing counts them
+  from the registers of both levels. The same check finds the partition's
+  Liberty up to 0.100 ns optimistic on output hold at ``upd_credit`` and
+  ``frm_data`` (Integration Notes, section 4).
+* The stricter antenna deck reads two gate shapes in the top's GDS, inside
+  ``u_part_sw`` below its pin edge and reached from the top's Metal4, at a
+  cumulative ratio of 205.7 against 200. The sign-off tool's notes let up
+  to 220 stand, sign-off's antenna check passes at both levels, and the
+  partition's own GDS has no item.
+* The proof of the hand-off netlists against release 1.0 is left out of
+  ``make signoff``. The top's netlist differs from release 1.0's by the
+  clock gate of the read holding register, and the partition's proof
+  needs a release 1.0 build, which doubles the time of ``make signoff``.
+  ``scripts/equivalence/run.py`` proved build O's partition netlist equal
+  to release 1.0's with the diodes set aside (``runs/release-1.1.rst``).
+* ``make handoff-sdc`` fails on the top's functional setup at the slow
+  corner (section 3), because the top's reference pin lies 7.4 ps from
+  sign-off's register at that corner. ``signoff/pending`` has no row for it.
+* DRC without the kit's extra rules and the density rules (section 3).
+* ``upd_valid`` and ``frm_start`` keep 6.5 ns of the boundary in the
+  partition and 3.5 ns at the top, because the partition's root gate sees
+  the clock about 3 ns before the registers. A wake signal one cycle ahead
+  would remove the exception at the cost of a partition port and an RTL
+  change.
+* Each supply tap of the top can be reached only from above, and the
+  partition's abstract gives its pins inside its own obstruction
+  (Integration Notes, section 11).
+* Mutants that survive are each judged not observable under the
+  specification, as the README lists. The crossbar's own bench catches the
+  mask mutant that survives at the top.
+* The README lists the rest.
+
+6. Rebuilding and Sign-off
+--------------------------
+
+Release 1.1 is made in these steps:
+
+1. Build O of ``release-1.1``, the flow and checks of both levels at main,
+   then ``make handoff-views`` and a commit of ``views/`` and
+   ``runs/signoff.csv`` (``23cfc42``).
+2. ``make signoff SIGNOFF_RECORD=--record`` from an empty build folder in a
+   clean clone at the release commit (build P). It builds both levels to
+   GDS with their ECOs, writes the views and the hand-off folders, runs
+   both sign-off runs and the project's checks, and prints a summary. The
+   ``rebuilt`` check passes only if the build repeats build O's views.
+3. ``signoff run signoff/rast_part.toml -D variant=eco --release --out DIR``
+   and the same for ``rast_top``, each into a folder of its own, on build
+   P's folder.
+4. ``make handoff-digests`` for the digests in the Integration Notes,
+   and ``make test`` for CI.
+
+To rebuild release 1.1, ``make signoff`` in a clean clone at ``23cfc42``
+suffices, since the views are committed.
+
+Release 1.0 rebuilds from its own commit in a worktree beside the clone:
+
+::
+
+    git worktree add ../rast-1.0 26a0d82
+    cd ../rast-1.0
+    make signoff
+
+Its hand-off netlists are then in ``../rast-1.0/build/handoff``, and
+``make equivalence RELEASE_1_0_BUILD=../rast-1.0/build``, run in the
+release 1.1 clone after ``make signoff``, proves the partition's netlist
+against them. The top's proof fails there by design. Without
+``RELEASE_1_0_BUILD``, ``make equivalence`` builds release 1.0 itself
+under ``build/release-1.0``.
+
+Release 1.0
+===========
+
+The text of this part is that of the release 1.0 notes. Where it cites the
+Integration Notes, it means their version at commit ``fcf5c37``, which
+describes release 1.0 with build K's digests and its power and IR tables.
 
 Release 1.0 is commit ``26a0d82``. Its release build, build K of
 ``runs/release-1.rst``, was made by ``make signoff SIGNOFF_RECORD=--record``
@@ -16,7 +298,7 @@ PASS at both levels with every project check passing. ``signoff run
 K, unless a row names another run.
 
 1. Release
-==========
+----------
 
 Release 1.0 is the hardened XY-mode rasterizer ``rast_top`` with its four
 copies of the partition ``rast_part``, built in IHP SG13G2 for a 100 MHz
@@ -46,7 +328,7 @@ except the top's global route database, whose difference reaches no later
 stage, and the same hand-off netlists (``runs/release-1.rst``, section 2).
 
 2. Sign-off
-===========
+-----------
 
 The verdicts of build K's ``make signoff SIGNOFF_RECORD=--record`` run and
 of the release runs are given in the table below.
@@ -91,7 +373,7 @@ passed its own run, the SRAM is the kit's); power activity comes from a run
 without cell delays, so glitch power is left out.
 
 3. Hand-off Views
-=================
+-----------------
 
 The views of both levels are written by ``make handoff`` into
 ``build/handoff``. LEF, Liberty per corner and SDC per mode are committed in
@@ -108,7 +390,7 @@ top's folder (on build K: 143,275 shapes and 249,593 instances equal). The
 views are described in the Integration Notes.
 
 4. Targets and Results
-======================
+----------------------
 
 Every target of the specification is compared in the table below with the
 figure measured on build K.
@@ -152,7 +434,7 @@ on the kit's SRAM Liberty, so its figures are estimates. The power and IR
 tables of the three workloads are in the Integration Notes, section 10.
 
 5. Open Items
-=============
+-------------
 
 The items below are open in release 1.0. ``signoff/pending`` is empty,
 since no check of either level fails.
@@ -184,7 +466,7 @@ since no check of either level fails.
   left as signed off.
 
 6. Rebuilding and Sign-off
-==========================
+--------------------------
 
 Release 1.0 was made in these steps:
 
