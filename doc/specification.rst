@@ -26,19 +26,18 @@ Level     Module        Instances                        Planned cells
 ========= ============= ================================ =============
 Partition ``rast_part`` ``u_part_sw``, ``u_part_se``,    12,884 each
                         ``u_part_nw``, ``u_part_ne``
-Top       ``rast_top``  one                              22,603 own
+Top       ``rast_top``  one                              22,544 own
 ========= ============= ================================ =============
 
 The requirements estimate about 15,000 cells for each level, about 75,000 in
 all. The planned sizes above are the standard cells that the frozen RTL
 synthesizes to with 6 lanes (``make part-synth`` and ``make top-synth``,
-``synth_cells.txt`` of build H in ``runs/top-route-7.rst``, whose synthesis
-was made in build G at commit ``18ff3b1``), SRAMs and partitions not
-counted. The partition is smaller than the estimate and the top larger.
+``synth_cells.txt`` of build O in ``runs/release-1.1.rst``), SRAMs and
+partitions not counted. The partition is smaller than the estimate and the top larger.
 Since its first synthesis (16,529 cells) the top has gained the crossbar's
 two-word ingress buffers (section 3) and the changes of the RTL freeze
 (section 14).
-Together they give 4 x 12,884 + 22,603 = 74,139 cells, 861 under the
+Together they give 4 x 12,884 + 22,544 = 74,080 cells, 920 under the
 requirements' total. Placement adds repair buffers to both counts.
 
 The top has one parameter, ``LANES`` (planned 8, accepted 6 to 10). It is set

@@ -70,6 +70,12 @@ Run                         Level     Stage      WNS (ns)   TNS (ns)   Hold   Ov
 ``top-route-9`` M routed    top       GDS        -0.31      -0.31      n/r    0        0     5,738 x 2,884 um die   1113fec
 ``top-route-9`` M ECO       top       ECO        +0.061     0.00       +0.055 0        n/r   5,738 x 2,884 um die   1113fec
 ``top-route-9`` N ECO       top       ECO        +0.193     0.00       +0.053 0        n/r   5,738 x 2,884 um die   1113fec
+``release-1.1`` O partition partition ECO        +0.348     0.00       +0.046 0        0     53.3% of 1,974 x 1,327  23cfc42
+``release-1.1`` O routed    top       GDS        -0.23      -0.31      n/r    0        0     5,738 x 2,884 um die   23cfc42
+``release-1.1`` O ECO 1     top       ECO        -1.20      n/r        n/r    n/r      n/r   5,738 x 2,884 um die   5e9b715
+``release-1.1`` O ECO 2     top       ECO        -0.337     n/r        n/r    n/r      n/r   5,738 x 2,884 um die   d761fc0
+``release-1.1`` O ECO 3     top       ECO        -0.140     n/r        n/r    n/r      n/r   5,738 x 2,884 um die   d948458
+``release-1.1`` O ECO       top       ECO        +0.265     0.00       +0.062 0        0     5,738 x 2,884 um die   23cfc42
 =========================== ========= ========== ========== ========== ====== ======== ===== ====================== ========
 
 The figures of ``part-route-1``, ``part-route-2`` and ``part-eco-1`` are
@@ -146,6 +152,14 @@ the release commit ``26a0d82``; each gives its level's whole sign-off run,
 and the release runs at both levels followed on the same build. Its
 databases equal build I's at every stage but the top's global route.
 
+The ``release-1.1`` rows of build O were built from an empty folder. Its
+partition and ECO rows are the whole sign-off runs of each level, its
+routed row the flow's final report, and the rows of the ECO attempts 1 to 3
+the first pass's own session when it stopped on GRT-0703 (the reset
+budget's figure in attempt 1, the worst setup endpoint's in the others),
+at the commit whose ECO script each ran. Every stage input of build O
+equals that of ``23cfc42``.
+
 The ``top-route-9`` rows start from build K's folder. Build L's
 partition row is its sign-off run, its top ECO row the first pass's
 figure before it stopped (GRT-0703). Build M's routed row is the flow's
@@ -167,8 +181,8 @@ register's fix.
 The layout pictures are written by make from the build named beside each.
 ``rast_top_block.png`` (``make top-block-image``) and ``rast_part_final.png``
 (``make part-image-final``) are drawn by ``flow/common/block_image.py`` from
-the hand-off GDS of each level, here of build I at commit ``d827680``;
-build K wrote the same pictures byte for byte. The
+the hand-off GDS of each level, here of build O of ``release-1.1``, whose
+hand-off GDS build P repeats. The
 top's picture is drawn from its merged GDS, so every partition shows its
 SRAMs (blue) and logic cells (orange). Fill cells are left out, and the
 routing of the top (light colours) is drawn under the cells, while the

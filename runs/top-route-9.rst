@@ -142,10 +142,10 @@ ECO's reset budget taken out, as the reasoning above suggests. Its passes
 ended at +0.058, +0.068 and +0.057 ns in the ECO's session, and sign-off
 timing (``--only slack,electrical,constrained``) gave setup +0.193 ns and
 hold +0.053 ns, against +0.210 and +0.051 ns for build M. The budget
-costs nothing that sign-off sees, so it was left in the flow.
+costs nothing that sign-off sees, so it was left in the flow. Build O of
+``release-1.1`` took it out, since there it stopped the ECO.
 
-No layout picture was made of builds L to N; the pictures in ``runs/``
-are release 1.0's.
+No layout picture was made of builds L to N.
 
 4. What Follows
 ================
