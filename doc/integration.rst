@@ -17,11 +17,11 @@ the hardened partition ``rast_part`` (1,973.76 x 1,326.78 um) and 17 SRAMs.
 Its ports and behaviour are given in the Interface Specification, and its
 floorplan in the Design Plan, section 13.
 
-These notes describe release 1.1, commit ``23cfc42``. The views in
-``views/`` were written by build O of ``release-1.1`` and committed at
-``23cfc42``, and the release build, build P of ``release-1.1``, wrote views
-equal to them from an empty build folder at that commit (the ``rebuilt``
-check of its sign-off runs). The partition's timing model, the top's pins
+These notes describe release 1.1, commit ``08f3816``. The views in
+``views/`` were written by build O of ``release-1.1``, and the release
+build, build P of ``release-1.1``, built from an empty build folder at
+``23cfc42`` with the same stage inputs and signed off at ``08f3816``, wrote
+views equal to them (the ``rebuilt`` check of its sign-off runs). The partition's timing model, the top's pins
 and the clock insertion delays of sections 4, 6 and 7 are read from these
 views. The digests, the merge check, the hand-off SDC figures, the flat
 timing comparison, the placement of the partitions, the scan chains and
@@ -73,7 +73,7 @@ database, and the same line is written into the built copy, so the two are
 equal. The sign-off run of each level compares them (``[[rebuilt]]``). GDS,
 netlist and SPEF are not committed. ``make handoff-digests`` prints the size
 and SHA-256 digest of each, as in the table below for the release build
-(build P of ``release-1.1``, commit ``23cfc42``).
+(build P of ``release-1.1``, release commit ``08f3816``).
 
 ============= ======================= ============ ==================================================================
 Level         File                    Size (bytes) SHA-256
@@ -103,7 +103,9 @@ own but for the date line.
 
 Each Liberty view is written in a session with one corner loaded, because
 with several corners loaded every view takes the slow clock-to-output, which
-hides hold misses at the next level.
+hides hold misses at the next level. The hand-off copy gives each pin's
+timing groups in the order of their related pin and timing type, so that a
+rebuild gives the same file.
 
 Each SDC reads alone, without the sign-off tool's helper or a variable of
 the flow, and holds the case analysis of sign-off and propagated clocks.
@@ -447,7 +449,7 @@ partition 0.4%. The drop of the chip's grid up to the taps is outside this
 budget.
 
 The power of the three workloads at the typical corner, on the routed
-netlists and SPEF of build P of ``release-1.1`` (commit ``23cfc42``), is
+netlists and SPEF of build P of ``release-1.1`` (commit ``08f3816``), is
 given in the table below (``make power-workloads``, ``make gated-share``,
 ``make power-table``). The clock tree is the timer's clock group, a part of
 the standard cells.

@@ -9,19 +9,27 @@ Lairg-RAST Release Notes
 
 Lairg-RAST is the hardened XY-mode rasterizer ``rast_top`` with its four
 copies of the partition ``rast_part``, built in IHP SG13G2 for a 100 MHz
-core clock. Release 1.1 is commit ``23cfc42`` and release 1.0 is commit
+core clock. Release 1.1 is commit ``08f3816`` and release 1.0 is commit
 ``26a0d82``. Each was built by ``make signoff`` from an empty build folder
-in a clean clone of its commit, and each rebuilds from its commit.
+in a clean clone, release 1.1 at ``23cfc42``, whose stage inputs it holds
+(section 1), and each rebuilds from its commit.
 
 Release 1.1
 ===========
 
-Release 1.1 is commit ``23cfc42``. Its release build, build P of
+Release 1.1 is commit ``08f3816``. Its release build, build P of
 ``runs/release-1.1.rst``, was made by ``make signoff SIGNOFF_RECORD=--record``
-from an empty build folder in a clean clone of that commit, and its summary
-read PVERDICT. ``signoff run --release`` then gave PVERDICT on the same
-build. ``signoff/pending`` lists three open items (section 5). Every figure
-in these notes comes from build P, unless a row names another run.
+from an empty build folder in a clean clone of ``23cfc42``. Its partition
+passed sign-off, and the top's run failed ``rebuilt`` because the top's
+Liberty gave the two timing groups of ``dft_scan_en`` in the other order
+than ``views/``, so the run was stopped. ``08f3816`` orders each pin's
+timing groups in the hand-off copy and commits the ordered views, and
+changes no stage input. ``make signoff SIGNOFF_RECORD=--record`` at
+``08f3816`` on build P's folder
+then read PVERDICT, and ``signoff run --release`` gave PVERDICT on the same
+folder. ``signoff/pending`` lists four open items of the project's own
+checks (section 5). Every figure in these notes comes from build P, unless
+a row names another run.
 
 1. Release
 ----------
@@ -38,14 +46,14 @@ The release build is identified in the table below.
 ====================== ==============================================
 Item                   Value
 ====================== ==============================================
-Release commit         ``23cfc42``
-Build                  build P of ``release-1.1``, a clean clone with an
-                       empty build folder
+Release commit         ``08f3816``
+Build                  build P of ``release-1.1``, a clean clone of
+                       ``23cfc42`` with an empty build folder
 Build started          2026-12-24 03:07 UTC
 Build ended            BUILD_P_END
 Build time             BUILD_P_MINUTES minutes on 15 cores
 Views in ``views/``    written by build O of ``release-1.1`` and
-                       committed at ``23cfc42``, equal to build P's
+                       committed at ``08f3816``, equal to build P's
                        (``rebuilt``)
 ====================== ==============================================
 
@@ -248,24 +256,30 @@ The items below are open in release 1.1. The first three are the rows of
 6. Rebuilding and Sign-off
 --------------------------
 
-Release 1.1 is made in these steps:
+Release 1.1 was made in these steps:
 
 1. Build O of ``release-1.1``, the flow and checks of both levels at main,
    then ``make handoff-views`` and a commit of ``views/`` and
    ``runs/signoff.csv`` (``23cfc42``).
 2. ``make signoff SIGNOFF_RECORD=--record`` from an empty build folder in a
-   clean clone at the release commit (build P). It builds both levels to
-   GDS with their ECOs, writes the views and the hand-off folders, runs
-   both sign-off runs and the project's checks, and prints a summary. The
-   ``rebuilt`` check passes only if the build repeats build O's views.
-3. ``signoff run signoff/rast_part.toml -D variant=eco --release --out DIR``
+   clean clone at ``23cfc42`` (build P). It builds both levels to GDS with
+   their ECOs, writes the views and the hand-off folders, runs both
+   sign-off runs and the project's checks, and prints a summary. The
+   ``rebuilt`` check passes only if the build repeats build O's views. The
+   top's failed on the order of two Liberty timing groups, and the run was
+   stopped.
+3. The ordered hand-off Liberty and views committed (``08f3816``), and
+   ``make signoff SIGNOFF_RECORD=--record`` run again at ``08f3816`` on
+   build P's folder, whose stage stamps it keeps.
+4. ``signoff run signoff/rast_part.toml -D variant=eco --release --out DIR``
    and the same for ``rast_top``, each into a folder of its own, on build
    P's folder.
-4. ``make handoff-digests`` for the digests in the Integration Notes,
+5. ``make handoff-digests`` for the digests in the Integration Notes,
    and ``make test`` for CI.
 
-To rebuild release 1.1, ``make signoff`` in a clean clone at ``23cfc42``
-suffices, since the views are committed.
+To rebuild release 1.1, ``make signoff`` in a clean clone at ``08f3816``
+suffices, since the views are committed; no build was made from an empty
+folder at that commit itself.
 
 Release 1.0 rebuilds from its own commit in a worktree beside the clone:
 

@@ -76,6 +76,8 @@ Run                         Level     Stage      WNS (ns)   TNS (ns)   Hold   Ov
 ``release-1.1`` O ECO 2     top       ECO        -0.337     n/r        n/r    n/r      n/r   5,738 x 2,884 um die   d761fc0
 ``release-1.1`` O ECO 3     top       ECO        -0.140     n/r        n/r    n/r      n/r   5,738 x 2,884 um die   d948458
 ``release-1.1`` O ECO       top       ECO        +0.265     0.00       +0.062 0        0     5,738 x 2,884 um die   23cfc42
+``release-1.1`` P partition partition ECO        +0.348     0.00       +0.046 0        0     53.3% of 1,974 x 1,327  08f3816
+``release-1.1`` P ECO       top       ECO        +0.265     0.00       +0.062 0        0     5,738 x 2,884 um die   08f3816
 =========================== ========= ========== ========== ========== ====== ======== ===== ====================== ========
 
 The figures of ``part-route-1``, ``part-route-2`` and ``part-eco-1`` are
@@ -158,7 +160,9 @@ routed row the flow's final report, and the rows of the ECO attempts 1 to 3
 the first pass's own session when it stopped on GRT-0703 (the reset
 budget's figure in attempt 1, the worst setup endpoint's in the others),
 at the commit whose ECO script each ran. Every stage input of build O
-equals that of ``23cfc42``.
+equals that of ``23cfc42``. Build P's rows are its sign-off runs at
+``08f3816``, on the databases it built from an empty folder at
+``23cfc42``, which equal build O's.
 
 The ``top-route-9`` rows start from build K's folder. Build L's
 partition row is its sign-off run, its top ECO row the first pass's

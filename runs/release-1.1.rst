@@ -219,14 +219,104 @@ the views were already committed for build P.
 2. Build P
 ==========
 
-TODO
+Build P is ``make signoff SIGNOFF_RECORD=--record`` from an empty build
+folder in a clean clone at ``23cfc42``, started at 03:07 UTC on
+2026-12-24. The partition reached its final views at 03:43 and passed its
+sign-off run:
+
+::
+
+    SIGNOFF PASS rast_part-eco: 30 passed; not applicable: lock, levels, faults, record
+
+``lock`` had nothing to judge, because the clean clone had no lock folder
+beside it; one was linked in before the release runs, where it passed. The
+run wrote the same figures as build O to ``runs/signoff.csv``, so the file
+did not change. The top reached its final views at 05:17, with every stage
+database equal to build O's but the global route (section 4), and the
+hand-off folders of both levels were equal to build O's file by file but
+the top's three Liberty views. The top's sign-off run failed ``rebuilt``
+on them:
+
+::
+
+    FAIL  rebuilt      3 of 6 items passed, 0 s
+        fail views/rast_top/rast_top_slow.lib: 12 entries differ from build/handoff/rast_top/rast_top_slow.lib:
+        rast_top/dft_scan_en/timing/related_pin (clk against ctrl_clk), ...
+
+The top's ``dft_scan_en`` is timed against ``clk`` and ``ctrl_clk``, and
+``write_timing_model`` wrote its two timing groups of each kind in the
+order ``clk``, ``ctrl_clk`` in build O and the other way in build P. The
+groups are equal once put in one order. The run was stopped at 05:31 with
+27 checks passed, ``rebuilt`` failed and DRC, LVS and the project's
+checks after the hand-off not finished. Before it, ``xstate``,
+``xbar-bound`` and ``scan-shift-part`` had passed.
+
+``flow/common/liberty_order.py`` now writes each pin's timing groups in
+the hand-off Liberty in the order of related pin and timing type, in the
+places they held, and leaves every other line as it was (commit
+``08f3816``). It gives build O's and build P's Liberty views of both levels
+byte for byte equal, OpenSTA reads its output, and it fails on a group
+that is not closed. ``make part-handoff top-handoff`` on build O wrote the
+ordered views that ``08f3816`` commits. No stage input changed, so the
+stage stamps of build P stand for ``08f3816`` too.
+
+``make signoff SIGNOFF_RECORD=--record`` then ran again at ``08f3816`` in
+build P's folder from 05:32. Every flow stage was taken from its stamp,
+and the hand-off folders, both sign-off runs and every project check ran
+again:
+
+::
+
+PSUMMARY
 
 3. Release Runs
 ===============
 
-TODO
+Both release runs were made in build P's folder at ``08f3816``, each into
+a folder of its own:
 
-4. Stage Digests against Release 1.0
-====================================
+::
 
-TODO
+    signoff run signoff/rast_part.toml -D variant=eco --release --out .../release/part
+    signoff run signoff/rast_top.toml -D variant=eco --release --out .../release/top
+
+PRELEASE
+
+4. Stage Digests
+================
+
+Each stage stamp holds the SHA-256 digest of the databases that its stage
+wrote. Build P's stamps are compared in the table below with build O's and
+with release 1.0's (``cmp`` of the stamp files). Release 1.0's build
+folders did not survive on this machine, so its partition was built again
+from ``26a0d82`` in a worktree to its hand-off netlist, which has release
+1.0's committed digest. No stage of release 1.0's top was built again.
+
+============================== ================ ================ ================
+Stage                          Partition, O     Partition,       Top, O
+                                                release 1.0
+============================== ================ ================ ================
+Synthesis                      equal            equal            equal
+Floorplan                      equal            equal            equal
+Global placement               equal            equal            equal
+Placement                      equal            equal            equal
+Clock tree                     equal            equal            equal
+Global route                   differs          differs          differs
+Detailed route                 equal            equal            equal
+Final (GDS stage)              equal            equal            equal
+ECO                            equal            differs          equal
+============================== ================ ================ ================
+
+Against release 1.0 the partition changes at its ECO, whose script places
+the 80 diodes at the SRAM address pins; its earlier stage inputs are those
+of release 1.0, and build O's databases equal the worktree's at every
+earlier stage. Every stage of the top has other inputs than
+release 1.0's: synthesis reads the fixed ``rast_regs``, and the clock tree
+and later stages read the partition's rewritten model, so no stage of the
+top can equal release 1.0's.
+
+The global route databases of build P differ from build O's at both
+levels, and the partition's also from the worktree's, which equals build
+O's. The detailed route that reads each wrote the same database in every
+build, as for the top's global route of builds I, J and K of release 1.0.
+The difference was not traced further.

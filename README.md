@@ -15,13 +15,23 @@ holds 17 two-port SRAMs.
 
 The routed partition of the same build is in `runs/rast_part_final.png`.
 
-**Release 1.1 is commit `23cfc42`.** Its release build (build P of
-`runs/release-1.1.rst`) ran `make signoff SIGNOFF_RECORD=--record` from an
-empty build folder in a clean clone of that commit: RELSUMMARY
-`signoff run --release` then gave RELRUNS on the same build. Build O,
-made before the views were committed, gave the same databases and figures
-(`runs/release-1.1.rst`, section 4). The release notes are in
-`doc/release.rst` and the integration notes in `doc/integration.rst`.
+**Release 1.1 is commit `08f3816`.** Its release build, build P of
+`runs/release-1.1.rst`, ran `make signoff SIGNOFF_RECORD=--record` from an
+empty build folder in a clean clone of `23cfc42`, which holds the same
+stage inputs. Every stage database equalled build O's, from which the views
+had been committed, except the two global route databases, whose
+difference reaches no later stage. The partition passed sign-off, and the
+top's `rebuilt` check failed because `write_timing_model` had written the
+two timing groups of `dft_scan_en` (against `clk` and `ctrl_clk`) in the
+other order than build O, so the run was stopped.
+`08f3816` writes the hand-off Liberty with each pin's timing groups in a
+fixed order and commits the ordered views. Build P's folder was taken to
+`08f3816` by `make signoff SIGNOFF_RECORD=--record`, which reran the
+hand-off step, both sign-off runs and every project check on its stage
+databases: RELSUMMARY `signoff run --release` then gave RELRUNS on the same
+folder. No build was made from an empty folder at `08f3816` itself. The
+release notes are in `doc/release.rst` and the integration notes in
+`doc/integration.rst`.
 
 Release 1.0 is commit `26a0d82` (`runs/release-1.rst`). It rebuilds from
 its commit with `git worktree add ../rast-1.0 26a0d82`, then `make signoff`
@@ -53,30 +63,29 @@ that made it, and the commit it comes from.
 
 | Target | Requirement | Measured | Source | Commit |
 |---|---|---|---|---|
-| Core clock, setup at the slow corner | 10.0 ns | partition +0.348 ns; top +0.265 ns (sign-off on the partition's views); flat +0.273 ns, boundary paths +0.587 ns | build P sign-off, `make flat-timing` | 23cfc42 |
-| Hold, slow and fast corners | no violation | partition +0.046 ns; top +0.062 ns (sign-off); flat +0.139 ns slow; fast -0.064 ns from `smp_valid` (see Open) and +0.046 ns inside the partitions; boundary paths +0.543 and +0.140 ns | build P sign-off, `make flat-timing` | 23cfc42 |
-| Control clock | 40.0 ns, asynchronous | crossings pass at the top's sign-off | build P | 23cfc42 |
-| Uncertainty, OCV, port budgets and drivers | 0.3 / 0.05 ns, 5%, 4.0 / 5.0 / 16 ns | sdc, constrained and exceptions pass at both levels; port skew passes at both levels | build P | 23cfc42 |
-| Clock-pin slew at typical | 150 ps | clocks check passes at the top (121.6 ps) | build P | 23cfc42 |
-| First pixel word after the strobe | at most 9 cycles | 7 cycles on RTL and on the routed netlists (gate-level bench) | bench, `make gate-latency` | 23cfc42 |
-| Lane step rate, random trace | at least 75% | 99.3% (RTL) | bench `random_trace` | 23cfc42 |
-| Lane count | 6 to 10, top own cells near 15,000 | 6 lanes; 22,544 synthesized cells of the top's own, 74,080 in all with four partitions (Design Plan, section 2) | build P synthesis | 23cfc42 |
-| Partition size | about 15,000 cells | 12,884 synthesized | build P synthesis | 23cfc42 |
-| Partition utilization | 52% | 52.44% placed, 53.28% routed | `make floorplan-figures` | 23cfc42 |
-| Outline | partition at most 2,640,000 um2, top at most 16,650,000 um2 | 2,618,745 um2 and 16,548,965 um2 | build P sign-off | 23cfc42 |
-| Plain channel between partitions | at most 40 um | 39.84 um, both rows | `make floorplan-figures` | 23cfc42 |
-| Flops behind clock gates | at least 92% | 99.73% of 15,769 (routed netlists) | `make gated-share` | 23cfc42 |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 28 and 20, partition 30 and 19 | build P sign-off, `make test` | 23cfc42 |
-| RTL coverage | 90% of lines and branches | top 99.8% and 99.7%, partition 100% and 100% | build P sign-off, `make test` | 23cfc42 |
-| Static IR drop | 2% at 1.25 x full load (top 1.2%, partition 0.4%, at full load) | with the partitions' TopMetal1 as wire: top 0.983% (VDD) and 0.694% (VSS), partition 0.043% and 0.021%, sum at 1.25 x 1.283% and 0.894%; sign-off IR check passes at both levels (top 0.89% and 0.55%) | `make ir-drop`, build P sign-off | 23cfc42 |
-| Full-load power | reference for the ratios below | 97.87 mW at typical (76.60 standard cells, 21.27 SRAM, of which 29.89 clock tree), routed netlists | `make power-workloads` | 23cfc42 |
-| Idle power | standard cells 15%, SRAM 5% of full load | 8.80% and 0.05% | `make power-workloads` | 23cfc42 |
-| Partial-load power | 45% of full load | 39.20% | `make power-workloads` | 23cfc42 |
-| Top routing | no overflow, no violation | 0 overflow, 0 detailed-route violations, antenna, DRC and LVS pass at sign-off; the stricter antenna deck reads two gate shapes at 205.7 (see Open) | build P | 23cfc42 |
+| Core clock, setup at the slow corner | 10.0 ns | partition +0.348 ns; top +0.265 ns (sign-off on the partition's views); flat +0.273 ns, boundary paths +0.587 ns | build P sign-off, `make flat-timing` | 08f3816 |
+| Hold, slow and fast corners | no violation | partition +0.046 ns; top +0.062 ns (sign-off); flat +0.139 ns slow; fast -0.064 ns from `smp_valid` (see Open) and +0.046 ns inside the partitions; boundary paths +0.543 and +0.140 ns | build P sign-off, `make flat-timing` | 08f3816 |
+| Control clock | 40.0 ns, asynchronous | crossings pass at the top's sign-off | build P | 08f3816 |
+| Uncertainty, OCV, port budgets and drivers | 0.3 / 0.05 ns, 5%, 4.0 / 5.0 / 16 ns | sdc, constrained and exceptions pass at both levels; port skew passes at both levels | build P | 08f3816 |
+| Clock-pin slew at typical | 150 ps | clocks check passes at the top (121.6 ps) | build P | 08f3816 |
+| First pixel word after the strobe | at most 9 cycles | 7 cycles on RTL and on the routed netlists (gate-level bench) | bench, `make gate-latency` | 08f3816 |
+| Lane step rate, random trace | at least 75% | 99.3% (RTL) | bench `random_trace` | 08f3816 |
+| Lane count | 6 to 10, top own cells near 15,000 | 6 lanes; 22,544 synthesized cells of the top's own, 74,080 in all with four partitions (Design Plan, section 2) | build P synthesis | 08f3816 |
+| Partition size | about 15,000 cells | 12,884 synthesized | build P synthesis | 08f3816 |
+| Partition utilization | 52% | 52.44% placed, 53.28% routed | `make floorplan-figures` | 08f3816 |
+| Outline | partition at most 2,640,000 um2, top at most 16,650,000 um2 | 2,618,745 um2 and 16,548,965 um2 | build P sign-off | 08f3816 |
+| Plain channel between partitions | at most 40 um | 39.84 um, both rows | `make floorplan-figures` | 08f3816 |
+| Flops behind clock gates | at least 92% | 99.73% of 15,769 (routed netlists) | `make gated-share` | 08f3816 |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 28 and 20, partition 30 and 19 | build P sign-off, `make test` | 08f3816 |
+| RTL coverage | 90% of lines and branches | top 99.8% and 99.7%, partition 100% and 100% | build P sign-off, `make test` | 08f3816 |
+| Static IR drop | 2% at 1.25 x full load (top 1.2%, partition 0.4%, at full load) | with the partitions' TopMetal1 as wire: top 0.983% (VDD) and 0.694% (VSS), partition 0.043% and 0.021%, sum at 1.25 x 1.283% and 0.894%; sign-off IR check passes at both levels (top 0.89% and 0.55%) | `make ir-drop`, build P sign-off | 08f3816 |
+| Full-load power | reference for the ratios below | 97.87 mW at typical (76.60 standard cells, 21.27 SRAM, of which 29.89 clock tree), routed netlists | `make power-workloads` | 08f3816 |
+| Idle power | standard cells 15%, SRAM 5% of full load | 8.80% and 0.05% | `make power-workloads` | 08f3816 |
+| Partial-load power | 45% of full load | 39.20% | `make power-workloads` | 08f3816 |
+| Top routing | no overflow, no violation | 0 overflow, 0 detailed-route violations, antenna, DRC and LVS pass at sign-off; the stricter antenna deck reads two gate shapes at 205.7 (see Open) | build P | 08f3816 |
 
-Every figure above comes from build P of `runs/release-1.1.rst`, made by
-one `make signoff SIGNOFF_RECORD=--record` from an empty build folder at
-commit `23cfc42`, except the mutant and coverage figures, which `make test`
+Every figure above comes from build P of `runs/release-1.1.rst`, built
+from an empty build folder at `23cfc42` and signed off at `08f3816`, except the mutant and coverage figures, which `make test`
 gives at every landing and build P's sign-off runs gave too. Build O gave
 the same figures. Power, latency, scan and IR figures come from the ECO
 variants' hand-off netlists and SPEF, and flat timing from both levels'
@@ -87,7 +96,7 @@ section 10.
 ## Power and IR drop
 
 Power of the three workloads at the typical corner, on the release build's
-routed netlists and SPEF (build P, commit `23cfc42`, `make power-workloads`,
+routed netlists and SPEF (build P, commit `08f3816`, `make power-workloads`,
 `make gated-share`, `make power-table`). The clock tree is the timer's clock
 group, a part of the standard cells.
 
@@ -142,7 +151,7 @@ Closed:
   the wavefront allocator mutant that survived before. `core_reset_read`
   sweeps `rst_n` across a control read's acknowledge in 76 steps of 2.5 ns
   and fails 30 reads on release 1.0's RTL (`runs/core-reset-read-1.rst`).
-- Release 1.1 at commit `23cfc42` (`runs/release-1.1.rst`, release notes in
+- Release 1.1 at commit `08f3816` (`runs/release-1.1.rst`, release notes in
   `doc/release.rst`), and release 1.0 at `26a0d82` (`runs/release-1.rst`).
 - Repeatable builds. Each stage stamp holds the digest of the databases
   it wrote. Release 1.0's partition, built again on this machine from
