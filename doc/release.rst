@@ -25,9 +25,10 @@ Liberty gave the two timing groups of ``dft_scan_en`` in the other order
 than ``views/``, so the run was stopped. ``08f3816`` orders each pin's
 timing groups in the hand-off copy and commits the ordered views, and
 changes no stage input. ``make signoff SIGNOFF_RECORD=--record`` at
-``08f3816`` on build P's folder
-then read PVERDICT, and ``signoff run --release`` gave PVERDICT on the same
-folder. ``signoff/pending`` lists four open items of the project's own
+``08f3816`` on build P's folder then gave SIGNOFF PASS at both levels and
+"16 passed, 3 failed", the three being the project checks that
+``signoff/pending`` lists, and ``signoff run --release`` gave SIGNOFF PASS at both levels on the
+same folder. ``signoff/pending`` lists four open items of the project's own
 checks (section 5). Every figure in these notes comes from build P, unless
 a row names another run.
 
@@ -50,8 +51,10 @@ Release commit         ``08f3816``
 Build                  build P of ``release-1.1``, a clean clone of
                        ``23cfc42`` with an empty build folder
 Build started          2026-12-24 03:07 UTC
-Build ended            BUILD_P_END
-Build time             BUILD_P_MINUTES minutes on 15 cores
+Build ended            05:17 UTC (the top's final views); ``make
+                       signoff`` at ``08f3816`` from 05:32 to 06:49 UTC
+Build time             130 minutes to the final views, 77 minutes for
+                       ``make signoff`` at ``08f3816``, on 15 cores
 Views in ``views/``    written by build O of ``release-1.1`` and
                        committed at ``08f3816``, equal to build P's
                        (``rebuilt``)
@@ -117,14 +120,14 @@ of the release runs are given in the table below.
 ================================ ============================================ ====================================
 Step                             Verdict                                      Command
 ================================ ============================================ ====================================
-Partition sign-off               PVERDICT                                     ``make part-signoff-eco``
-Top sign-off                     PVERDICT                                     ``make top-signoff-eco``
+Partition sign-off               SIGNOFF PASS, 31 checks                      ``make part-signoff-eco``
+Top sign-off                     SIGNOFF PASS, 32 checks                      ``make top-signoff-eco``
 Partition views                  PASS                                         ``make part-views-final``
 Top views                        PASS                                         ``make top-views-final``
 Top hand-off                     PASS, GDS MERGE PASS, LEF PINS PASS          ``make top-handoff``
 Stricter antenna deck, top       FAIL (pending)                               ``make antenna-strict-top``
-Four-state reset                 PVERDICT                                     ``make xstate``
-Crossbar wait bound              PVERDICT                                     ``make xbar-bound``
+Four-state reset                 XSTATE PASS                                  ``make xstate``
+Crossbar wait bound              XBAR BOUND PASS                              ``make xbar-bound``
 Scan shift, partition            SCAN PASS                                    ``make scan-shift-part``
 Scan shift, top                  SCAN PASS, 20 chains                         ``make scan-shift-top``
 Floorplan figures                FLOORPLAN-FIGURES PASS                       ``make floorplan-figures``
@@ -136,12 +139,12 @@ IR drop, both levels             PASS                                         ``
 Stricter antenna deck, partition PASS, no item                                ``make antenna-strict-part``
 Flat timing                      FLAT FAIL (pending)                          ``make flat-timing``
 Hand-off SDC                     HANDOFF SDC FAIL, 23 of 24 rows within 5 ps  ``make handoff-sdc``
-Summary                          PVERDICT                                     ``make signoff``
-Partition release run            PVERDICT                                     ``signoff run signoff/rast_part.toml
+Summary                          16 passed, 3 failed (pending)                ``make signoff``
+Partition release run            SIGNOFF PASS, 32 checks                      ``signoff run signoff/rast_part.toml
                                                                               -D variant=eco --release``
-Top release run                  PVERDICT                                     ``signoff run signoff/rast_top.toml
+Top release run                  SIGNOFF PASS, 33 checks                      ``signoff run signoff/rast_top.toml
                                                                               -D variant=eco --release``
-CI                               10 passed, 0 failed, at ``d761fc0``          ``make test`` through ``.ci/run``
+CI                               10 passed, 0 failed, at ``0a9cbed``          ``make test`` through ``.ci/run``
 ================================ ============================================ ====================================
 
 The ``rebuilt`` check of both sign-off runs compares build P's LEF,
@@ -150,10 +153,10 @@ Liberty and SDC views with those of build O in ``views/``, and the top's
 1.0 is not part of ``make signoff``, because the top's netlist differs from
 release 1.0's by design.
 
-Two steps fail with a row in ``signoff/pending`` (section 5). The hand-off
-SDC check fails as well, on the top's functional setup at the slow corner,
-which it reads at +0.2569 ns against sign-off's +0.2647 ns, 7.8 ps apart
-where its tolerance is 5 ps.
+Three steps fail, each with a row in ``signoff/pending`` (section 5): the
+stricter antenna deck at the top, flat timing, and the hand-off SDC check,
+which reads the top's functional setup at the slow corner at +0.2569 ns
+against sign-off's +0.2647 ns, 7.8 ps apart where its tolerance is 5 ps.
 
 The sign-off runs note what they left out, as listed below, and these
 notes stand as given.
@@ -215,7 +218,7 @@ tables of the three workloads are in the Integration Notes, section 10.
 5. Open Items
 -------------
 
-The items below are open in release 1.1. The first three are the rows of
+The items below are open in release 1.1. The first four are the rows of
 ``signoff/pending``.
 
 * Flat timing misses hold at the fast corner from ``smp_valid`` to
@@ -237,8 +240,8 @@ The items below are open in release 1.1. The first three are the rows of
   ``scripts/equivalence/run.py`` proved build O's partition netlist equal
   to release 1.0's with the diodes set aside (``runs/release-1.1.rst``).
 * ``make handoff-sdc`` fails on the top's functional setup at the slow
-  corner (section 3), because the top's reference pin lies 7.4 ps from
-  sign-off's register at that corner. ``signoff/pending`` has no row for it.
+  corner (section 3), 7.8 ps below sign-off, because the top's reference
+  pin lies 7.4 ps from sign-off's register at that corner.
 * DRC without the kit's extra rules and the density rules (section 3).
 * ``upd_valid`` and ``frm_start`` keep 6.5 ns of the boundary in the
   partition and 3.5 ns at the top, because the partition's root gate sees

@@ -267,7 +267,37 @@ again:
 
 ::
 
-PSUMMARY
+    PASS  part-views-final
+    PASS  part-signoff-eco
+    SIGNOFF PASS rast_part-eco: 31 passed; not applicable: levels, faults, record
+    PASS  top-views-final
+    PASS  top-handoff
+    PASS  top-signoff-eco
+    SIGNOFF PASS rast_top: 32 passed; not applicable: faults, record
+    FAIL  antenna-strict-top
+    PASS  xstate
+    PASS  xbar-bound
+    PASS  scan-shift-part
+    PASS  scan-shift-top
+    PASS  floorplan-figures
+    PASS  gate-latency
+    PASS  power-workloads
+    PASS  gated-share
+    PASS  power-table
+    PASS  ir-drop
+    PASS  antenna-strict-part
+    FAIL  flat-timing
+    FAIL  handoff-sdc
+    16 passed, 3 failed
+
+It ran from 05:32 to 06:49 UTC, 77 minutes, with the top's release run
+beside its top sign-off run. Both sign-off runs passed, and every project
+check but the three that ``signoff/pending`` lists, whose figures equal
+build O's (section 1.3). ``runs/signoff.csv`` did not change. Build P's
+hand-off folders equal build O's file by file once the Liberty is ordered,
+and ``make handoff-digests`` gives the digests of the Integration Notes,
+section 2.
+
 
 3. Release Runs
 ===============
@@ -280,7 +310,21 @@ a folder of its own:
     signoff run signoff/rast_part.toml -D variant=eco --release --out .../release/part
     signoff run signoff/rast_top.toml -D variant=eco --release --out .../release/top
 
-PRELEASE
+The partition's release run gave ``SIGNOFF PASS rast_part-eco: 32 passed;
+not applicable: levels, faults`` in 6 min 34 s, and the top's gave
+``SIGNOFF PASS rast_top: 33 passed; not applicable: faults`` in 30 min
+38 s (DRC 1,827 s, run beside the top's sign-off run of ``make signoff``).
+Each passed ``record`` against ``runs/signoff.csv`` (20 figures of the
+partition, 21 of the top), ``rebuilt`` against the ordered views, and
+``lock``, for which the lock folder was linked beside the clean clone. No
+``[[fault]]`` is listed, so ``faults`` had nothing to judge. A release run
+of the partition at ``23cfc42``, before the Liberty order was fixed, had
+also passed 32 checks.
+
+The sign-off runs note what they did not check, as in release 1.0: DRC
+ran without the kit's extra rules and without the density rules at both
+levels, the top's DRC and LVS read the partitions and the SRAM as black
+boxes, and power activity comes from a run without cell delays.
 
 4. Stage Digests
 ================

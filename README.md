@@ -28,7 +28,10 @@ other order than build O, so the run was stopped.
 fixed order and commits the ordered views. Build P's folder was taken to
 `08f3816` by `make signoff SIGNOFF_RECORD=--record`, which reran the
 hand-off step, both sign-off runs and every project check on its stage
-databases: RELSUMMARY `signoff run --release` then gave RELRUNS on the same
+databases. It gave SIGNOFF PASS at both levels (31 and 32 checks) and
+"16 passed, 3 failed" in 77 minutes, the three being the project checks
+that `signoff/pending` lists (`antenna-strict-top`, `flat-timing` and
+`handoff-sdc`), and `signoff run --release` then gave SIGNOFF PASS at both levels (32 and 33 checks) on the same
 folder. No build was made from an empty folder at `08f3816` itself. The
 release notes are in `doc/release.rst` and the integration notes in
 `doc/integration.rst`.
@@ -283,17 +286,22 @@ sign-off tool's lock, design, bench, coverage and mutant checks at both
 levels, the hash check of the model, the four-state reset simulation, the
 crossbar's wait-bound bench, the partition flow through placement with its CI rules, the early sign-off of
 both levels, the floorplan and scan check, and the scan shift simulation of
-the placed partition. It took 4 min 39 s from a clean clone with an empty
-HOME on this 15-core machine (commit `af4b09c`, 10 passed, 0 failed).
+the placed partition. It took 10 min 12 s from a clean clone with an empty
+HOME on this 15-core machine, with two sign-off runs of build P beside it
+(commit `0a9cbed`, 10 passed, 0 failed).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, both
 levels' ECOs included, runs the whole sign-off of each level's ECO variant
 (the partition's while the top is built), writes the views and the
 hand-off folders, and runs the project's own checks on the routed
 netlists, flat timing and the hand-off SDC last. `SIGNOFF_RECORD=--record`
-renews `runs/signoff.csv`. From an empty build folder it took PMINUTES
-minutes on this 15-core machine (build P of `runs/release-1.1.rst`, with
-the documents written beside it). Each stage stamp in `build/*/stamps`
+renews `runs/signoff.csv`. From an empty build folder, build P of
+`runs/release-1.1.rst` reached the top's final views in 130 minutes on
+this 15-core machine (the partition 36 minutes to its views, the top 94
+more, with a partition release run and the documents beside it), and the
+whole `make signoff` at `08f3816` on that folder, with the flow taken from
+its stamps, took 77 minutes, most of it the top's sign-off run (DRC beside
+the release run's DRC). Each stage stamp in `build/*/stamps`
 holds the digest of the databases that its stage wrote, so `diff -r` of
 two build folders' stamps compares two builds. Other targets are listed in the table below.
 
