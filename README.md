@@ -33,8 +33,10 @@ databases. It gave SIGNOFF PASS at both levels (31 and 32 checks) and
 that `signoff/pending` lists (`antenna-strict-top`, `flat-timing` and
 `handoff-sdc`), and `signoff run --release` then gave SIGNOFF PASS at both levels (32 and 33 checks) on the same
 folder. No build was made from an empty folder at `08f3816` itself. The
-release notes are in `doc/release.rst` and the integration notes in
-`doc/integration.rst`.
+design is not signed off as the requirements define it, since three of the
+project's own checks fail; each stands in `signoff/pending` with its
+figure, and the Open list below gives them. The release notes are in
+`doc/release.rst` and the integration notes in `doc/integration.rst`.
 
 Release 1.0 is commit `26a0d82` (`runs/release-1.rst`). It rebuilds from
 its commit with `git worktree add ../rast-1.0 26a0d82`, then `make signoff`
