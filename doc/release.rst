@@ -29,7 +29,8 @@ changes no stage input. ``make signoff SIGNOFF_RECORD=--record`` at
 "16 passed, 3 failed", the three being the project checks that
 ``signoff/pending`` lists, and ``signoff run --release`` gave SIGNOFF PASS at both levels on the
 same folder. ``signoff/pending`` lists four open items of the project's own
-checks (section 5). Every figure in these notes comes from build P, unless
+checks (section 5), three of them failing, so the design is not signed off
+as the requirements define it. Every figure in these notes comes from build P, unless
 a row names another run.
 
 1. Release
