@@ -76,6 +76,8 @@ def main():
     out = []
     index = 0
     while index < len(lines):
+        if CLOSE.match(lines[index]):
+            raise ValueError(f"line {index + 1} closes a group that is not open")
         if OPEN.search(lines[index]):
             group, index = parse(lines, index)
             order(group)
