@@ -85,6 +85,11 @@ if {$view ne "alone"} {
 # ===== Parasitics =============================================================
 
 # Each copy of the partition takes the partition's own SPEF under its path.
+# Its coupling capacitors are kept as such. Without that, the reader adds a
+# coupling capacitor to its own node only where the node's net is the D_NET's,
+# and a partition port read under a path is a hierarchical pin whose net is
+# the top's, so every coupling capacitor at a port node was lost: the copies'
+# upd_credit[0] read 0.048 pF where the partition alone reads 0.066 pF.
 set spef_read 0
 if {$view in {flat model} && $::env(FLAT_TOP_SPEF) ne ""} {
     read_spef $::env(FLAT_TOP_SPEF)
@@ -92,7 +97,7 @@ if {$view in {flat model} && $::env(FLAT_TOP_SPEF) ne ""} {
 }
 if {$view eq "flat" && $::env(FLAT_PART_SPEF) ne ""} {
     foreach instance $instances {
-        read_spef -path $instance $::env(FLAT_PART_SPEF)
+        read_spef -keep_capacitive_coupling -path $instance $::env(FLAT_PART_SPEF)
         incr spef_read
     }
 }
