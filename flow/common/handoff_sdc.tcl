@@ -51,7 +51,6 @@ foreach corner $corners {
 set ::env(SIGNOFF_MODE) $::env(HANDOFF_SDC_MODE)
 set ::clock_tree_built 1
 set chosen [dict create]
-set matched {slow fast}
 
 # Arrival of the rising clock at a pin, not inverted, per corner
 proc arrivals {clock pin} {
@@ -64,11 +63,13 @@ proc arrivals {clock pin} {
 
 # Sign-off times each corner in a session of its own, where the helper takes
 # the register nearest that corner's mean. No register is that one at every
-# corner, so the budgets count from the pin of the clock network (register,
-# buffer or gate) whose arrival is nearest the helper's register at slow and
-# fast at once.
+# corner, and in build O of release-1.1 no pin of the top's clock network lay
+# within 5 ps of it at slow and fast at once. So the budgets count from the
+# pin of the clock network (register, buffer or gate) whose offset from the
+# helper's register varies least over the corners, and each delay value is
+# moved by the middle of that pin's offsets.
 proc record_reference {clock} {
-    global chosen corners matched
+    global chosen corners
     set words [signoff_at_mean_arrival $clock]
     if {[lindex $words end-1] ne "-reference_pin"} {
         error "no reference register for $clock: $words"
@@ -93,27 +94,33 @@ proc record_reference {clock} {
         dict set targets $corner [list $register $arrival]
     }
 
-    # Nearest pin of the clock network
+    # Pin of the clock network with the narrowest spread of offsets, the
+    # smaller middle offset first among equals
     set ranked {}
     foreach pin [get_pins -hierarchical *] {
         if {![sta::is_clock $pin]} continue
         set arrival [arrivals $name $pin]
-        set off 0.0
-        foreach corner $matched {
+        set offsets {}
+        foreach corner $corners {
             if {![dict exists $arrival $corner]} {
-                set off Inf
+                set offsets {}
                 break
             }
-            set off [expr {max($off, abs([dict get $arrival $corner] - [lindex [dict get $targets $corner] 1]))}]
+            lappend offsets [expr {[dict get $arrival $corner] - [lindex [dict get $targets $corner] 1]}]
         }
-        if {$off ne "Inf"} {
-            lappend ranked [list $off [get_full_name $pin] $pin $arrival]
+        if {[llength $offsets]} {
+            set low  [tcl::mathfunc::min {*}$offsets]
+            set high [tcl::mathfunc::max {*}$offsets]
+            set middle [expr {($low + $high) / 2}]
+            lappend ranked [list [expr {round(($high - $low) * 1e14)}] [expr {abs($middle)}] \
+                                [get_full_name $pin] $pin $arrival $middle]
         }
     }
     if {![llength $ranked]} {
         error "no pin of the clock network of $name"
     }
-    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin arrival
+    set ranked [lsort -integer -index 0 [lsort -real -index 1 [lsort -index 2 $ranked]]]
+    lassign [lindex $ranked 0] spread distance label pin arrival middle
 
     set residuals {}
     foreach corner $corners {
@@ -121,11 +128,11 @@ proc record_reference {clock} {
         dict set residuals $corner [list \
             [format %.3f [sta::time_sta_ui [dict get $means $corner]]] \
             [format %.3f [sta::time_sta_ui $target]] \
-            [format %.1f [expr {([dict get $arrival $corner] - $target) * 1e12}]] \
-            [format %.1f [expr {([dict get $arrival $corner] - [dict get $means $corner]) * 1e12}]] \
+            [format %.1f [expr {([dict get $arrival $corner] - $middle - $target) * 1e12}]] \
+            [format %.1f [expr {([dict get $arrival $corner] - $middle - [dict get $means $corner]) * 1e12}]] \
             $register]
     }
-    dict set chosen $clock [list $label $residuals]
+    dict set chosen $clock [list $label $residuals [sta::time_sta_ui $middle]]
     return [list -clock $name -reference_pin $pin]
 }
 
@@ -186,9 +193,34 @@ proc dedent {body} {
     join [lmap line $lines { string range $line $indent end }] \n
 }
 
+# A port delay counted from a resolved reference is moved by the middle of
+# its pin's offsets: an input's delay down by it, an output's up.
+set shifts [dict create]
+proc shifted {command shifts} {
+    regexp {^\s*(\S+)} $command -> first
+    set sign [dict get {set_input_delay -1 set_output_delay 1} $first]
+    foreach {name shift} $shifts {
+        if {[string first "\$$name" $command] < 0} {
+            continue
+        }
+        set pattern "(\\{\\*\\}\\\$$name\\s+-(?:max|min)\\s+)(-?\[0-9.\]+)"
+        if {![regexp -indices $pattern $command -> prefix value]} {
+            error "no -max or -min value right after \$$name: $command"
+        }
+        set number [string range $command {*}$value]
+        set moved  [format %.4f [expr {$number + $sign * $shift}]]
+        if {$moved == $number} {
+            return $command
+        }
+        return [string replace $command {*}$value $moved]
+    }
+    return $command
+}
+
 set written {}
 foreach entry [concat $commands [list [list $above {}]]] {
     lassign $entry lines command
+    set first ""
     regexp {^\s*(\S+)} $command -> first
 
     # Helper source, dropped with the ruled lines only if nothing else follows
@@ -201,15 +233,29 @@ foreach entry [concat $commands [list [list $above {}]]] {
         if {![dict exists $chosen $clock]} {
             error "no reference recorded for $clock"
         }
-        lassign [dict get $chosen $clock] pin residuals
+        lassign [dict get $chosen $clock] pin residuals middle
         set offsets [join [dict values [dict map {corner figures} $residuals {
             format "%s %+.1f ps" $corner [lindex $figures 2]
         }]] ", "]
-        lappend lines \
-            "${indent}# Budgets count from the clock at this pin, the one nearest at slow and fast" \
-            "${indent}# to the register that sign-off takes at the mean arrival of $clock" \
-            "${indent}# ($offsets from it)."
+        set moved [format %+.1f [expr {$middle * 1e3}]]
+        if {$moved in {+0.0 -0.0}} {
+            lappend lines \
+                "${indent}# Budgets count from the clock at this pin, which lies at the register that" \
+                "${indent}# sign-off takes at the mean arrival of $clock" \
+                "${indent}# ($offsets from it)."
+        } else {
+            lappend lines \
+                "${indent}# Budgets count from the clock at this pin, moved by $moved ps in each delay" \
+                "${indent}# below, which puts them at the register that sign-off takes at the mean" \
+                "${indent}# arrival of $clock ($offsets from it)."
+        }
         set command "${indent}set $name \[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"
+        dict set shifts $name $middle
+    }
+
+    # Port delays counted from a resolved reference
+    if {$first in {set_input_delay set_output_delay}} {
+        set command [shifted $command $shifts]
     }
 
     # Sign-off branch of a mode switch
@@ -268,8 +314,8 @@ set channel [open $target w]
 puts $channel $output
 close $channel
 dict for {clock reference} $chosen {
-    lassign $reference pin residuals
-    puts "Reference of $clock: $pin"
+    lassign $reference pin residuals middle
+    puts [format "Reference of %s: %s, delays moved by %+.1f ps" $clock $pin [expr {$middle * 1e3}]]
     dict for {corner figures} $residuals {
         lassign $figures mean arrival off_register off_mean register
         puts [format "  %-4s mean %s ns, register %s ns (%s), pin %+.1f ps from the register, %+.1f ps from the mean" \
