@@ -467,6 +467,77 @@ if {$capture_chain} {
     report_state delay
 }
 report_checks -path_delay max -to [get_pins u_part_*/rst_n] -format end
+
+# ===== Port hold against the whole block ======================================
+
+# The port budgets count from the mean clock arrival of the block's
+# registers, the partitions' among them. Sign-off and this session read the
+# partitions as their model and take the mean of the top's registers alone,
+# which at the fast corner lies about 0.19 ns after the whole block's, so in
+# build O of release-1.1 smp_valid met hold here and missed it by 0.064 ns in
+# flat timing. A partition's registers arrive at the clock arrival at its pin
+# plus their own mean from its clock port (ECO_PART_CLOCK, written by
+# part_clock.tcl). The minimum delay of every input on clk is moved by the
+# difference between the whole block's mean and the reference register at
+# the fast corner, where hold binds, before the hold repair. OpenSTA cannot
+# replace a delay that has a reference pin, so the moved one is added beside
+# the SDC's and stays in force for the rest of the session.
+set part_clock [dict create]
+set listing [open $::env(ECO_PART_CLOCK)]
+foreach line [split [read $listing] \n] {
+    if {[regexp {^PART_CLOCK (\S+) (\d+) (\S+)$} $line -> corner count mean]} {
+        dict set part_clock $corner [list $count [expr {$mean * 1e-9}]]
+    }
+}
+close $listing
+
+set hold_corner fast
+if {![dict exists $part_clock $hold_corner]} {
+    error "No partition clock arrival at the $hold_corner corner in $::env(ECO_PART_CLOCK)"
+}
+lassign [dict get $part_clock $hold_corner] part_registers part_mean
+
+set arrivals [clock_pin_latency [::clock_arrival::latencies [::clock_arrival::macros]] clk $hold_corner]
+set total     [expr {[tcl::mathop::+ {*}[dict values $arrivals]] * 1e-9}]
+set registers [dict size $arrivals]
+set top_mean  [expr {$total / $registers}]
+foreach part [get_cells u_part_*] {
+    set pin_times [::clock_arrival::at_vertex [lindex [[get_pins [get_full_name $part]/clk] vertices] 0] rise]
+    set total [expr {$total + $part_registers * ([dict get $pin_times clk $hold_corner] + $part_mean)}]
+    incr registers $part_registers
+}
+set block_mean [expr {$total / $registers}]
+
+set reference_key [lindex [array names ::clock_arrival::chosen clk,*] 0]
+set reference     $::clock_arrival::chosen($reference_key)
+set reference_arrival [dict get [::clock_arrival::at_vertex [lindex [$reference vertices] 0] rise] \
+                           clk $hold_corner]
+set hold_offset [expr {($block_mean - $reference_arrival) * 1e9}]
+
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set core_inputs {}
+foreach port [all_inputs] {
+    if {[get_full_name $port] in $clock_ports} {
+        continue
+    }
+    set path [find_timing_paths -path_delay min -from $port -group_path_count 1]
+    if {$path ne "" && [get_property $path startpoint_clock] ne "" &&
+        [get_name [get_property $path startpoint_clock]] eq "clk"} {
+        lappend core_inputs $port
+    }
+}
+puts [format "ECO clk mean arrival at %s: top %.3f ns, whole block %.3f ns over %d registers,\
+              reference %.3f ns; minimum input delay %+.3f ns on %d inputs" \
+          $hold_corner [expr {$top_mean * 1e9}] [expr {$block_mean * 1e9}] $registers \
+          [expr {$reference_arrival * 1e9}] $hold_offset [llength $core_inputs]]
+set_input_delay -add_delay -min $hold_offset -clock clk -reference_pin $reference $core_inputs
+report_state block
+
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
 report_state hold
 
@@ -552,6 +623,105 @@ foreach name $reset_nets {
     unset_dont_touch [get_nets $name]
 }
 
+# ===== Partition edge diodes ==================================================
+
+# The partition's abstract carries no antenna data, so the flow gives every
+# net across a partition edge a diode at the gate it protects before global
+# routing. A buffer that a later repair puts on such a net makes a new net
+# to the partition pin or to the top gate, without one: in build O of
+# release-1.1 the repair after global routing left load_slew11094 driving
+# u_part_sw/upd_weight[8] over 60 um of the top's Metal4, and the stricter
+# deck read the partition gate behind it at 205.7 against 200. So after the
+# edits, each partition input whose net has no diode gets one beside the
+# net's driver, and each top gate that a partition output drives and that
+# has no diode of its net within 100 um gets one beside it. The deck credits
+# a diode wherever the lower metals join it to the gate. A diode across the
+# edge, where the flow places its own, was moved 76 um from the pin of
+# u_part_sw/upd_addr[12] in a first run of this pass, and its branch took
+# the pin's slew to 0.31 ns against the model's 0.30 ns.
+source [file join $::env(PROJECT_ROOT) flow common diodes.tcl]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+
+proc net_diodes {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+            lappend found [$iterm getInst]
+        }
+    }
+    return $found
+}
+
+proc diode_within {diodes x y distance} {
+    foreach diode $diodes {
+        lassign [$diode getLocation] diode_x diode_y
+        if {abs($diode_x - $x) + abs($diode_y - $y) <= $distance} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Each pass numbers its diodes on from those of the passes before.
+proc free_diode_name {} {
+    set block [ord::get_db_block]
+    set index 0
+    while {[$block findInst eco_edge_diode_$index] ne "NULL"} {
+        incr index
+    }
+    return eco_edge_diode_$index
+}
+
+set edge_diodes 0
+foreach part [$block getInsts] {
+    if {![[$part getMaster] isBlock] || [[$part getMaster] getName] ne "rast_part"} {
+        continue
+    }
+    foreach iterm [$part getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set diodes [net_diodes $net]
+
+        if {[$iterm isInputSignal]} {
+            if {[llength $diodes]} {
+                continue
+            }
+            set driver ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+            if {$driver eq ""} {
+                error "No top cell drives [$part getName]/[[$iterm getMTerm] getName]"
+            }
+            lassign [$driver getLocation] x y
+            add_diode $block $diode_master $net [free_diode_name] $x $y
+            puts "ECO edge diode on [$net getName] at [$part getName]/[[$iterm getMTerm] getName]"
+            incr edge_diodes
+            continue
+        }
+
+        foreach sink [$net getITerms] {
+            set inst [$sink getInst]
+            if {$inst eq $part || ![$sink isInputSignal] ||
+                [[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+                continue
+            }
+            lassign [$inst getLocation] x y
+            if {[diode_within $diodes $x $y [ord::microns_to_dbu 100]]} {
+                continue
+            }
+            add_diode $block $diode_master $net [free_diode_name] $x $y
+            puts "ECO edge diode on [$net getName] at [$inst getName]/[[$sink getMTerm] getName]"
+            incr edge_diodes
+        }
+    }
+}
+puts "ECO partition edge diodes added: $edge_diodes"
+
 # ===== Legalization ===========================================================
 
 # New buffers can stand on a Steiner point inside a partition, so a cell may
@@ -560,6 +730,5 @@ set eco_displacement {2500 200}
 
 # Gates within 10% under the cumulative antenna limit get a diode, because
 # the stricter deck reads some of them over it.
-source [file join $::env(PROJECT_ROOT) flow common diodes.tcl]
 set eco_antenna_margin 10
 source [file join $::env(PROJECT_ROOT) flow common eco_finish.tcl]

@@ -192,7 +192,7 @@ TOP_ECO_ORFS    = $(TOP_BACKEND_ORFS)
 TOP_ECO_HASH   := $(call stage_hash,$(TOP_FINAL_HASH),flow/rast_top/eco.tcl flow/rast_top/eco_shift.tcl \
                       flow/rast_top/eco_load.tcl flow/rast_top/eco_diodes.tcl flow/common/diodes.tcl \
                       flow/common/eco_parasitics.tcl flow/common/eco_record.tcl flow/common/eco_finish.tcl \
-                      constraints/rast_top_shift.sdc)
+                      flow/rast_top/part_clock.tcl constraints/rast_top_shift.sdc)
 TOP_ECO_STAMP   = $(TOP_STAMPS)/9-eco-$(TOP_ECO_HASH)
 TOP_ECO_ODB     = $(TOP_ECO_RESULTS)/6_final.odb
 TOP_ECO_FIRST   = $(TOP_WORK)/results/ihp-sg13g2/rast_top/eco_1
@@ -204,7 +204,23 @@ top_eco_env = ECO_SOURCE_ODB=$(2) ECO_SOURCE_SDC=$(TOP_RESULTS)/6_final.sdc ECO_
               ECO_SETUP_MARGIN=$(4) ECO_CAPTURE_SLACK=$(5) \
               ECO_SLOW_SPEF=$(TOP_ECO_WORK)/$(1)/slow.spef ECO_FAST_SPEF=$(TOP_ECO_WORK)/$(1)/fast.spef \
               ECO_SHIFT_ENDPOINTS=$(TOP_ECO_WORK)/$(1)/shift_endpoints.txt ECO_HOLD_MARGIN=0.05 ECO_SHIFT_MARGIN=0.15 \
-              ECO_ANTENNA_ROUNDS=5 ECO_MAX_FANOUT=8 SHIFT_SDC=$(PROJECT_ROOT)/constraints/rast_top_shift.sdc
+              ECO_ANTENNA_ROUNDS=5 ECO_MAX_FANOUT=8 SHIFT_SDC=$(PROJECT_ROOT)/constraints/rast_top_shift.sdc \
+              ECO_PART_CLOCK=$(TOP_ECO_WORK)/part_clock.txt
+
+# Mean clock arrival of the partition's registers from its clock port at
+# the sign-off corners, one session a corner, for the hold of the top's
+# inputs against the whole block
+define top_part_clock
+	mkdir -p $(TOP_ECO_WORK)
+	for corner in slow fast; do \
+	    PART_CLOCK_SETTINGS=$(PART_FINAL_VIEW_DIR)/settings.txt PART_CLOCK_VIEWS=$(PART_FINAL_VIEW_DIR) \
+	    PART_CLOCK_SDC=constraints/rast_part_func.sdc PART_CLOCK_CORNER=$$corner \
+	        sta -no_init -no_splash -exit flow/rast_top/part_clock.tcl > $(TOP_ECO_WORK)/part_clock_$$corner.log 2>&1 \
+	        || { tail -n 20 $(TOP_ECO_WORK)/part_clock_$$corner.log; exit 1; }; \
+	done
+	grep -h '^PART_CLOCK ' $(TOP_ECO_WORK)/part_clock_slow.log $(TOP_ECO_WORK)/part_clock_fast.log \
+	    > $(TOP_ECO_WORK)/part_clock.txt
+endef
 
 # One ECO pass, with the settings above. Its first session takes the diodes
 # off the nets over the fanout limit of the SDC and writes the pass's source.
@@ -228,6 +244,7 @@ top-eco: $(TOP_ECO_STAMP)
 $(TOP_ECO_STAMP): | $(TOP_FINAL_STAMP)
 	rm -f $(TOP_STAMPS)/9-*
 	rm -rf $(TOP_ECO_FIRST) $(TOP_ECO_SECOND) $(TOP_ECO_RESULTS) $(TOP_ECO_WORK)
+	$(call top_part_clock)
 	$(call top_eco_pass,eco_1,$(TOP_FINAL_ODB),0,0.05,0.0)
 	$(call top_eco_pass,eco_2,$(TOP_ECO_FIRST)/6_1_fill.odb,1,0.05,0.0)
 	$(call top_eco_pass,eco,$(TOP_ECO_SECOND)/6_1_fill.odb,1,0.2,0.2)
