@@ -36,41 +36,41 @@ set_max_fanout 8 [current_design]
 # Every input lands in a flop and every output leaves one, so the partition
 # and the top each own half of a boundary path, 5.0 ns of the 10 ns period.
 # upd_valid and frm_start also open the root clock gate in the same cycle.
-# Budgets count from the clock at this pin, the one nearest at slow and fast
-# to the register that sign-off takes at the mean arrival of clk
-# (slow -0.2 ps, typ +1.9 ps, fast +1.5 ps from it).
-set outside [list -clock clk -reference_pin [get_pins {clkbuf_3_0__f_g_bank[0].u_bank.history_clk_1/X}]]
+# Budgets count from the clock at this pin, moved by +4.1 ps in each delay
+# below, which puts them at the register that sign-off takes at the mean
+# arrival of clk (slow -0.9 ps, typ +0.9 ps, fast +0.3 ps from it).
+set outside [list -clock clk -reference_pin [get_pins {g_bank[0].u_bank.history_data_0[10]$_DFF_P_/CLK}]]
 
 # Reset, synchronized by the top
-set_input_delay  {*}$outside -max 5.0 [get_ports rst_n]
-set_input_delay  {*}$outside -min 0.0 [get_ports rst_n]
+set_input_delay  {*}$outside -max 4.9959 [get_ports rst_n]
+set_input_delay  {*}$outside -min -0.0041 [get_ports rst_n]
 
 # Update ports and their credits. upd_valid opens the root clock gate, which
 # sees the clock about 3 ns before the registers, so it keeps 6.5 ns here and
 # the top launches it within 3.5 ns.
-set_input_delay  {*}$outside -max 3.5 [get_ports upd_valid*]
-set_input_delay  {*}$outside -min 0.0 [get_ports upd_valid*]
-set_input_delay  {*}$outside -max 5.0 [get_ports {upd_bank* upd_addr* upd_weight*}]
-set_input_delay  {*}$outside -min 0.0 [get_ports {upd_bank* upd_addr* upd_weight*}]
-set_output_delay {*}$outside -max 5.0 [get_ports upd_credit*]
-set_output_delay {*}$outside -min 0.0 [get_ports upd_credit*]
+set_input_delay  {*}$outside -max 3.4959 [get_ports upd_valid*]
+set_input_delay  {*}$outside -min -0.0041 [get_ports upd_valid*]
+set_input_delay  {*}$outside -max 4.9959 [get_ports {upd_bank* upd_addr* upd_weight*}]
+set_input_delay  {*}$outside -min -0.0041 [get_ports {upd_bank* upd_addr* upd_weight*}]
+set_output_delay {*}$outside -max 5.0041 [get_ports upd_credit*]
+set_output_delay {*}$outside -min 0.0041 [get_ports upd_credit*]
 
 # Configuration
-set_input_delay  {*}$outside -max 5.0 [get_ports cfg_*]
-set_input_delay  {*}$outside -min 0.0 [get_ports cfg_*]
+set_input_delay  {*}$outside -max 4.9959 [get_ports cfg_*]
+set_input_delay  {*}$outside -min -0.0041 [get_ports cfg_*]
 
 # Frame start and frame data. frm_start opens the root gate as upd_valid does.
-set_input_delay  {*}$outside -max 3.5 [get_ports frm_start]
-set_input_delay  {*}$outside -min 0.0 [get_ports frm_start]
-set_output_delay {*}$outside -max 5.0 [get_ports {frm_valid frm_data*}]
-set_output_delay {*}$outside -min 0.0 [get_ports {frm_valid frm_data*}]
+set_input_delay  {*}$outside -max 3.4959 [get_ports frm_start]
+set_input_delay  {*}$outside -min -0.0041 [get_ports frm_start]
+set_output_delay {*}$outside -max 5.0041 [get_ports {frm_valid frm_data*}]
+set_output_delay {*}$outside -min 0.0041 [get_ports {frm_valid frm_data*}]
 
 # Status
-set_output_delay {*}$outside -max 5.0 [get_ports {part_busy part_clear_done}]
-set_output_delay {*}$outside -min 0.0 [get_ports {part_busy part_clear_done}]
+set_output_delay {*}$outside -max 5.0041 [get_ports {part_busy part_clear_done}]
+set_output_delay {*}$outside -min 0.0041 [get_ports {part_busy part_clear_done}]
 
 # Scan
-set_input_delay  {*}$outside -max 5.0 [get_ports {dft_scan_en dft_scan_in*}]
-set_input_delay  {*}$outside -min 0.0 [get_ports {dft_scan_en dft_scan_in*}]
-set_output_delay {*}$outside -max 5.0 [get_ports dft_scan_out*]
-set_output_delay {*}$outside -min 0.0 [get_ports dft_scan_out*]
+set_input_delay  {*}$outside -max 4.9959 [get_ports {dft_scan_en dft_scan_in*}]
+set_input_delay  {*}$outside -min -0.0041 [get_ports {dft_scan_en dft_scan_in*}]
+set_output_delay {*}$outside -max 5.0041 [get_ports dft_scan_out*]
+set_output_delay {*}$outside -min 0.0041 [get_ports dft_scan_out*]

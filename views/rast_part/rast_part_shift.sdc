@@ -34,37 +34,37 @@ set_max_fanout 8 [current_design]
 # ===== Ports ==================================================================
 
 # Every port has 16 ns of the 40 ns shift period outside the partition.
-# Budgets count from the clock at this pin, the one nearest at slow and fast
-# to the register that sign-off takes at the mean arrival of clk
-# (slow -0.2 ps, typ +1.9 ps, fast +1.5 ps from it).
-set outside [list -clock clk -reference_pin [get_pins {clkbuf_3_0__f_g_bank[0].u_bank.history_clk_1/X}]]
+# Budgets count from the clock at this pin, moved by +4.1 ps in each delay
+# below, which puts them at the register that sign-off takes at the mean
+# arrival of clk (slow -0.9 ps, typ +0.9 ps, fast +0.3 ps from it).
+set outside [list -clock clk -reference_pin [get_pins {g_bank[0].u_bank.history_data_0[10]$_DFF_P_/CLK}]]
 
 # Reset, synchronized by the top
-set_input_delay  {*}$outside -max 16.0 [get_ports rst_n]
-set_input_delay  {*}$outside -min 0.0  [get_ports rst_n]
+set_input_delay  {*}$outside -max 15.9959 [get_ports rst_n]
+set_input_delay  {*}$outside -min -0.0041  [get_ports rst_n]
 
 # Update ports and their credits
-set_input_delay  {*}$outside -max 16.0 [get_ports {upd_valid* upd_bank* upd_addr* upd_weight*}]
-set_input_delay  {*}$outside -min 0.0  [get_ports {upd_valid* upd_bank* upd_addr* upd_weight*}]
-set_output_delay {*}$outside -max 16.0 [get_ports upd_credit*]
-set_output_delay {*}$outside -min 0.0  [get_ports upd_credit*]
+set_input_delay  {*}$outside -max 15.9959 [get_ports {upd_valid* upd_bank* upd_addr* upd_weight*}]
+set_input_delay  {*}$outside -min -0.0041  [get_ports {upd_valid* upd_bank* upd_addr* upd_weight*}]
+set_output_delay {*}$outside -max 16.0041 [get_ports upd_credit*]
+set_output_delay {*}$outside -min 0.0041  [get_ports upd_credit*]
 
 # Configuration
-set_input_delay  {*}$outside -max 16.0 [get_ports cfg_*]
-set_input_delay  {*}$outside -min 0.0  [get_ports cfg_*]
+set_input_delay  {*}$outside -max 15.9959 [get_ports cfg_*]
+set_input_delay  {*}$outside -min -0.0041  [get_ports cfg_*]
 
 # Frame start and frame data
-set_input_delay  {*}$outside -max 16.0 [get_ports frm_start]
-set_input_delay  {*}$outside -min 0.0  [get_ports frm_start]
-set_output_delay {*}$outside -max 16.0 [get_ports {frm_valid frm_data*}]
-set_output_delay {*}$outside -min 0.0  [get_ports {frm_valid frm_data*}]
+set_input_delay  {*}$outside -max 15.9959 [get_ports frm_start]
+set_input_delay  {*}$outside -min -0.0041  [get_ports frm_start]
+set_output_delay {*}$outside -max 16.0041 [get_ports {frm_valid frm_data*}]
+set_output_delay {*}$outside -min 0.0041  [get_ports {frm_valid frm_data*}]
 
 # Status
-set_output_delay {*}$outside -max 16.0 [get_ports {part_busy part_clear_done}]
-set_output_delay {*}$outside -min 0.0  [get_ports {part_busy part_clear_done}]
+set_output_delay {*}$outside -max 16.0041 [get_ports {part_busy part_clear_done}]
+set_output_delay {*}$outside -min 0.0041  [get_ports {part_busy part_clear_done}]
 
 # Scan
-set_input_delay  {*}$outside -max 16.0 [get_ports {dft_scan_en dft_scan_in*}]
-set_input_delay  {*}$outside -min 0.0  [get_ports {dft_scan_en dft_scan_in*}]
-set_output_delay {*}$outside -max 16.0 [get_ports dft_scan_out*]
-set_output_delay {*}$outside -min 0.0  [get_ports dft_scan_out*]
+set_input_delay  {*}$outside -max 15.9959 [get_ports {dft_scan_en dft_scan_in*}]
+set_input_delay  {*}$outside -min -0.0041  [get_ports {dft_scan_en dft_scan_in*}]
+set_output_delay {*}$outside -max 16.0041 [get_ports dft_scan_out*]
+set_output_delay {*}$outside -min 0.0041  [get_ports dft_scan_out*]
