@@ -17,17 +17,19 @@ the hardened partition ``rast_part`` (1,973.76 x 1,326.78 um) and 17 SRAMs.
 Its ports and behaviour are given in the Interface Specification, and its
 floorplan in the Design Plan, section 13.
 
-These notes describe release 1.1, commit ``08f3816``. The views in
-``views/`` were written by build O of ``release-1.1``, and the release
-build, build P of ``release-1.1``, built from an empty build folder at
-``23cfc42`` with the same stage inputs and signed off at ``08f3816``, wrote
-views equal to them (the ``rebuilt`` check of its sign-off runs). The partition's timing model, the top's pins
-and the clock insertion delays of sections 4, 6 and 7 are read from these
-views. The digests, the merge check, the hand-off SDC figures, the flat
-timing comparison, the placement of the partitions, the scan chains and
-the power and IR tables of sections 2, 4, 5, 9 and 10 are build P's. Every
-other figure is fixed by the scripts or the constraints, or names the run
-it comes from.
+These notes describe release 1.2, commit ``4438810``. The views in
+``views/`` were written by build Q of ``release-1.2``, and the release
+build, build R of ``release-1.2``, built from an empty build folder at
+``4438810``, wrote views equal to them (the ``rebuilt`` check of its
+sign-off runs). The partition's timing model, the top's pins and the clock
+insertion delays of sections 4, 6 and 7 are read from these views. The
+digests, the hand-off SDC figures, the flat timing comparison and the power
+and IR tables of sections 2, 4 and 10 are build R's. The merge check, the
+placement of the partitions, the scan chains and the ``dft_scan_en`` slack
+of sections 2, 5 and 9 name build P, the release build of release 1.1,
+whose partition and routed top equal build R's before the top's ECO; build
+R passed the same checks. Every other figure is fixed by the scripts or the
+constraints, or names the run it comes from.
 
 2. Hand-off Views
 =================
@@ -73,7 +75,7 @@ database, and the same line is written into the built copy, so the two are
 equal. The sign-off run of each level compares them (``[[rebuilt]]``). GDS,
 netlist and SPEF are not committed. ``make handoff-digests`` prints the size
 and SHA-256 digest of each, as in the table below for the release build
-(build P of ``release-1.1``, release commit ``08f3816``).
+(build R of ``release-1.2``, release commit ``4438810``).
 
 ============= ======================= ============ ==================================================================
 Level         File                    Size (bytes) SHA-256
@@ -83,11 +85,11 @@ Level         File                    Size (bytes) SHA-256
 ``rast_part`` ``rast_part_slow.spef`` 18,443,702   ``957ea4a805e511c98e86282a83cbee1950abe3767f307f72d1602a591bacd9a5``
 ``rast_part`` ``rast_part_typ.spef``  18,443,699   ``b401deaab3ff2c8905233baf7b6c50fdd7b5aa70e71d0d3632afd6912255693a``
 ``rast_part`` ``rast_part_fast.spef`` 18,443,702   ``0ae044f5ef0c48f35cdcbaa42f2a42f0e6f0031872ca79534fa13ab6c0a86b72``
-``rast_top``  ``rast_top.gds``        98,158,790   ``f979aededd8b9f7de053853f90bab9d4062da460d5e1774ba51eb90ba3400cec``
-``rast_top``  ``rast_top.v``          5,093,530    ``f6bba7ffd426a6287406fa88b7e3c295832d66c7e51bdf7989c13e902b64d277``
-``rast_top``  ``rast_top_slow.spef``  43,662,402   ``4ac01e17785ae20eb232a045e18bc962d1686aed6e4687d885bf416783a390ee``
-``rast_top``  ``rast_top_typ.spef``   43,662,399   ``f6a3e10ed807b882c551da0723e36264bf93f98c638caba745829532d2a30fca``
-``rast_top``  ``rast_top_fast.spef``  43,662,402   ``fac935e0685d452a9993ad36fe9eefd0cef6be1da7e4b2cda591ca8866099ecc``
+``rast_top``  ``rast_top.gds``        98,278,670   ``136755e8e9fbbd4c8fa7c15261a721b745778c97b36575a28be79a9f57a56d01``
+``rast_top``  ``rast_top.v``          5,106,701    ``85fa6b4d11c084787735053b2142792b78136ac77aa65d54bfddeec5fdc0a8c4``
+``rast_top``  ``rast_top_slow.spef``  43,765,767   ``43923efceec6249ec8476a9d09b97d8e08e1677dec483f7e786b068cfd0f877c``
+``rast_top``  ``rast_top_typ.spef``   43,765,764   ``d5ac2454e3bed740135bf8f3936a79abfdb845213327e60e7ac0de067cae9adb``
+``rast_top``  ``rast_top_fast.spef``  43,765,767   ``849df02f620c13fa01e8c9b883be52053e3089456a9a750eea98131d0a7d7393``
 ============= ======================= ============ ==================================================================
 
 The GDS carry no date (the date words of every library and structure header
@@ -113,29 +115,27 @@ Sign-off counts the port budgets of each corner from the register nearest
 the mean register arrival at that corner, and the register differs from
 corner to corner. The hand-off SDC give the budgets against one pin of the
 clock network (``-reference_pin``), a register, clock buffer or clock gate
-pin, whose arrival is nearest to sign-off's register at the slow and the
-fast corner together. The pins of build P are given in the table below,
-each with its arrival less that of sign-off's register at each corner.
+pin, whose offset from sign-off's register varies least over the three
+corners, and every delay of that clock is moved by the middle of the pin's
+offsets (less for an input, more for an output). The pins of build R are
+given in the table below, with the move and each corner's remaining offset
+from sign-off's register.
 
-=========== ============ ================================================== ======== ======== ========
-Level       Clock        Reference pin                                      Slow     Typical  Fast
-                                                                            (ps)     (ps)     (ps)
-=========== ============ ================================================== ======== ======== ========
-rast_part   ``clk``      ``clkbuf_3_0__f_g_bank[0].u_bank.history_clk_1/X`` -0.2     +1.9     +1.5
-rast_top    ``clk``      ``clkbuf_0_u_xbar.g_source[3].head_clk/X``         +7.4     +1.2     +0.7
-rast_top    ``ctrl_clk`` ``u_ctrl.ctrl_rdata[8]$_DFF_PN0_/CLK``             0.0      0.0      0.0
-=========== ============ ================================================== ======== ======== ========
+=========== ============ ==================================================== ====== ======== ======== ========
+Level       Clock        Reference pin                                        Move   Slow     Typical  Fast
+                                                                              (ps)   (ps)     (ps)     (ps)
+=========== ============ ==================================================== ====== ======== ======== ========
+rast_part   ``clk``      ``g_bank[0].u_bank.history_data_0[10]$_DFF_P_/CLK``  +4.1   -0.9     +0.9     +0.3
+rast_top    ``clk``      ``g_lane[2].u_lane.next_minor[5]$_DFF_PN0_/CLK``     +9.0   +1.0     -1.0     +1.0
+rast_top    ``ctrl_clk`` ``u_ctrl.ctrl_rdata[8]$_DFF_PN0_/CLK``               0.0    0.0      0.0      0.0
+=========== ============ ==================================================== ====== ======== ======== ========
 
 ``make handoff-sdc`` reads each SDC alone in OpenSTA with the hand-off
 netlist, Liberty and SPEF of each corner, compares its worst setup and hold
 slack with sign-off's, and fails where they differ by more than 5 ps. It is
-run by ``make signoff``. On build P, 23 of the 24 figures (two levels, two
-modes, three corners, setup and hold) were within 2.0 ps of sign-off, and
-hold matched to 0.1 ps. The top's functional setup at the slow corner read
-+0.2569 ns against sign-off's +0.2647 ns (-7.8 ps), so the check failed
-(section 11). The top's ``clk`` reference pin lies 7.4 ps from sign-off's
-register at that corner, the nearest that the search found at slow and
-fast together.
+run by ``make signoff``. On build R all 24 figures (two levels, two modes,
+three corners, setup and hold) were within 1.4 ps of sign-off, and hold
+matched to 0.1 ps.
 
 3. Partition Abstract
 =====================
@@ -229,28 +229,13 @@ fast    at most 0.12                 0.015 to 0.17
 
 ``make flat-timing`` compares the model with flat timing of both levels for
 every port group of every copy, in both modes at the three corners, and
-fails on a row more than 20 ps optimistic. On build P's top every pin that
-the top drives is within these conditions (at slow the worst data input is
-``upd_weight`` of ``u_part_nw`` at 0.204 ns, and ``clk`` of ``u_part_se``
-is driven at 0.177 to 0.182 ns). Every input row reads the model 19 to
-128 ps pessimistic, and every output setup row reads within 3 ps of flat
-timing. The output hold rows over the 20 ps limit are given in the table
-below, as the model's slack less the flat slack (positive: the model is
-optimistic). ``shift`` gives the same rows.
-
-============== ===== ===================== ==========
-Port group     Check Corner, copy          Difference
-============== ===== ===================== ==========
-``upd_credit`` hold  slow, ``u_part_ne``   +0.100 ns
-``frm_data``   hold  slow, ``u_part_nw``   +0.082 ns
-``upd_credit`` hold  typ, ``u_part_ne``    +0.052 ns
-``frm_data``   hold  typ, ``u_part_nw``    +0.042 ns
-``upd_credit`` hold  fast, ``u_part_ne``   +0.030 ns
-============== ===== ===================== ==========
-
-The other output hold rows, of ``dft_scan_out``, ``part_busy`` and
-``part_clear_done``, read within 2 ps, and ``frm_data`` reads +0.019 ns at
-the fast corner.
+fails on a row more than 20 ps optimistic. The flat sessions keep the
+partition SPEF's coupling capacitors as such, since OpenSTA drops a
+coupling capacitor at a partition port node read under a copy's path
+(``runs/release-1.2.rst``). On build R every row is within the bound: every
+input row reads the model pessimistic, and the most optimistic rows, output
+setup of ``dft_scan_out``, ``upd_credit`` and ``part_busy``, read within
+3 ps of flat timing. ``shift`` gives the same rows.
 
 ``upd_valid`` and ``frm_start`` reach the root gate, which sees the clock
 about 3 ns before the registers. They keep 6.5 ns of the 10 ns boundary
@@ -449,7 +434,7 @@ partition 0.4%. The drop of the chip's grid up to the taps is outside this
 budget.
 
 The power of the three workloads at the typical corner, on the routed
-netlists and SPEF of build P of ``release-1.1`` (commit ``08f3816``), is
+netlists and SPEF of build R of ``release-1.2`` (commit ``4438810``), is
 given in the table below (``make power-workloads``, ``make gated-share``,
 ``make power-table``). The clock tree is the timer's clock group, a part of
 the standard cells.
@@ -457,9 +442,9 @@ the standard cells.
 ============ ========== =================== ========== =============== ===================================== ============ ======
 Workload     Total (mW) Standard cells (mW) SRAMs (mW) Clock tree (mW) Ratio to full load                    Target       Result
 ============ ========== =================== ========== =============== ===================================== ============ ======
-Full load    97.866     76.601              21.265     29.894          reference
-Partial load 38.361     37.375              0.986      20.193          total 39.20%                          at most 45%  met
-Idle         6.755      6.744               0.011      6.613           standard cells 8.80%,                 at most 15%, met,
+Full load    97.900     76.635              21.265     29.914          reference
+Partial load 38.380     37.395              0.986      20.207          total 39.20%                          at most 45%  met
+Idle         6.754      6.743               0.011      6.612           standard cells 8.80%,                 at most 15%, met,
                                                                        SRAMs 0.05%                           at most 5%   met
 Netlists                                                               gated flops 99.73% (15,726 of 15,769) at least 92% met
 ============ ========== =================== ========== =============== ===================================== ============ ======
@@ -474,13 +459,13 @@ cell pin, in the top's die coordinates.
 Workload         Rail Top % (mV)    Partition % (mV) Sum % (mV)    Limit top / partition / sum % Result Top worst node (um)    Partition worst node (um)
 ================ ==== ============= ================ ============= ============================= ====== ====================== ==========================
 Full load        VDD  0.983 (11.80) 0.043 (0.51)     1.026 (12.31) 1.2 / 0.4 / 1.6               within (2041.4, 1527.1) spine (2504.2, 1939.1) u_part_nw
-Full load        VSS  0.694 (8.33)  0.021 (0.25)     0.715 (8.58)  1.2 / 0.4 / 1.6               within (1591.6, 1523.0) spine (2449.0, 1935.4) u_part_nw
+Full load        VSS  0.695 (8.34)  0.021 (0.25)     0.716 (8.59)  1.2 / 0.4 / 1.6               within (1591.6, 1523.0) spine (2449.0, 1935.4) u_part_nw
 Partial load     VDD  0.696 (8.35)  0.040 (0.48)     0.736 (8.83)  1.2 / 0.4 / 1.6               within (2003.0, 1527.1) spine (4517.8, 1939.1) u_part_ne
 Partial load     VSS  0.504 (6.05)  0.019 (0.22)     0.523 (6.27)  1.2 / 0.4 / 1.6               within (1591.6, 1523.0) spine (4465.3, 1935.7) u_part_ne
 Idle             VDD  0.609 (7.31)  0.000 (0.00)     0.610 (7.31)  1.2 / 0.4 / 1.6               within (1585.4, 1526.7) spine (4250.2, 1553.6) u_part_ne
-Idle             VSS  0.422 (5.06)  0.001 (0.01)     0.422 (5.07)  1.2 / 0.4 / 1.6               within (1591.6, 1523.0) spine (4245.4, 1557.4) u_part_ne
+Idle             VSS  0.421 (5.05)  0.001 (0.01)     0.422 (5.06)  1.2 / 0.4 / 1.6               within (1591.6, 1523.0) spine (4245.4, 1557.4) u_part_ne
 1.25 x full load VDD  1.229 (14.75) 0.054 (0.64)     1.283 (15.39) - / - / 2                     within (2041.4, 1527.1) spine (2504.2, 1939.1) u_part_nw
-1.25 x full load VSS  0.868 (10.41) 0.026 (0.32)     0.894 (10.73) - / - / 2                     within (1591.6, 1523.0) spine (2449.0, 1935.4) u_part_nw
+1.25 x full load VSS  0.869 (10.43) 0.026 (0.32)     0.895 (10.74) - / - / 2                     within (1591.6, 1523.0) spine (2449.0, 1935.4) u_part_nw
 ================ ==== ============= ================ ============= ============================= ====== ====================== ==========================
 
 11. Known Limitations
@@ -488,21 +473,18 @@ Idle             VSS  0.422 (5.06)  0.001 (0.01)     0.422 (5.07)  1.2 / 0.4 / 1
 
 The limitations below were found on the views or the runs named with each.
 
-* The partition's Liberty reads output hold optimistic at ``upd_credit``
-  and ``frm_data`` against flat timing of build P (section 4), so hold at
-  those outputs must be taken from flat timing. The model also holds only
-  within its conditions of use, and flat timing across both levels must be
-  run again at chip level when the top's reset or boundary paths change.
-* Flat timing of build P reads hold -0.064 ns at the fast corner from
-  ``smp_valid`` to ``u_fifo.event_sample``, in ``func`` and ``shift``.
-  Flat timing counts the top's port budgets from the mean clock arrival of
-  the registers of both levels, where sign-off counts them from the top's
-  registers alone, and sign-off's hold passes (+0.062 ns worst at the
-  fast corner).
-* ``make handoff-sdc`` fails on build P at the top's functional setup at
-  the slow corner (section 2). Each resolved SDC names a pin of one build's
-  clock network, so the SDC of ``views/`` hold for build P's netlists
-  only.
+* The model holds only within its conditions of use, and flat timing
+  across both levels must be run again at chip level when the top's reset
+  or boundary paths change.
+* The port budgets count from the mean clock arrival of the registers of
+  both levels, which at the fast corner lies about 0.2 ns before that of
+  the top's registers alone, from which sign-off counts them. The top's
+  ECO holds its ``clk`` inputs against the whole block's mean, and flat
+  timing of build R passes every port path at both (``shift`` at the fast
+  corner: +0.020 ns on the removal of ``rst_n`` at the core reset
+  synchronizer, the least margin of the flat run).
+* Each resolved SDC names a pin of one build's clock network, so the SDC
+  of ``views/`` hold for build R's netlists only.
 * The SPEF of the slow and fast corners are the nominal extraction with its
   capacitance scaled as sign-off scales it, not extractions with the kit's
   maximum and minimum rule sets, and resistance is not scaled. The Liberty
@@ -518,13 +500,6 @@ The limitations below were found on the views or the runs named with each.
   ``make lef-pins`` reports. The top's clock tree stage reads this
   abstract, so it is left as it is. A chip router that places the partition
   itself must be allowed to reach the pins.
-* The stricter antenna deck that the sign-off tool's notes give for this
-  kit (diodes under 0.16 um2 not counted) finds, in build P's top GDS, two
-  gate shapes at (2,131.405, 1,324.015) and (2,131.405, 1,325.980) um,
-  inside ``u_part_sw`` below its pin edge and reached from the top's
-  Metal4, at a cumulative ratio of 205.7 against the rule's 200. The notes
-  let up to 220 stand. The partition's own GDS has no item, and sign-off's
-  antenna check passes at both levels.
 * The partition's hand-off netlist was proven equal to release 1.0's on
   build O (``scripts/equivalence/run.py``, ``release-1.1``), outside
   ``make signoff``. The top's netlist differs from release 1.0's by the

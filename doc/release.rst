@@ -1,6 +1,6 @@
 .. ----------------------------------------------------------------------------
 .. release.rst
-.. Release notes of Lairg-RAST 1.1 and 1.0
+.. Release notes of Lairg-RAST 1.2, 1.1 and 1.0
 .. ----------------------------------------------------------------------------
 
 ========================
@@ -9,10 +9,59 @@ Lairg-RAST Release Notes
 
 Lairg-RAST is the hardened XY-mode rasterizer ``rast_top`` with its four
 copies of the partition ``rast_part``, built in IHP SG13G2 for a 100 MHz
-core clock. Release 1.1 is commit ``08f3816`` and release 1.0 is commit
-``26a0d82``. Each was built by ``make signoff`` from an empty build folder
-in a clean clone, release 1.1 at ``23cfc42``, whose stage inputs it holds
-(section 1), and each rebuilds from its commit.
+core clock. Release 1.2 is commit ``4438810``, release 1.1 commit
+``08f3816`` and release 1.0 commit ``26a0d82``. Each was built by ``make
+signoff`` from an empty build folder in a clean clone, release 1.1 at
+``23cfc42``, whose stage inputs it holds, and each rebuilds from its
+commit.
+
+Release 1.2
+===========
+
+Release 1.2 is commit ``4438810``. Its release build, build R of
+``runs/release-1.2.rst``, was made by ``make signoff
+SIGNOFF_RECORD=--record`` from an empty build folder in a clean clone of
+``4438810`` (10:43 to 13:34 UTC on 2026-12-24, 171 minutes). It gave
+SIGNOFF PASS at both levels (31 and 32 checks) and "19 passed, 0 failed",
+and ``signoff run --release`` gave SIGNOFF PASS at both levels (32 and 33
+checks) on the same folder. Every project check passes, so the design is
+signed off as the requirements define it. ``signoff/pending`` keeps one
+row: ``make signoff`` does not run the proof against release 1.0.
+
+The RTL, the testbench, the constraints and the partition are those of
+release 1.1. The changes are given in the table below.
+
+============== ======================================================== ======================================================== ===============
+Area           Change                                                   Reason                                                   Record
+============== ======================================================== ======================================================== ===============
+Flat timing    The partition SPEF's coupling capacitors are kept in     OpenSTA dropped every coupling capacitor at a partition  ``release-1.2``
+               the flat sessions.                                       port node read under a copy's path, and the model read
+                                                                        up to 0.100 ns optimistic against it.
+Top ECO, hold  Every ``clk`` input is held against the mean clock       The port budgets count from the registers of both        ``release-1.2``
+               arrival of both levels' registers, the partitions' mean  levels, whose mean lies 0.19 ns before the top's at the
+               measured on their netlist (``part_clock.tcl``).          fast corner: flat hold at ``smp_valid`` was -0.064 ns.
+Top ECO,       Every partition pin net without a diode gets one, 235    The repair after global routing left 230 such nets,      ``release-1.2``
+diodes         in build R.                                              and the stricter deck read one partition gate at 205.7.
+Hand-off SDC   The reference pin varies least from sign-off's           No pin lay within 5 ps of it at slow and fast, and the   ``release-1.2``
+               register over the corners, and every delay is moved by   top's slow setup read 7.8 ps below sign-off.
+               the middle of its offsets.
+============== ======================================================== ======================================================== ===============
+
+The figures that changed are given in the table below. Every other figure
+of release 1.1 holds, as the README gives it.
+
+=================================== ====================== ======================
+Figure                              Release 1.1 (build P)  Release 1.2 (build R)
+=================================== ====================== ======================
+Top setup, sign-off                 +0.265 ns              +0.266 ns
+Top hold, sign-off                  +0.062 ns              +0.061 ns
+Flat hold, fast                     -0.064 ns              +0.046 ns (``func``),
+                                                           +0.020 ns (``shift``)
+Model rows over 20 ps               10                     0
+Stricter deck, top                  2 gates at 205.7       no item
+Hand-off SDC, worst row             -7.8 ps                -1.4 ps
+Full-load power                     97.866 mW              97.900 mW
+=================================== ====================== ======================
 
 Release 1.1
 ===========

@@ -78,6 +78,11 @@ Run                         Level     Stage      WNS (ns)   TNS (ns)   Hold   Ov
 ``release-1.1`` O ECO       top       ECO        +0.265     0.00       +0.062 0        0     5,738 x 2,884 um die   23cfc42
 ``release-1.1`` P partition partition ECO        +0.348     0.00       +0.046 0        0     53.3% of 1,974 x 1,327  08f3816
 ``release-1.1`` P ECO       top       ECO        +0.265     0.00       +0.062 0        0     5,738 x 2,884 um die   08f3816
+``release-1.2`` Q ECO try 1 top       ECO        n/r        n/r        n/r    n/r      n/r   5,738 x 2,884 um die   n/c
+``release-1.2`` Q ECO try 2 top       ECO        +0.255     n/r        +0.052 0        0     5,738 x 2,884 um die   n/c
+``release-1.2`` Q ECO       top       ECO        +0.266     0.00       +0.061 0        0     5,738 x 2,884 um die   7555970
+``release-1.2`` R partition partition ECO        +0.348     0.00       +0.046 0        0     53.3% of 1,974 x 1,327  4438810
+``release-1.2`` R ECO       top       ECO        +0.266     0.00       +0.061 0        0     5,738 x 2,884 um die   4438810
 =========================== ========= ========== ========== ========== ====== ======== ===== ====================== ========
 
 The figures of ``part-route-1``, ``part-route-2`` and ``part-eco-1`` are
@@ -153,6 +158,13 @@ SIGNOFF_RECORD=--record`` from an empty build folder in a clean clone at
 the release commit ``26a0d82``; each gives its level's whole sign-off run,
 and the release runs at both levels followed on the same build. Its
 databases equal build I's at every stage but the top's global route.
+
+The ``release-1.2`` rows of build Q are the top's ECO on build O's
+routed database, the first two tries from uncommitted scripts (n/c): the
+first stopped in its second pass on a diode name, and the second left one
+slew miss at ``u_part_sw/upd_addr[12]``; their figures are the ECO's own
+session. Build Q's last row and build R's rows are sign-off figures. Build
+R is the release build of release 1.2, made from an empty folder.
 
 The ``release-1.1`` rows of build O were built from an empty folder. Its
 partition and ECO rows are the whole sign-off runs of each level, its

@@ -15,34 +15,33 @@ holds 17 two-port SRAMs.
 
 The routed partition of the same build is in `runs/rast_part_final.png`.
 
-**Release 1.1 is commit `08f3816`.** Its release build, build P of
-`runs/release-1.1.rst`, ran `make signoff SIGNOFF_RECORD=--record` from an
-empty build folder in a clean clone of `23cfc42`, which holds the same
-stage inputs. Every stage database equalled build O's, from which the views
-had been committed, except the two global route databases, whose
-difference reaches no later stage. The partition passed sign-off, and the
-top's `rebuilt` check failed because `write_timing_model` had written the
-two timing groups of `dft_scan_en` (against `clk` and `ctrl_clk`) in the
-other order than build O, so the run was stopped.
-`08f3816` writes the hand-off Liberty with each pin's timing groups in a
-fixed order and commits the ordered views. Build P's folder was taken to
-`08f3816` by `make signoff SIGNOFF_RECORD=--record`, which reran the
-hand-off step, both sign-off runs and every project check on its stage
-databases. It gave SIGNOFF PASS at both levels (31 and 32 checks) and
-"16 passed, 3 failed" in 77 minutes, the three being the project checks
-that `signoff/pending` lists (`antenna-strict-top`, `flat-timing` and
-`handoff-sdc`), and `signoff run --release` then gave SIGNOFF PASS at both levels (32 and 33 checks) on the same
-folder. No build was made from an empty folder at `08f3816` itself. The
-design is not signed off as the requirements define it, since three of the
-project's own checks fail; each stands in `signoff/pending` with its
-figure, and the Open list below gives them. The release notes are in
-`doc/release.rst` and the integration notes in `doc/integration.rst`.
+**Release 1.2 is commit `4438810`.** Its release build, build R of
+`runs/release-1.2.rst`, ran `make signoff SIGNOFF_RECORD=--record` from an
+empty build folder in a clean clone of `4438810` and gave SIGNOFF PASS at
+both levels (31 and 32 checks) and "19 passed, 0 failed" for the steps of
+`make signoff`, every project check among them, in 171 minutes.
+`signoff run --release` then gave SIGNOFF PASS at both levels (32 and 33
+checks) on the same folder. The design is signed off as the requirements
+define it. `signoff/pending` keeps one row, for the proof against release
+1.0, which `make signoff` does not run (see Open). The release notes are
+in `doc/release.rst` and the integration notes in `doc/integration.rst`.
 
+Release 1.1 is commit `08f3816` (`runs/release-1.1.rst`); it rebuilds
+from its commit as release 1.0 does.
 Release 1.0 is commit `26a0d82` (`runs/release-1.rst`). It rebuilds from
 its commit with `git worktree add ../rast-1.0 26a0d82`, then `make signoff`
 in `../rast-1.0`.
 
-The changes from release 1.0 are given in the table below.
+The changes from release 1.1 are given in the table below.
+
+| Change | Where | Shown on | Record |
+|---|---|---|---|
+| Flat timing keeps the partition SPEF's coupling capacitors, which OpenSTA dropped at every partition port node read under a copy's path | `scripts/flat_timing/flat_timing.tcl` | build O: model rows over 20 ps from 10 to 0 | `runs/release-1.2.rst` |
+| The top's ECO holds every `clk` input against the mean clock arrival of both levels' registers, the partitions' taken from their own netlist (`part_clock.tcl`) | `flow/rast_top/eco.tcl`, `flow/rast_top/part_clock.tcl`, `flow/rast_top/top.mk` | flat hold at `smp_valid` from -0.064 to +0.046 ns | `runs/release-1.2.rst` |
+| The top's ECO gives a diode to every partition pin net that the repairs left without one (235) | `flow/rast_top/eco.tcl` | stricter deck at the top: no item (two at 205.7) | `runs/release-1.2.rst` |
+| Hand-off SDC take the clock pin whose offset from sign-off's register varies least over the corners and move every delay by its middle | `flow/common/handoff_sdc.tcl` | every `make handoff-sdc` row within 1.4 ps (-7.8 ps) | `runs/release-1.2.rst` |
+
+The changes from release 1.0 to 1.1 are given in the table below.
 
 | Change | Where | Shown on | Record |
 |---|---|---|---|
@@ -68,31 +67,31 @@ that made it, and the commit it comes from.
 
 | Target | Requirement | Measured | Source | Commit |
 |---|---|---|---|---|
-| Core clock, setup at the slow corner | 10.0 ns | partition +0.348 ns; top +0.265 ns (sign-off on the partition's views); flat +0.273 ns, boundary paths +0.587 ns | build P sign-off, `make flat-timing` | 08f3816 |
-| Hold, slow and fast corners | no violation | partition +0.046 ns; top +0.062 ns (sign-off); flat +0.139 ns slow; fast -0.064 ns from `smp_valid` (see Open) and +0.046 ns inside the partitions; boundary paths +0.543 and +0.140 ns | build P sign-off, `make flat-timing` | 08f3816 |
-| Control clock | 40.0 ns, asynchronous | crossings pass at the top's sign-off | build P | 08f3816 |
-| Uncertainty, OCV, port budgets and drivers | 0.3 / 0.05 ns, 5%, 4.0 / 5.0 / 16 ns | sdc, constrained and exceptions pass at both levels; port skew passes at both levels | build P | 08f3816 |
-| Clock-pin slew at typical | 150 ps | clocks check passes at the top (121.6 ps) | build P | 08f3816 |
-| First pixel word after the strobe | at most 9 cycles | 7 cycles on RTL and on the routed netlists (gate-level bench) | bench, `make gate-latency` | 08f3816 |
-| Lane step rate, random trace | at least 75% | 99.3% (RTL) | bench `random_trace` | 08f3816 |
-| Lane count | 6 to 10, top own cells near 15,000 | 6 lanes; 22,544 synthesized cells of the top's own, 74,080 in all with four partitions (Design Plan, section 2) | build P synthesis | 08f3816 |
-| Partition size | about 15,000 cells | 12,884 synthesized | build P synthesis | 08f3816 |
-| Partition utilization | 52% | 52.44% placed, 53.28% routed | `make floorplan-figures` | 08f3816 |
-| Outline | partition at most 2,640,000 um2, top at most 16,650,000 um2 | 2,618,745 um2 and 16,548,965 um2 | build P sign-off | 08f3816 |
-| Plain channel between partitions | at most 40 um | 39.84 um, both rows | `make floorplan-figures` | 08f3816 |
-| Flops behind clock gates | at least 92% | 99.73% of 15,769 (routed netlists) | `make gated-share` | 08f3816 |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 28 and 20, partition 30 and 19 | build P sign-off, `make test` | 08f3816 |
-| RTL coverage | 90% of lines and branches | top 99.8% and 99.7%, partition 100% and 100% | build P sign-off, `make test` | 08f3816 |
-| Static IR drop | 2% at 1.25 x full load (top 1.2%, partition 0.4%, at full load) | with the partitions' TopMetal1 as wire: top 0.983% (VDD) and 0.694% (VSS), partition 0.043% and 0.021%, sum at 1.25 x 1.283% and 0.894%; sign-off IR check passes at both levels (top 0.89% and 0.55%) | `make ir-drop`, build P sign-off | 08f3816 |
-| Full-load power | reference for the ratios below | 97.87 mW at typical (76.60 standard cells, 21.27 SRAM, of which 29.89 clock tree), routed netlists | `make power-workloads` | 08f3816 |
-| Idle power | standard cells 15%, SRAM 5% of full load | 8.80% and 0.05% | `make power-workloads` | 08f3816 |
-| Partial-load power | 45% of full load | 39.20% | `make power-workloads` | 08f3816 |
-| Top routing | no overflow, no violation | 0 overflow, 0 detailed-route violations, antenna, DRC and LVS pass at sign-off; the stricter antenna deck reads two gate shapes at 205.7 (see Open) | build P | 08f3816 |
+| Core clock, setup at the slow corner | 10.0 ns | partition +0.348 ns; top +0.266 ns (sign-off on the partition's views); flat +0.275 ns, boundary paths +0.595 ns | build R sign-off, `make flat-timing` | 4438810 |
+| Hold, slow and fast corners | no violation | partition +0.046 ns; top +0.061 ns (sign-off); flat +0.139 ns slow and +0.046 ns fast in `func`, +0.020 ns fast in `shift`; boundary paths +0.553 and +0.144 ns | build R sign-off, `make flat-timing` | 4438810 |
+| Control clock | 40.0 ns, asynchronous | crossings pass at the top's sign-off | build R | 4438810 |
+| Uncertainty, OCV, port budgets and drivers | 0.3 / 0.05 ns, 5%, 4.0 / 5.0 / 16 ns | sdc, constrained and exceptions pass at both levels; port skew passes at both levels | build R | 4438810 |
+| Clock-pin slew at typical | 150 ps | clocks check passes at the top (121.6 ps) | build R | 4438810 |
+| First pixel word after the strobe | at most 9 cycles | 7 cycles on RTL and on the routed netlists (gate-level bench) | bench, `make gate-latency` | 4438810 |
+| Lane step rate, random trace | at least 75% | 99.3% (RTL) | bench `random_trace` | 4438810 |
+| Lane count | 6 to 10, top own cells near 15,000 | 6 lanes; 22,544 synthesized cells of the top's own, 74,080 in all with four partitions (Design Plan, section 2) | build R synthesis | 4438810 |
+| Partition size | about 15,000 cells | 12,884 synthesized | build R synthesis | 4438810 |
+| Partition utilization | 52% | 52.44% placed, 53.28% routed | `make floorplan-figures` | 4438810 |
+| Outline | partition at most 2,640,000 um2, top at most 16,650,000 um2 | 2,618,745 um2 and 16,548,965 um2 | build R sign-off | 4438810 |
+| Plain channel between partitions | at most 40 um | 39.84 um, both rows | `make floorplan-figures` | 4438810 |
+| Flops behind clock gates | at least 92% | 99.73% of 15,769 (routed netlists) | `make gated-share` | 4438810 |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 28 and 20, partition 30 and 19 | build R sign-off, `make test` | 4438810 |
+| RTL coverage | 90% of lines and branches | top 99.8% and 99.7%, partition 100% and 100% | build R sign-off, `make test` | 4438810 |
+| Static IR drop | 2% at 1.25 x full load (top 1.2%, partition 0.4%, at full load) | with the partitions' TopMetal1 as wire: top 0.983% (VDD) and 0.695% (VSS), partition 0.043% and 0.021%, sum at 1.25 x 1.283% and 0.895%; sign-off IR check passes at both levels (top 0.89% on VDD) | `make ir-drop`, build R sign-off | 4438810 |
+| Full-load power | reference for the ratios below | 97.90 mW at typical (76.64 standard cells, 21.27 SRAM, of which 29.91 clock tree), routed netlists | `make power-workloads` | 4438810 |
+| Idle power | standard cells 15%, SRAM 5% of full load | 8.80% and 0.05% | `make power-workloads` | 4438810 |
+| Partial-load power | 45% of full load | 39.20% | `make power-workloads` | 4438810 |
+| Top routing | no overflow, no violation | 0 overflow, 0 detailed-route violations, antenna, DRC and LVS pass at sign-off; no item by the stricter antenna deck | build R | 4438810 |
 
-Every figure above comes from build P of `runs/release-1.1.rst`, built
-from an empty build folder at `23cfc42` and signed off at `08f3816`, except the mutant and coverage figures, which `make test`
-gives at every landing and build P's sign-off runs gave too. Build O gave
-the same figures. Power, latency, scan and IR figures come from the ECO
+Every figure above comes from build R of `runs/release-1.2.rst`, built
+and signed off from an empty build folder at `4438810`, except the mutant
+and coverage figures, which `make test` gives at every landing and build
+R's sign-off runs gave too. Build Q gave the same figures. Power, latency, scan and IR figures come from the ECO
 variants' hand-off netlists and SPEF, and flat timing from both levels'
 sign-off netlists and SPEF. The tables of power for the three workloads
 and of IR drop per workload follow, and are also in the Integration Notes,
@@ -101,15 +100,15 @@ section 10.
 ## Power and IR drop
 
 Power of the three workloads at the typical corner, on the release build's
-routed netlists and SPEF (build P, commit `08f3816`, `make power-workloads`,
+routed netlists and SPEF (build R, commit `4438810`, `make power-workloads`,
 `make gated-share`, `make power-table`). The clock tree is the timer's clock
 group, a part of the standard cells.
 
 | Workload | Total (mW) | Standard cells (mW) | SRAMs (mW) | Clock tree (mW) | Ratio to full load | Target | Result |
 |---|---|---|---|---|---|---|---|
-| Full load | 97.866 | 76.601 | 21.265 | 29.894 | reference | | |
-| Partial load | 38.361 | 37.375 | 0.986 | 20.193 | total 39.20% | at most 45% | met |
-| Idle | 6.755 | 6.744 | 0.011 | 6.613 | standard cells 8.80%, SRAMs 0.05% | at most 15%, at most 5% | met, met |
+| Full load | 97.900 | 76.635 | 21.265 | 29.914 | reference | | |
+| Partial load | 38.380 | 37.395 | 0.986 | 20.207 | total 39.20% | at most 45% | met |
+| Idle | 6.754 | 6.743 | 0.011 | 6.612 | standard cells 8.80%, SRAMs 0.05% | at most 15%, at most 5% | met, met |
 | Netlists | | | | | gated flops 99.73% (15,726 of 15,769) | at least 92% | met |
 
 Static IR drop per rail in % of the 1.2 V supply (mV in brackets), on the
@@ -121,16 +120,16 @@ top's die coordinates.
 | Workload | Rail | Top | Partition | Sum | Limit top / partition / sum | Top worst node (um) | Partition worst node (um) |
 |---|---|---|---|---|---|---|---|
 | Full load | VDD | 0.983 (11.80) | 0.043 (0.51) | 1.026 (12.31) | 1.2 / 0.4 / 1.6 | (2041.4, 1527.1) spine | (2504.2, 1939.1) `u_part_nw` |
-| Full load | VSS | 0.694 (8.33) | 0.021 (0.25) | 0.715 (8.58) | 1.2 / 0.4 / 1.6 | (1591.6, 1523.0) spine | (2449.0, 1935.4) `u_part_nw` |
+| Full load | VSS | 0.695 (8.34) | 0.021 (0.25) | 0.716 (8.59) | 1.2 / 0.4 / 1.6 | (1591.6, 1523.0) spine | (2449.0, 1935.4) `u_part_nw` |
 | Partial load | VDD | 0.696 (8.35) | 0.040 (0.48) | 0.736 (8.83) | 1.2 / 0.4 / 1.6 | (2003.0, 1527.1) spine | (4517.8, 1939.1) `u_part_ne` |
 | Partial load | VSS | 0.504 (6.05) | 0.019 (0.22) | 0.523 (6.27) | 1.2 / 0.4 / 1.6 | (1591.6, 1523.0) spine | (4465.3, 1935.7) `u_part_ne` |
 | Idle | VDD | 0.609 (7.31) | 0.000 (0.00) | 0.610 (7.31) | 1.2 / 0.4 / 1.6 | (1585.4, 1526.7) spine | (4250.2, 1553.6) `u_part_ne` |
-| Idle | VSS | 0.422 (5.06) | 0.001 (0.01) | 0.422 (5.07) | 1.2 / 0.4 / 1.6 | (1591.6, 1523.0) spine | (4245.4, 1557.4) `u_part_ne` |
+| Idle | VSS | 0.421 (5.05) | 0.001 (0.01) | 0.422 (5.06) | 1.2 / 0.4 / 1.6 | (1591.6, 1523.0) spine | (4245.4, 1557.4) `u_part_ne` |
 | 1.25 x full load | VDD | 1.229 (14.75) | 0.054 (0.64) | 1.283 (15.39) | - / - / 2 | (2041.4, 1527.1) spine | (2504.2, 1939.1) `u_part_nw` |
-| 1.25 x full load | VSS | 0.868 (10.41) | 0.026 (0.32) | 0.894 (10.73) | - / - / 2 | (1591.6, 1523.0) spine | (2449.0, 1935.4) `u_part_nw` |
+| 1.25 x full load | VSS | 0.869 (10.43) | 0.026 (0.32) | 0.895 (10.74) | - / - / 2 | (1591.6, 1523.0) spine | (2449.0, 1935.4) `u_part_nw` |
 
 Every row is within its limits. Both tables are copied by hand from the
-tables that `make power-table` and `make ir-drop` wrote on build P
+tables that `make power-table` and `make ir-drop` wrote on build R
 (`build/checks/power/power_table.rst`, `build/checks/ir/ir_table.rst`);
 those files are the source, and a new build renews them, not these copies.
 
@@ -156,8 +155,18 @@ Closed:
   the wavefront allocator mutant that survived before. `core_reset_read`
   sweeps `rst_n` across a control read's acknowledge in 76 steps of 2.5 ns
   and fails 30 reads on release 1.0's RTL (`runs/core-reset-read-1.rst`).
-- Release 1.1 at commit `08f3816` (`runs/release-1.1.rst`, release notes in
-  `doc/release.rst`), and release 1.0 at `26a0d82` (`runs/release-1.rst`).
+- Release 1.2 at commit `4438810` (`runs/release-1.2.rst`, release notes in
+  `doc/release.rst`), signed off with every project check passing; release
+  1.1 at `08f3816` (`runs/release-1.1.rst`) and release 1.0 at `26a0d82`
+  (`runs/release-1.rst`).
+- Flat timing across both levels passes in both modes at the three
+  corners, and the partition's model reads within 20 ps of it at every
+  port group. The top's ECO holds its `clk` inputs against the mean clock
+  arrival of both levels' registers, from which the port budgets count.
+- Antennas of the top by the stricter deck: no item, with a diode on every
+  partition pin net, those that the repairs made included.
+- Hand-off SDC within 1.4 ps of sign-off at every level, mode, corner and
+  check (`make handoff-sdc`).
 - Repeatable builds. Each stage stamp holds the digest of the databases
   it wrote. Release 1.0's partition, built again on this machine from
   `26a0d82`, gave the same digests as build O's at every stage before the
@@ -170,8 +179,9 @@ Closed:
 - The ECO estimates every net that an edit makes in the same session, under
   the extraction, puts buffers at pins through one procedure, sizes every
   driver within 2% of its capacitance limit rather than only the worst, and
-  runs three passes. Build O's passes read setup -0.060, +0.076 and +0.274
-  ns and hold +0.060, +0.062 and +0.062 ns in the ECO's session.
+  runs three passes. Build Q's passes read setup -0.060, +0.079 and +0.260
+  ns and hold +0.060, +0.062 and +0.060 ns in the ECO's session, hold
+  counted from the whole block at the inputs.
 - Timing exceptions: every exception is listed with its justification in
   `runs/top-route-8.rst`. `dft_scan_en` is a data input in `shift` at both
   levels (`runs/scan-enable-1.rst`).
@@ -196,35 +206,14 @@ Closed:
   SDC, the crossbar's wait bound and the proof against release 1.0.
 - CI (`make test`).
 
-Open (`signoff/pending` holds the first four):
+Open (`signoff/pending` holds the first):
 
-- Flat timing fails. At the fast corner the path from `smp_valid` to
-  `u_fifo.event_sample` reads hold -0.064 ns in both modes, where
-  sign-off's hold of the top passes, because the flat sessions count the
-  top's port budgets from a mean arrival over both levels' registers and
-  sign-off from the top's registers alone. The partition's model reads
-  the hold of two outputs optimistic beyond the 20 ps bound, `upd_credit`
-  of `u_part_ne` by 0.100, 0.052 and 0.030 ns (slow, typical, fast) and
-  `frm_data` of `u_part_nw` by 0.082 and 0.042 ns (slow, typical); the
-  cause was not traced. Every other port group reads within the bound
-  (`runs/release-1.1.rst`).
-- The stricter antenna deck reads two gate shapes inside `u_part_sw`,
-  below its pin edge at (2131.405, 1324.015) and (2131.405, 1325.980) um,
-  at 205.7 against 200, reached from the top's Metal4. The sign-off tool's
-  notes let up to 220 stand, and sign-off's antenna check passes at both
-  levels. Release 1.0 had one top item at 200.4.
-- The hand-off SDC of the top in `func` reads setup at the slow corner
-  7.8 ps below sign-off (+0.2569 against +0.2647 ns), over the 5 ps bound
-  of `make handoff-sdc`. It gives the port budgets against one pin of the
-  clock network, and no pin lies within 5 ps of sign-off's register at both
-  slow and fast (best +7.4 and +0.7 ps); the other 23 rows are within
-  2.0 ps. The error lies on the safe side. Separate pins for the `-max` and
-  `-min` delays were not tried.
 - `make signoff` does not run the proof against release 1.0 (`make
   equivalence`). The top's netlist differs from release 1.0's by the fix of
   the read holding register, and the partition's proof needs a release 1.0
-  build beside the release build. It was run by hand on build O and
-  passed.
+  build beside the release build. It was run by hand on build O of
+  release 1.1 and passed; release 1.2 leaves the partition unchanged, and
+  the top's ECO adds diodes and hold buffers, so no proof covers the top.
 - The sign-off runs' DRC ran without the kit's extra rules (the tool's
   note: "this is a release of over 10,000 cells") and without the density
   rules ("density was not checked"), at both levels; the project runs no
@@ -296,13 +285,9 @@ levels' ECOs included, runs the whole sign-off of each level's ECO variant
 (the partition's while the top is built), writes the views and the
 hand-off folders, and runs the project's own checks on the routed
 netlists, flat timing and the hand-off SDC last. `SIGNOFF_RECORD=--record`
-renews `runs/signoff.csv`. From an empty build folder, build P of
-`runs/release-1.1.rst` reached the top's final views in 130 minutes on
-this 15-core machine (the partition 36 minutes to its views, the top 94
-more, with a partition release run and the documents beside it), and the
-whole `make signoff` at `08f3816` on that folder, with the flow taken from
-its stamps, took 77 minutes, most of it the top's sign-off run (DRC beside
-the release run's DRC). Each stage stamp in `build/*/stamps`
+renews `runs/signoff.csv`. From an empty build folder, build R of
+`runs/release-1.2.rst` took 171 minutes on this 15-core machine, with both
+release runs and other work beside it. Each stage stamp in `build/*/stamps`
 holds the digest of the databases that its stage wrote, so `diff -r` of
 two build folders' stamps compares two builds. Other targets are listed in the table below.
 
@@ -346,5 +331,5 @@ uses. `build/` holds every generated file and is never committed.
 | `scripts/` | The project's own checks |
 | `signoff/` | Sign-off configurations, locked limits and the open items |
 | `doc/` | Specification, interface, integration notes, release notes and design review |
-| `views/` | LEF, Liberty per corner and resolved SDC per mode of both levels, from build O, equal to the release build's |
+| `views/` | LEF, Liberty per corner and resolved SDC per mode of both levels, from build Q, equal to the release build's |
 | `runs/` | Run table, run records and layout pictures |
