@@ -194,7 +194,7 @@ Partition release run            SIGNOFF PASS, 32 checks                      ``
                                                                               -D variant=eco --release``
 Top release run                  SIGNOFF PASS, 33 checks                      ``signoff run signoff/rast_top.toml
                                                                               -D variant=eco --release``
-CI                               10 passed, 0 failed, at ``1fc3692``          ``make test`` through ``.ci/run``
+CI                               10 passed, 0 failed, at ``c0f345e``          ``make test`` through ``.ci/run``
 ================================ ============================================ ====================================
 
 The ``rebuilt`` check of both sign-off runs compares build P's LEF,

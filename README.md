@@ -278,7 +278,7 @@ levels, the hash check of the model, the four-state reset simulation, the
 crossbar's wait-bound bench, the partition flow through placement with its CI rules, the early sign-off of
 both levels, the floorplan and scan check, and the scan shift simulation of
 the placed partition. It took 4 min 44 s from a clean clone with an empty
-HOME on this 15-core machine (commit `1fc3692`, 10 passed, 0 failed).
+HOME on this 15-core machine (commit `c0f345e`, 10 passed, 0 failed, 5 min 48 s).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, both
 levels' ECOs included, runs the whole sign-off of each level's ECO variant
