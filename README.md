@@ -28,6 +28,7 @@ in `doc/release.rst` and the integration notes in `doc/integration.rst`.
 
 Release 1.1 is commit `08f3816` (`runs/release-1.1.rst`); it rebuilds
 from its commit as release 1.0 does.
+
 Release 1.0 is commit `26a0d82` (`runs/release-1.rst`). It rebuilds from
 its commit with `git worktree add ../rast-1.0 26a0d82`, then `make signoff`
 in `../rast-1.0`.
