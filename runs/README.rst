@@ -197,9 +197,11 @@ register's fix.
 The layout pictures are written by make from the build named beside each.
 ``rast_top_block.png`` (``make top-block-image``) and ``rast_part_final.png``
 (``make part-image-final``) are drawn by ``flow/common/block_image.py`` from
-the hand-off GDS of each level, here of build O of ``release-1.1``, whose
-hand-off GDS build P repeats. The
-top's picture is drawn from its merged GDS, so every partition shows its
+the hand-off GDS of each level: the top's of build Q of ``release-1.2``,
+whose hand-off GDS build R repeats, and the partition's of build O of
+``release-1.1``, whose partition GDS builds P and R repeat.
+``rast_top_final.png`` (``make top-image-final``) is build Q's routed top
+database. The top's picture is drawn from its merged GDS, so every partition shows its
 SRAMs (blue) and logic cells (orange). Fill cells are left out, and the
 routing of the top (light colours) is drawn under the cells, while the
 partitions' own routing is left out at the top.
