@@ -162,3 +162,20 @@ The least flat margin is now the removal of ``rst_n`` at
 a path that the ECO, which times ``func``, does not repair. ``make
 equivalence`` was not run; the partition is unchanged and the top's netlist
 differs from release 1.0's by design.
+
+4. Weaknesses
+=============
+
+A reading of the change after the release found the points below. None
+changes a figure, and each was left as released, since a change to these
+scripts would change the stage inputs of release 1.2.
+
+* The ECO moves the minimum delay of every ``clk`` input to the offset
+  alone, which holds because every such input's budget in ``func`` is
+  0.0 ns; a non-zero minimum budget would have to be added to it.
+* The offset is taken at the fast corner only. At the slow corner the
+  whole block's mean lies further from the top's (0.30 ns), and flat hold
+  there passes with +0.553 ns at the boundary and more at the ports.
+* The ECO's search for a free diode name and its list of a net's diodes
+  repeat what ``flow/common/diodes.tcl`` and ``flow/rast_top/eco_diodes.tcl``
+  do for their own diodes; one shared procedure would serve all three.
