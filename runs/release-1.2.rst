@@ -175,7 +175,7 @@ scripts would change the stage inputs of release 1.2.
   0.0 ns; a non-zero minimum budget would have to be added to it.
 * The offset is taken at the fast corner only. At the slow corner the
   whole block's mean lies further from the top's (0.30 ns), and flat hold
-  there passes with +0.553 ns at the boundary and more at the ports.
+  there passes with +0.139 ns over all paths (+0.553 ns at the boundary).
 * The ECO's search for a free diode name and its list of a net's diodes
   repeat what ``flow/common/diodes.tcl`` and ``flow/rast_top/eco_diodes.tcl``
   do for their own diodes; one shared procedure would serve all three.
